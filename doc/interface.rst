@@ -1,0 +1,348 @@
+Meridian-ACQ interface
+======================
+
+Meridian-ACQ has two clock domains. The core domain (``core_clk``, 87.5 MHz) takes the eight lanes, records and reads out. The ring domain (``ring_clk``, 20 MHz, asynchronous to the core) holds the register ring node and the configuration registers. This page gives what you see at the ports and in the registers. The internal structure is in the plan (``plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 11.428 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer
+   * - ``lane_data``
+     - in
+     - 320
+     - Lane *k* on bits 40k+39..40k. Four 10-bit symbols per word, symbol 0 in bits 9..0 and first in time
+   * - ``trig_valid``
+     - out
+     - 1
+     - High for one cycle for every sample word that holds a trigger crossing while the trigger is enabled
+   * - ``trig_position``
+     - out
+     - 5
+     - Position (0 to 31) of the first crossing in that word
+   * - ``ts_valid``
+     - out
+     - 1
+     - High for one cycle, exactly 10 core cycles after each ``trig_valid``
+   * - ``ts_word``
+     - out
+     - 32
+     - Index of the sample word that holds the crossing
+   * - ``ts_position``
+     - out
+     - 5
+     - Equal to the ``trig_position`` of that crossing
+   * - ``ts_fraction``
+     - out
+     - 8
+     - Interpolated distance of the crossing before sample ``ts_position``, in 1/256 of a sample interval
+   * - ``rd_valid``, ``rd_data``, ``rd_last``
+     - out
+     - 1, 32, 1
+     - Readout stream
+   * - ``rd_ready``
+     - in
+     - 1
+     - Readout flow control
+   * - ``ring_clk``
+     - in
+     - 1
+     - Ring clock, 50 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, active low. Asserted asynchronously, released through a two-stage synchronizer
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - Ring input from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - Ring output to the next node
+   * - ``test_mode``
+     - in
+     - 1
+     - Must be 0 in functional mode. 1 bypasses both reset synchronizers for scan
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Must be 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - Scan chains 0 to 8. Chain *k* < 8 sits in the core domain, chain 8 in the ring domain
+
+Every output except ``scan_out`` comes straight from a register. No input reaches an output in the same cycle.
+
+Lanes
+-----
+
+Each lane carries one converter slice as an 8b/10b stream. Within a lane, bit 0 of a word is first in time, and word *n* is followed by word *n*\ +1. A 10-bit symbol holds the code bits a, b, c, d, e, i, f, g, h, j in bits 0 to 9. The comma K28.5 is ``0x17C`` at negative running disparity and ``0x283`` at positive running disparity.
+
+Alignment
+~~~~~~~~~
+
+The lane searches every bit offset 0 to 39 of the previous and the current word for K28.5. It keeps one candidate offset. A comma at the candidate offset confirms it, a comma elsewhere becomes the new candidate. Once a candidate is confirmed, the lane locks to that offset, or moves its lock there if it was locked elsewhere. Two commas at one offset therefore lock the lane, and a slip of the serial stream moves the lock after two markers. Where several offsets hold a comma in one window, the lowest offset is taken.
+
+Word kinds
+~~~~~~~~~~
+
+After alignment each word is decoded with running disparity. The disparity starts negative after reset and after a realign command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Kind
+     - Symbols
+     - Meaning
+   * - Marker
+     - K28.5, then three data symbols (the transmitter sends the lane number, 0, 0; the values are not checked)
+     - Not scrambled. Reseeds the descrambler. Carries no samples
+   * - Data
+     - Four data symbols
+     - Four scrambled samples, byte *j* from symbol *j*
+   * - Error
+     - Anything else: an invalid code, a control symbol in a data position, K28.5 after symbol 0
+     - Counts as a data word with invalid symbols decoded as 0x00, and sets the lane's code error flag
+
+A symbol that is valid but arrives at the wrong disparity sets the lane's disparity error flag.
+
+Scrambling
+~~~~~~~~~~
+
+Data bytes are scrambled with a 16-bit LFSR, polynomial x^16 + x^15 + x^13 + x^4 + 1, state s[15:0]. A marker word sets the state to ``0xFFFF``. For each data byte, in symbol order, eight key bits k0 to k7 are taken, each as s[15] followed by one step ``s = {s[14:0], s[15] ^ s[14] ^ s[12] ^ s[3]}``. The key byte is {k7, ..., k0}, and the sample is the received byte XOR the key byte. Error words step the LFSR like data words.
+
+Training check
+~~~~~~~~~~~~~~
+
+With the training check on (register TRAINING), the *n*-th data word after a marker (*n* = 0, 1, ...) must hold the descrambled bytes (4n + j) mod 256 in byte *j*. A mismatch sets the lane's training error flag.
+
+Deskew
+~~~~~~
+
+Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. A lane that shows a second marker before every lane has shown one, or a later marker that does not leave together with the others, sets ``deskew_error`` and the deskew waits for the next round of markers. Marker words leave a gap in the sample stream.
+
+Sample order
+~~~~~~~~~~~~
+
+Each sample word holds 32 samples, position 0 earliest. Position *p* takes the deskewed byte ``slice_map[p]``, where byte *i* is lane *i*/4, byte *i* mod 4. The reset map is ``slice_map[p]`` = 4(p mod 8) + p/8, so that lane *k* carries converter slice *k*'s samples *k*, *k*\ +8, *k*\ +16 and *k*\ +24.
+
+Trigger and timestamp
+---------------------
+
+Samples are unsigned 8-bit values. With the rising slope, a sample is *below* when x < level - hysteresis (compared with sign, so nothing is below when the hysteresis exceeds the level) and *above* when x >= level. With the falling slope, *below* means x > level + hysteresis and *above* means x <= level. A below sample arms the trigger and an above sample disarms it. A sample fires when it is above and the trigger was armed just before it. The armed state carries from word to word, and is cleared by reset and while the trigger is disabled.
+
+For every sample word with at least one firing sample, ``trig_valid`` is high for one cycle with the first firing position. It follows the latest lane's word that holds the sample by at most 12 core cycles (10 in this design).
+
+The timestamp follows 10 cycles later. ``ts_word`` counts sample words since the core reset ended (the first is 0, and it wraps at 2^32). ``ts_fraction`` is floor(256 (x[i] - level) / (x[i] - x[i-1])) on the rising slope and floor(256 (level - x[i]) / (x[i-1] - x[i])) on the falling slope, where x[i-1] is sample 31 of the previous sample word when i is 0. The crossing then lies ``ts_fraction``/256 of a sample interval before sample ``ts_position``.
+
+Recording
+---------
+
+An ARM command starts a record. The first sample word after the core executes the command is record word 0. Its ``ts_word`` index is reported as ``record_start_word``.
+
+Decimation
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Output sample *m*, with ratio R = 2^shift
+   * - 0 pass
+     - Input sample *m* (the shift is ignored)
+   * - 1 pick
+     - Input sample *m*\ R
+   * - 2 average
+     - floor of the mean of input samples *m*\ R to *m*\ R + R - 1
+
+Input samples are counted from record word 0. One output word of 32 samples leaves for every R input words. A crossing at input word *W* (counted from record word 0), position *i*, lies at output sample d = (32W + i) >> shift, which is position d mod 32 of output word d / 32. Where several crossings fall into one output word, the earliest counts.
+
+Record format
+~~~~~~~~~~~~~
+
+Output words are written to all eight banks at one address, with samples 4b to 4b+3 in bank *b*. The first output word goes to address 0, and addresses wrap at 512.
+
+The record controller ignores crossings in the first ``pre`` output words. The first crossing after that, in output word A at position p, is the trigger. Words up to and including A are written as they are. From address A+1 on, each written word holds the previous output word's samples p to 31 followed by the current output word's samples 0 to p-1, so the trigger sample is sample 0 of address T = A+1. ``post`` such words are written, at T to T + post - 1, and the record is complete. Samples p to 31 of word A thus appear twice, once at A and once at the start of T.
+
+The descriptor (DESCRIPTOR0 to DESCRIPTOR2) gives T, p, ``pre_words`` = min(pre, A), ``post_words``, the decimation, the forced flag and ``record_start_word``.
+
+Readout
+-------
+
+A READ command reads the complete record in time order: the ``pre_words`` words before the trigger word, the trigger word, then the ``post_words`` words from T. That is ``pre_words`` + 1 + ``post_words`` record words. Each record word leaves as eight 32-bit words, bank 0 first, with sample 4b+j in bits 8j+7..8j of bank *b*'s word. ``rd_last`` marks the final word.
+
+A word transfers at a rising edge of ``core_clk`` when ``rd_valid`` and ``rd_ready`` are both high. ``rd_valid``, ``rd_data`` and ``rd_last`` then hold until the transfer, except after a STOP command (below). With ``rd_ready`` held high, one word transfers every cycle. A record can be read again, until the next ARM.
+
+Ring
+----
+
+The ring node passes frames from ``ring_in_*`` to ``ring_out_*``. A frame is a run of consecutive ``ring_clk`` cycles with the valid bit high. Every frame that the node takes leaves it two ``ring_clk`` cycles later, byte for byte and with the same length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Byte
+     - Field
+     - Use
+   * - 0
+     - response (bit 7), hop (bits 6:0)
+     - A node that executes the frame sets response. Other nodes decrement a non-zero hop and pass a response unchanged
+   * - 1
+     - write (bit 7), address (bits 6:0)
+     - Register address. Write = 1 writes, 0 reads
+   * - 2 to 5
+     - data, least significant byte first
+     - Write data, or on a read the register value put in by the executing node
+   * - 6
+     - status
+     - Bit 0 done, bit 1 error (unknown address, write to a read-only register, or a refused command write), set by the executing node
+
+The node executes a frame with hop 0 and response 0 only when the frame has exactly 7 bytes. Other lengths pass unchanged.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no side effects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 15 8 68
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x00
+     - ID
+     - RO
+     - ``0x4D41_0001``
+   * - 0x01
+     - COMMAND
+     - WO
+     - Bit 0 APPLY, 1 ARM, 2 STOP, 3 READ, 4 REALIGN, 5 CLEAR. Reads 0
+   * - 0x02
+     - STATUS
+     - RO
+     - Bit 0 core in reset, 1 command busy, 2 all lanes locked, 3 deskew locked, 6:4 record state (0 idle, 1 prefill, 2 waiting for trigger, 3 post-trigger, 4 complete), 7 readout active, 8 record valid, 9 core configured. Sticky: 16 apply refused, 17 arm refused, 18 read refused, 19 command overrun, 20 deskew error, 21 readout abandoned
+   * - 0x03
+     - LANE_STATUS
+     - RO
+     - Bits 7:0 lane locked. Sticky, one bit per lane: 15:8 code error, 23:16 disparity error, 31:24 training error
+   * - 0x04
+     - DESCRIPTOR0
+     - RO
+     - Bits 8:0 T, 13:9 p, 17:14 decimation shift, 19:18 decimation mode, 20 forced, 21 valid
+   * - 0x05
+     - DESCRIPTOR1
+     - RO
+     - Bits 8:0 ``pre_words``, 24:16 ``post_words``
+   * - 0x06
+     - DESCRIPTOR2
+     - RO
+     - ``record_start_word``
+   * - 0x08
+     - TRIGGER
+     - RW
+     - Bits 7:0 level (0x80), 15:8 hysteresis (0x04), 16 falling slope (0), 17 enable (1)
+   * - 0x09
+     - DECIMATION
+     - RW
+     - Bits 1:0 mode (0), 7:4 shift (0)
+   * - 0x0A
+     - PRE
+     - RW
+     - Bits 8:0, pre-trigger words (256)
+   * - 0x0B
+     - POST
+     - RW
+     - Bits 8:0, post-trigger words (255)
+   * - 0x0C
+     - TRAINING
+     - RW
+     - Bit 0 training check (0)
+   * - 0x10 to 0x17
+     - SLICE_MAP0 to 7
+     - RW
+     - Register 0x10+q holds ``slice_map`` entries 4q to 4q+3 in bits 4:0, 12:8, 20:16 and 28:24 (reset: the interleave map)
+
+The RW registers take effect in the core only through an APPLY. Their values read back as written, whatever the core uses.
+
+Sticky flags are cleared by the CLEAR command. Core flags are also cleared by the core reset, and command overrun by the ring reset.
+
+Commands
+~~~~~~~~
+
+A write to COMMAND starts one command transfer to the core. With APPLY set, the RW registers are copied into an apply image first. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy is refused: it has no effect, the frame returns the error bit and command overrun is set.
+
+An APPLY with ``post`` = 0, ``pre`` + ``post`` > 511, mode 3 or shift > 8 is refused: the old configuration stays and apply refused is set. The trigger settings and the slice map take effect at once. The decimation and the pre and post counts take effect at the next ARM.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Outcome
+   * - ``core_rst_n``
+     - Clears every core register. Lane lock, deskew, the record, the readout and the applied configuration are lost. ``trig_valid``, ``ts_valid`` and ``rd_valid`` are low and ``rd_ready`` is ignored. The ring keeps forwarding frames, reads of core status return reset values with STATUS bit 0 set, and writes land in the RW registers. When the reset ends, the ring side starts an APPLY by itself, and the lanes are ignored until it has executed
+   * - ``ring_rst_n``
+     - Clears the ring node, the RW registers and any command in transfer. The core keeps its applied configuration and keeps recording and reading out. The apply image is not cleared
+
+After ``ring_rst_n`` rises, the reset synchronizer releases at the second ``ring_clk`` rising edge, and the node first samples its input at the third. It takes a frame only if it sampled ``ring_in_valid`` low at the edge before the frame's first byte, so the earliest frame that it takes has its first byte at the fourth edge. A frame that a reset cuts, or that was under way when the node came out of reset, is neither executed nor forwarded in full.
+
+After ``core_rst_n`` rises, the core synchronizer releases at the second ``core_clk`` rising edge. The first command that the core can execute is the automatic APPLY.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ARM while a readout is active
+     - Refused, arm refused set. The readout goes on
+   * - READ while recording (record state 1 to 3), or with no complete record
+     - Refused, read refused set
+   * - STOP while waiting for the trigger or in prefill
+     - Forced trigger at the next output word, position 0, forced flag set. ``pre_words`` is the number of words written before it, at most ``pre``
+   * - STOP during a readout
+     - No further reads. Once the reads in flight have landed, the readout FIFO is cleared and ``rd_valid`` falls without a transfer. Readout abandoned is set
+   * - STOP when idle or complete, without a readout
+     - No effect
+   * - ARM and READ in one command
+     - ARM executes first, so the READ is refused
+   * - Ring writes during a command transfer
+     - Change only the RW registers. The transfer carries the image taken at the COMMAND write
+   * - Ring reset during a command transfer
+     - If the core has not reached its execute point, nothing executes and the old configuration stays. Otherwise the command has executed and the handshake completes without the ring side
+   * - Core reset during a readout
+     - The readout ends at once, ``rd_valid`` falls, nothing is flagged
+   * - A frame cut by a ring reset
+     - Dropped: not executed, and its remaining bytes are not forwarded
+   * - Write and read of one SRAM address
+     - Cannot happen: recording and readout never overlap
+   * - Configuration change while recording
+     - Trigger settings and the slice map change at once. Decimation and counts wait for the next ARM
