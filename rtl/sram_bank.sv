@@ -1,0 +1,28 @@
+// SRAM bank wrapper
+
+module sram_bank (
+  input  logic        clock,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  // Write on port 0, read on port 1
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
+    .clk0   (clock),
+    .csb0   (~write_enable),
+    .web0   (~write_enable),
+    .wmask0 (4'hF),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (),
+    .clk1   (clock),
+    .csb1   (~read_enable),
+    .addr1  (read_address),
+    .dout1  (read_data)
+  );
+
+endmodule
