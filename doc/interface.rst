@@ -216,7 +216,7 @@ The ring node passes frames from ``ring_in_*`` to ``ring_out_*``. A frame is a r
      - status
      - Bit 0 done, bit 1 error (unknown address, write to a read-only register, or a refused command write), set by the executing node
 
-The node executes a frame with hop 0 and response 0 only when the frame has exactly 7 bytes. Other lengths pass unchanged.
+The node executes a frame with hop 0 and response 0 only when the frame has exactly 7 bytes. Because the length is known only at the last byte, a frame of another length addressed to the node still leaves with the response bit set and, for a read, with register data in bytes 2 to 5. It is not executed, and its byte 6 and any later bytes pass unchanged, so its done bit stays 0.
 
 Registers
 ~~~~~~~~~
@@ -291,7 +291,9 @@ Sticky flags are cleared by the CLEAR command. Core flags are also cleared by th
 Commands
 ~~~~~~~~
 
-A write to COMMAND starts one command transfer to the core. With APPLY set, the RW registers are copied into an apply image first. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy is refused: it has no effect, the frame returns the error bit and command overrun is set.
+A write to COMMAND starts one command transfer to the core. With APPLY set, the RW registers are copied into an apply image first. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy, or while the core is in reset, is refused: it has no effect, the frame returns the error bit and command overrun is set. A COMMAND write with no command bit set is accepted and does nothing.
+
+STATUS bit 1 also stays high after a command until a status snapshot taken after the command has reached the ring side, so a STATUS read after bit 1 falls shows the command's effect. The snapshot repeats every 6 to 8 ``ring_clk`` cycles. Until the first snapshot after a reset has arrived, STATUS bit 0 reads 1 and the core fields read 0.
 
 An APPLY with ``post`` = 0, ``pre`` + ``post`` > 511, mode 3 or shift > 8 is refused: the old configuration stays and apply refused is set. The trigger settings and the slice map take effect at once. The decimation and the pre and post counts take effect at the next ARM.
 
@@ -305,7 +307,7 @@ Resets
    * - Reset
      - Outcome
    * - ``core_rst_n``
-     - Clears every core register. Lane lock, deskew, the record, the readout and the applied configuration are lost. ``trig_valid``, ``ts_valid`` and ``rd_valid`` are low and ``rd_ready`` is ignored. The ring keeps forwarding frames, reads of core status return reset values with STATUS bit 0 set, and writes land in the RW registers. When the reset ends, the ring side starts an APPLY by itself, and the lanes are ignored until it has executed
+     - Clears every core register. Lane lock, deskew, the record, the readout and the applied configuration are lost. ``trig_valid``, ``ts_valid`` and ``rd_valid`` are low and ``rd_ready`` is ignored. The ring keeps forwarding frames, reads of core status return reset values with STATUS bit 0 set, and writes land in the RW registers. When the reset ends, the ring side starts an APPLY by itself, as soon as no other command is in transfer, and the lanes are ignored until it has executed. A command that was in transfer when the core reset began executes after the reset ends
    * - ``ring_rst_n``
      - Clears the ring node, the RW registers and any command in transfer. The core keeps its applied configuration and keeps recording and reading out. The apply image is not cleared
 

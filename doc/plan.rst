@@ -1,0 +1,207 @@
+Meridian-ACQ specification
+==========================
+
+Meridian-ACQ is the sample reassembly block of the acquisition ASIC. Eight converter slices deliver their samples over eight 8b/10b lanes. The block aligns and decodes the lanes, removes their skew, puts the 32 samples of each cycle in time order, triggers on them, decimates them and records them in eight SRAM banks, from which a 32-bit valid/ready port reads the record back. It runs at 87.5 MHz, so that 32 samples a cycle make 2.8 GS/s. It is one flat block on sky130hd, closed at ss, 1.60 V, 100 C with on-chip variation. Configuration arrives over a daisy-chained register ring at 20 MHz.
+
+What is seen at the ports and registers is in ``interface.rst``. The lane coding follows the reference document "SATA protocol working model", sections "Speeds, 8b/10b, and the clock that falls out of them" and "The link layer: scrambling, CRC and primitives", with the scrambler polynomial and the word format given in ``interface.rst``.
+
+Data flow
+---------
+
+Register stages are counted from the edge that captures the latest lane's word (n).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Stages
+   * - ``lane_unit`` x8
+     - Input register, comma search over the 40 offsets of the previous and current word, lock after two commas at one offset, barrel select, four 8b/10b decoders chained through the running disparity, descrambler, training check and marker detect
+     - n to n+2
+   * - ``deskew_buffer`` x8, ``deskew_control``
+     - ``DESKEW_DEPTH`` words per lane. A lane's write pointer restarts at its marker, and one read pointer for all lanes starts when the latest marker is written
+     - n+3, n+4
+   * - ``sample_crossbar``
+     - Byte-wide 32x32 crossbar under the slice map
+     - n+5, n+6
+   * - ``trigger_unit``
+     - 64 comparators, a prefix of the last event before each position, the one-mux armed loop, first fire, port registers, and a pipelined divider for the timestamp fraction
+     - n+7 to n+9, ts at n+19
+   * - ``decimator``
+     - Pass, pick or average by 2^k, packing into 32-sample words, and the trigger tag carried with its word
+     - 3
+   * - ``write_unit``
+     - Record controller, rotation by the trigger position, one write register set per bank
+     - 2
+   * - ``sram_bank`` x8
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``. Port 0 writes, port 1 reads
+     - macro
+   * - ``readout_unit``
+     - Per-bank read registers, capture at each macro's ``dout1``, two gather stages, an 8-entry FIFO with credit-based issue
+     - 4
+   * - ``ring_node``, ``config_regs``, ``status_regs``
+     - Ring protocol, registers in the ring domain, the apply image, and the command and snapshot handshakes to the core
+     - ring domain
+   * - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - Wrappers of ``sdlclkp``, two ``dfrtp``, and the reset synchronizer
+     -
+
+The trigger path has one loop that must close in a cycle: the armed state that carries from word to word. It is written as ``armed <= any_event ? last_event_value : armed``, so the loop holds one multiplexer. Every firing decision ``fire[i] = above[i] & (event_before[i] ? value_before[i] : armed)`` uses registered inputs only.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+The requirement is at most 12 cycles from the latest lane's word to ``trig_valid`` at the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Register
+   * - n
+     - Lane input register
+   * - n+1
+     - Aligned word
+   * - n+2
+     - Decoded, descrambled and checked word
+   * - n+3
+     - Deskew entry written
+   * - n+4
+     - Deskew read register (latest lane)
+   * - n+5
+     - Crossbar input register
+   * - n+6
+     - Crossbar output register
+   * - n+7
+     - Above and below flags, prefix of the last event
+   * - n+8
+     - Armed state, first fire
+   * - n+9
+     - ``trig_valid`` and ``trig_position`` port registers
+
+That is 9 cycles after the capture edge, 10 after the word is presented. The testbench asserts the bound on every trigger.
+
+Trigger tag and record
+~~~~~~~~~~~~~~~~~~~~~~
+
+A decimated word leaves the decimator 1 to 2^k cycles after the trigger decision, depending on the phase of the input word. The decision therefore joins its word inside the decimator as a tag (flag and decimated position), and the packer carries the tag to the output word that holds the trigger sample. The write unit acts on the tag and on nothing else, so every ratio and every phase pairs the trigger with the right word.
+
+The write unit holds the previous output word. After the trigger word at address A it writes the previous word's samples from the trigger position on, followed by the current word's first samples, so the trigger sample is sample 0 of bank 0 at T = A+1. Because the trigger word takes two addresses, a record holds at most 511 words (16,352 samples plus the duplicated part), and an apply needs pre + post <= 511 and post >= 1.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - Core clock
+     - 2.8 GS/s / 32 samples = 87.5 MHz, 11.428 ns
+   * - Lane rate
+     - 40 bits x 87.5 MHz = 3.5 Gb/s per lane, 4 samples per word
+   * - Record
+     - 511 words x 32 samples = 16,352 samples, in 8 x 512 x 32 bits
+   * - Deskew
+     - ``DESKEW_DEPTH`` words per lane correct ``DESKEW_DEPTH`` - 2 words of skew. Each step of the depth costs about 400 cells
+   * - Cells
+     - About 42,000 by the unit estimates, against the requirement's estimate of 40,000
+
+Timing budget
+-------------
+
+All figures are at ss, 1.60 V, 100 C, with 5% on-chip variation on cells and wires and 10% on the SRAMs, whose Liberty is typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Figure
+   * - Core period, setup uncertainty (3%)
+     - 11.428 ns, 0.343 ns
+   * - Setup margin at synthesis, placement, after clock tree, routed
+     - 1.714, 1.143, 0.571 and 0 ns (15%, 10%, 5% and 0 of the period)
+   * - Lane input to the first register
+     - 11.428 - 4.6 - 0.343 = 6.49 ns, less setup and clock skew
+   * - Last register to ``trig_*`` and ``ts_*``
+     - 11.428 - 5.7 - 0.343 = 5.39 ns
+   * - Last register to ``rd_*``, and ``rd_ready`` to the first register
+     - 11.428 - 5.1 - 0.343 = 5.99 ns
+   * - Ring ports
+     - 50 - 20 - 1.5 = 28.5 ns
+   * - SRAM ``dout1`` to the capture register
+     - The macro launches ``dout1`` from the falling edge, which leaves about 4.5 ns of the half cycle for the wire
+   * - Hold uncertainty
+     - 50 ps in every mode, at ss and ff
+
+Port budgets count from the mean clock arrival at the registers, with ``-min 0``. Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 fF.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Mode
+     - ``core_clk``
+     - ``ring_clk``
+     - Case analysis
+     - Uncertainty (hold, setup)
+   * - ``func``
+     - 11.428 ns
+     - 50 ns, asynchronous
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - 0.05, 0.343 ns (core), 0.05, 1.5 ns (ring)
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - 0.05, 1.5 ns
+
+The two clocks never share a scan chain, so the domains stay asynchronous in both modes. Crossings are single-bit levels through two-stage synchronizers, or held data qualified by such a level. They are bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups.
+
+Each reset passes through a reset synchronizer with asynchronous assertion and a two-stage release, bypassed when ``test_mode`` is 1. What a reset of one domain alone does is in ``interface.rst``.
+
+The apply handshake carries the configuration. A COMMAND write copies the ring-side registers into an apply image, which no reset clears and which holds still while the request is high. The request and acknowledge are four-phase levels. The core loads the image into a shadow set and commits it only if the synchronized request is still high two core cycles after the load, so a ring reset during an apply leaves the old configuration in force. Core status reaches the ring through a continuous snapshot handshake of the same kind.
+
+Memories
+--------
+
+Bank *b* holds samples 4b to 4b+3 of each record word, so one address of all eight banks is one 32-sample word. Every bank is written in the same cycle at one address. Recording and readout never overlap, so a read never targets the address being written. The readout reads one bank per cycle through port 1 and sustains one 32-bit word per cycle.
+
+Floorplan
+---------
+
+Utilization is (standard cell area + macro area) / core area, from the synthesized netlist before scan, and starts at 45%. The eight macros take 8 x 683.1 x 416.54 um = 2.28 mm2. With about 0.5 mm2 of cells the core is about 6.2 mm2, so the 3:1 core is about 4,300 x 1,435 um. The outline is recomputed from the synthesized netlist.
+
+::
+
+   north: rd_*, trig_*, ts_* (middle)
+   +----------------------------------------------------------------+
+   | readout band: capture of the upper banks, gather, FIFO         |
+   |     [bank 4]  ch  [bank 5]  ch  [bank 6]  ch  [bank 7]         |
+   | channel: capture of the lower banks, write registers (upper)   |
+   |     [bank 0]  ch  [bank 1]  ch  [bank 2]  ch  [bank 3]         |
+   | write registers of the lower banks                             |
+   | deskew x8 | crossbar, trigger, decimator, write unit (middle)  |
+   | lane 0 | lane 1 | lane 2 | lane 3 | lane 4 | lane 5 | lane 6 | lane 7 |
+   +----------------------------------------------------------------+
+   south: lane_data in lane order, core_clk and core_rst_n in the middle
+   west: ring ports
+
+The macros stand in two rows of four, all R0, so port 0 faces south to the datapath and port 1's data faces north to the readout. Vertical channels of at least 60 um separate the columns. The lanes' 256 bits converge on the middle of the south band, and the rotator's 256 bits fan out again to the banks, so the south band's horizontal tracks on met3 and met5 carry about 600 crossing wires. Soft placement blockages keep random logic out of the channel mouths.
+
+Clock, power and scan
+---------------------
+
+``core_clk`` enters at the south middle and drives a placed, balanced binary trunk of ``clkbuf_16`` (middle, quarters, eighths) with matched wires, so that all eight taps arrive within 0.15 ns at ss. A chained trunk would clock the end lanes about 1.1 ns after the middle ones, against the 300 ps limit for port registers. The tree builder builds the leaves under each tap, with the SRAM clock pins balanced to the flops. ``ring_clk`` has its own small tree at the west end.
+
+The power grid has met1 rails, met4 vertical and met5 horizontal straps, and met5 straps across every macro joined to its met4 ring. The block is fed at the ends of its met4 and met5 straps on the four edges. Static drop must stay within 3% per rail with 10 mW per SRAM.
+
+Scan flops replace the flops after the floorplan (``sdfrtp`` for flops with reset, ``sdfxtp`` for the rest) and are stitched by location after global placement. Chains 0 to 7 cover the core domain: the core flops are sorted along x and cut into eight equal counts, because the middle third holds far more flops than an end eighth. Chain 8 is the ring domain. No chain ends on a synchronizer's first stage. ``sdlclkp`` clock gates take ``scan_en`` on their test enable.

@@ -1,0 +1,216 @@
+# Core clock trunk
+
+source [file join [file dirname [info script]] tie_padding.tcl]
+
+# Hooks run inside a procedure, so the procedures below share these as globals
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set block $::block
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set core [$block getCoreArea]
+
+proc to_um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Collect the loads of the core clock port
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+puts "clock_trunk: core_clk has [llength $sinks] loads"
+
+# Run the trunk at the mean height of the loads, below the macro rows
+set height_sum 0.0
+foreach iterm $sinks {
+  set height_sum [expr {$height_sum + [lindex [center [$iterm getInst]] 1]}]
+}
+set trunk_y [expr {$height_sum / [llength $sinks]}]
+set macro_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set macro_clearance 30.0
+set trunk_y [expr {min($trunk_y, $macro_bottom - round($macro_clearance * $::dbu))}]
+set trunk_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $trunk_y && $trunk_y < [$box yMax] && [$box xMin] <= [$core xMin] + [$core dx] / 16} {
+    set trunk_row $row
+  }
+}
+if {$trunk_row eq ""} {
+  utl::error FLW 941 "clock_trunk: no full row at [format %.1f [to_um $trunk_y]] um"
+}
+set trunk_y [[$trunk_row getBBox] yMin]
+set site_width [[$trunk_row getSite] getWidth]
+puts [format "clock_trunk: trunk on the row at %.2f um" [to_um $trunk_y]]
+
+# Place a buffer centred on x in the trunk row
+proc place_trunk_buffer {name x} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  set width [$::trunk_master getWidth]
+  set origin [[$::trunk_row getBBox] xMin]
+  set left [expr {$origin + round(($x - $width / 2.0 - $origin) / double($::site_width)) * $::site_width}]
+  $inst setOrient [$::trunk_row getOrient]
+  $inst setLocation $left $::trunk_y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set ::trunk_master $trunk_master
+set ::trunk_row $trunk_row
+set ::trunk_y $trunk_y
+set ::site_width $site_width
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Build the binary trunk: middle, quarter points, eighth points, then one tap per eighth
+# Each level drives two buffers at equal distances to its left and right, so the wire lengths
+# of a level match and all eight taps sit four buffers from the port.
+set width [$core dx]
+set left_edge [$core xMin]
+set levels {middle quarter eighth tap}
+set root [place_trunk_buffer clock_trunk_middle [expr {$left_edge + $width / 2}]]
+[$root findITerm A] disconnect
+[$root findITerm A] connect $clock_net
+set drivers [list $root]
+set trunk_nets [list $clock_net]
+set trunk_buffers [list $root]
+for {set level 1} {$level < 4} {incr level} {
+  set count [expr {1 << $level}]
+  set next {}
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clock_trunk_[lindex $levels $level]_$index"
+    set x [expr {$left_edge + (2 * $index + 1) * $width / (2 * $count)}]
+    set inst [place_trunk_buffer $name $x]
+    lappend next $inst
+    lappend trunk_buffers $inst
+  }
+  for {set index 0} {$index < [llength $drivers]} {incr index} {
+    set driver [lindex $drivers $index]
+    set net [new_clock_net "[$driver getName]_out"]
+    [$driver findITerm X] connect $net
+    foreach load [lrange $next [expr {2 * $index}] [expr {2 * $index + 1}]] {
+      [$load findITerm A] connect $net
+    }
+    lappend trunk_nets $net
+  }
+  set drivers $next
+}
+set taps $drivers
+
+# Make each tap's output the net of its eighth
+set tap_nets {}
+set tap_places {}
+for {set index 0} {$index < [llength $taps]} {incr index} {
+  set tap [lindex $taps $index]
+  set net [new_clock_net "core_clk_tap_$index"]
+  [$tap findITerm X] connect $net
+  lappend tap_nets $net
+  lappend tap_places [center $tap]
+}
+
+# Connect the supplies of the new buffers
+global_connect
+
+# Legalise the trunk, then hold it in place
+detailed_placement
+foreach inst $trunk_buffers {
+  $inst setPlacementStatus FIRM
+}
+
+# Report the branch lengths of each level
+foreach driver [lrange $trunk_buffers 0 6] {
+  lassign [center $driver] driver_x driver_y
+  set lengths {}
+  foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      lappend lengths [format %.1f [to_um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]]
+    }
+  }
+  puts "clock_trunk: [$driver getName] drives branches of $lengths um"
+}
+
+# Move each load onto the nearest tap
+set tap_loads [lrepeat [llength $taps] 0]
+foreach iterm $sinks {
+  lassign [center [$iterm getInst]] x y
+  set nearest 0
+  set best ""
+  for {set index 0} {$index < [llength $tap_places]} {incr index} {
+    set place [lindex $tap_places $index]
+    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $nearest]
+  lset tap_loads $nearest [expr {[lindex $tap_loads $nearest] + 1}]
+}
+puts "clock_trunk: loads per tap $tap_loads"
+if {[llength [$clock_net getITerms]] != 1} {
+  utl::error FLW 942 "clock_trunk: core_clk still drives [llength [$clock_net getITerms]] pins"
+}
+
+# Keep the trunk as built
+foreach inst $trunk_buffers {
+  set_dont_touch [$inst getName]
+}
+foreach net $trunk_nets {
+  set_dont_touch [$net getName]
+}
+
+# Give trunk nets double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock_trunk: [llength $trunk_buffers] buffers, [llength $trunk_nets] trunk nets with rule clock_trunk"
+
+# Collect the nets behind clock gates
+# The tree builder gives a tree only to the nets it is handed, so each gated net is listed too.
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set gclk [[$iterm getInst] findITerm GCLK]
+    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
+      lappend found [$gclk getNet]
+      lappend found {*}[gated_nets [$gclk getNet]]
+    }
+  }
+  return $found
+}
+set ring_net [[$block findBTerm ring_clk] getNet]
+set tree_nets [concat $tap_nets [list $ring_net]]
+set gated {}
+foreach net $tree_nets {
+  lappend gated {*}[gated_nets $net]
+}
+puts "clock_trunk: [llength $gated] gated clock nets"
+
+# Hand the tap, ring and gated nets to the tree step
+# Their names exist only once the trunk is built, so the hook sets the tree's arguments itself.
+set tree_names [lmap net [concat $tree_nets $gated] { $net getName }]
+set ::env(CTS_ARGS) [list -clk_nets $tree_names -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable \
+  -repair_clock_nets]

@@ -1,0 +1,64 @@
+# Meridian-ACQ flow settings
+
+## Design
+MERIDIAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+MERIDIAN_FLOW := $(MERIDIAN_ROOT)/flow
+export DESIGN_NAME = meridian_acq
+export DESIGN_NICKNAME = meridian_acq
+export PLATFORM = sky130hd
+export SYNTH_NETLIST_FILES ?= $(MERIDIAN_ROOT)/build/synth/meridian_acq.v
+export SDC_FILE ?= $(MERIDIAN_ROOT)/constraints/func.sdc
+
+## Technology
+PDK_ROOT ?= /opt/pdk
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+include $(MERIDIAN_ROOT)/build/tech/tech.mk
+export DONT_USE_CELLS
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+export LAYER_PARASITICS_FILE
+
+# Slow corner for setup, fast for hold; the SRAM has a typical view only
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+## Floorplan
+# Starting utilization counts the cells and macros of the netlist before scan
+export CORE_UTILIZATION = 45
+export CORE_ASPECT_RATIO = 0.3333
+export CORE_MARGIN = 10
+export MACRO_PLACE_HALO = 10 10
+export FOOTPRINT_TCL = $(MERIDIAN_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(MERIDIAN_FLOW)/scan_swap.tcl
+export TAPCELL_TCL = $(MERIDIAN_FLOW)/tapcell.tcl
+export PDN_TCL = $(MERIDIAN_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MERIDIAN_FLOW)/feed_points.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+
+## Place
+# Cells take about a seventh of the area beside the macros, and a target density of 0.5 keeps
+# the datapath compact. The routability mode stays off and the route layer adjustments wait for
+# the route stage, because together they inflate the cells of a flat block and overfill the rest.
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(MERIDIAN_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(MERIDIAN_FLOW)/tie_padding.tcl
+
+## Clock tree
+# The hook builds the core clock trunk and hands the tap, ring and gated nets to the tree step.
+# Repair waits for the constraints to be read again with the tree built, so that the port
+# budgets count from the mean clock arrival.
+export CTS_BUF_LIST
+export PRE_CTS_TCL = $(MERIDIAN_FLOW)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MERIDIAN_FLOW)/cts_repair.tcl
+export MERIDIAN_SDC = $(MERIDIAN_ROOT)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 0.1
+
+## Route
+export PRE_GLOBAL_ROUTE_TCL = $(MERIDIAN_FLOW)/route_layers.tcl

@@ -1,0 +1,116 @@
+# Floorplan and placement
+
+FLOW_SOURCE ?= flow
+FLOW_BUILD ?= $(or $(BUILD),build)/flow
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/meridian_acq.v)
+FLOW_SDC ?= constraints/func.sdc
+FLOW_TECH ?= $(or $(TECH_DIR),build/tech)/tech.mk
+FLOW_CORES ?= 4
+OPENROAD ?= openroad
+
+ifndef PNR_EXE
+include tools/tools.mk
+endif
+
+FLOW_WORK := $(abspath $(FLOW_BUILD))
+FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/meridian_acq/base
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+
+# Settings of one stage: its section of config.mk
+flow_settings = awk '/^\#\# /{on = ($$2 == "$(1)")} on' $(FLOW_SOURCE)/config.mk
+
+# Stamp a stage's inputs, touching the stamp only when their content changes
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: floorplan place placed-def placed-picture place-report cts clock-report flow-clean FORCE
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place: $(FLOW_BUILD)/placed.odb
+placed-def: $(FLOW_BUILD)/placed.def
+placed-picture: $(FLOW_BUILD)/placed.png
+place-report: $(FLOW_BUILD)/place_report.txt
+
+$(FLOW_STAMPS)/netlist.md5: FORCE $(FLOW_NETLIST) $(FLOW_TECH)
+	$(call flow_stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(addprefix $(dir $(FLOW_TECH)),*.mk *.txt *.tcl *.lef *.lib)),$(call flow_settings,Design); $(call flow_settings,Technology))
+
+$(FLOW_STAMPS)/floorplan.md5: FORCE
+	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl feed_points.tcl),$(call flow_settings,Floorplan))
+
+$(FLOW_STAMPS)/place.md5: FORCE
+	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,scan_stitch.tcl tie_padding.tcl),$(call flow_settings,Place))
+
+$(FLOW_STAMPS)/cts.md5: FORCE
+	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl cts_repair.tcl tie_padding.tcl),$(call flow_settings,Clock))
+
+$(FLOW_STAMPS)/report.md5: FORCE
+	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,place_report.tcl route_layers.tcl picture.tcl),true)
+
+# Read the netlist into a database
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/netlist.md5
+	@echo "flow: reading $(FLOW_NETLIST)"
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_ORFS) do-1_synth
+
+# Floorplan, scan swap, taps and power grid
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.md5
+	@echo "flow: floorplan"
+	$(FLOW_ORFS) do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+	cp $(FLOW_RESULTS)/power_sources.toml $(FLOW_BUILD)/power_sources.toml
+
+# Global placement, scan stitch, repair and detailed placement
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_STAMPS)/place.md5
+	@echo "flow: placement"
+	$(FLOW_ORFS) do-place
+	cp $(FLOW_RESULTS)/3_place.odb $@
+	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt
+
+# Hand over the placed design as DEF, with timing and congestion reports
+$(FLOW_BUILD)/placed.def $(FLOW_BUILD)/place_report.txt &: $(FLOW_BUILD)/placed.odb $(FLOW_STAMPS)/report.md5
+	@echo "flow: placed DEF and reports"
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report
+	cp $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/placed.def
+	cp $(FLOW_WORK)/reports/sky130hd/meridian_acq/base/3_place_report.txt $(FLOW_BUILD)/place_report.txt
+
+# Draw the placed design
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def $(FLOW_STAMPS)/report.md5
+	@echo "flow: picture"
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/picture.tcl) RUN_LOG_NAME_STEM=3_place_picture
+	cp $(FLOW_RESULTS)/3_place.png $@
+
+# Clock trunk, trees, and repair with the port budgets of the built tree
+cts: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_clock.txt
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(FLOW_STAMPS)/cts.md5
+	@echo "flow: clock tree"
+	$(FLOW_ORFS) do-cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+	@grep -h "^clock_trunk:\|^cts_repair:" $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/4_1_cts.log
+
+# Check the tap spread and the port registers' skew, one session a corner
+CLOCK_REPORT = scripts/clock_report.tcl
+clock_report_run = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(CLOCK_REPORT)) RUN_LOG_NAME_STEM=$(2)_clock_$(3) \
+  CLOCK_REPORT_DB=$(abspath $(1)) CLOCK_REPORT_CORNER=$(3) CLOCK_REPORT_PARASITICS=$(4)
+
+$(FLOW_BUILD)/cts_clock.txt: $(FLOW_BUILD)/cts.odb $(CLOCK_REPORT)
+	@echo "flow: clock report after the tree"
+	@rm -f $@
+	$(call clock_report_run,$<,4_cts,slow,placement)
+	$(call clock_report_run,$<,4_cts,fast,placement)
+	@cat $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/4_cts_clock_{slow,fast}.log | grep "^clock_report:" > $@
+
+clock-report: $(FLOW_BUILD)/cts_clock.txt
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,154 @@
+# Clock tap and port register report
+
+# Settings
+set corner $::env(CLOCK_REPORT_CORNER)
+set database $::env(CLOCK_REPORT_DB)
+set parasitics [expr {[info exists ::env(CLOCK_REPORT_PARASITICS)] ? $::env(CLOCK_REPORT_PARASITICS) : "placement"}]
+set sdc_file [expr {[info exists ::env(CLOCK_REPORT_SDC)] ? $::env(CLOCK_REPORT_SDC) : $::env(MERIDIAN_SDC)}]
+set tap_limit 0.150
+set flop_limit 0.300
+set macro_limit 0.500
+puts "clock_report: corner $corner, database $database, parasitics $parasitics"
+
+# Load one corner
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $library
+}
+if {![file exists $database]} {
+  puts "clock_report: FAIL, no database $database"
+  exit 1
+}
+read_db $database
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $::env(LAYER_PARASITICS_FILE)
+switch -glob $parasitics {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  *.spef { read_spef -corner $corner $parasitics }
+  default {
+    puts "clock_report: FAIL, unknown parasitics $parasitics"
+    exit 1
+  }
+}
+
+# Find the rising-edge arrival at a pin, midway between early and late
+proc arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set failures 0
+
+# Measure the tap arrivals
+set tap_times {}
+foreach pin [get_pins clock_trunk_tap_*/X] {
+  set time [arrival $pin core_clk]
+  if {$time eq ""} {
+    puts "clock_report: FAIL, no clock arrival at [get_full_name $pin]"
+    incr failures
+    continue
+  }
+  dict set tap_times [get_full_name $pin] $time
+}
+if {[dict size $tap_times] != 8} {
+  puts "clock_report: FAIL, found [dict size $tap_times] timed taps of 8"
+  incr failures
+}
+if {[dict size $tap_times]} {
+  set times [dict values $tap_times]
+  set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  dict for {name time} $tap_times {
+    puts [format "clock_report: tap %s at %.3f ns" $name $time]
+  }
+  set verdict PASS
+  if {$corner eq "slow" && $spread > $tap_limit} {
+    set verdict FAIL
+    incr failures
+  }
+  puts [format "clock_report: tap spread %.3f ns at %s, limit %.3f ns at slow, %s" $spread $corner $tap_limit $verdict]
+}
+
+# Find the registers on the port paths
+set inputs [get_ports {lane_data* rd_ready}]
+set outputs [get_ports {trig_* ts_* rd_valid rd_data* rd_last}]
+set registers {}
+foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {[llength $cell]} {
+    dict set registers [get_full_name $cell] input
+  }
+}
+foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+  if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+    continue
+  }
+  dict set registers [get_full_name $cell] output
+}
+puts "clock_report: [dict size $registers] port registers"
+
+# Compare their clock arrival with the mean over all registers
+set mean [mean_clock_arrival core_clk]
+puts [format "clock_report: mean clock arrival %.3f ns at %s" $mean $corner]
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set worst 0.0
+set worst_name ""
+set missing 0
+set offsets {}
+dict for {name side} $registers {
+  if {![dict exists $clock_pins $name]} {
+    incr missing
+    continue
+  }
+  set time [arrival [dict get $clock_pins $name] core_clk]
+  if {$time eq ""} {
+    incr missing
+    continue
+  }
+  set offset [expr {$time - $mean}]
+  set limit [expr {[get_property [get_cells $name] is_macro] ? $macro_limit : $flop_limit}]
+  lappend offsets [list $offset $name $side $limit]
+}
+if {$missing} {
+  puts "clock_report: FAIL, $missing port registers without a core_clk arrival"
+  incr failures
+}
+set offsets [lsort -real -index 0 $offsets]
+foreach entry [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
+  lassign $entry offset name side limit
+  puts [format "clock_report: %s register %s at %+.3f ns from the mean" $side $name $offset]
+}
+set over 0
+foreach entry $offsets {
+  lassign $entry offset name side limit
+  if {abs($offset) > $limit} {
+    incr over
+  }
+}
+if {[llength $offsets]} {
+  set early [lindex $offsets 0 0]
+  set late [lindex $offsets end 0]
+  set verdict [expr {$over ? "FAIL" : "PASS"}]
+  puts [format "clock_report: port registers from %+.3f to %+.3f ns of the mean at %s, limit %.3f ns (%.3f at macros), %d over, %s" \
+    $early $late $corner $flop_limit $macro_limit $over $verdict]
+  incr failures $over
+} else {
+  puts "clock_report: FAIL, no port registers found"
+  incr failures
+}
+
+# Report the verdict
+if {$failures} {
+  puts "clock_report: FAIL at $corner"
+  exit 1
+}
+puts "clock_report: PASS at $corner"
