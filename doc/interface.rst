@@ -102,7 +102,7 @@ The lane searches every bit offset 0 to 39 of the previous and the current word 
 Word kinds
 ~~~~~~~~~~
 
-After alignment each word is decoded with running disparity. The disparity starts negative after reset and after a realign command.
+After alignment each word is decoded with running disparity. When a lane locks or moves its lock, the running disparity continues from the comma that confirmed the lock: ``0x17C`` leaves it positive and ``0x283`` leaves it negative. The locking marker also reseeds the descrambler.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ With the training check on (register TRAINING), the *n*-th data word after a mar
 Deskew
 ~~~~~~
 
-Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. A lane that shows a second marker before every lane has shown one, or a later marker that does not leave together with the others, sets ``deskew_error`` and the deskew waits for the next round of markers. Marker words leave a gap in the sample stream.
+Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. To acquire, the buffer restarts each lane's write position at its marker, and opens a round only on a marker that follows at least ``DESKEW_DEPTH`` words without one, so the markers of one lane must be at least ``DESKEW_DEPTH`` + skew words apart (2 ``DESKEW_DEPTH`` - 2 at the largest skew). Once the deskew is locked, the write and read positions run free and any marker spacing is accepted. A lane that shows a second marker before every lane has shown one, or a later marker that does not leave together with the others, sets ``deskew_error`` and the deskew waits for the next round of markers. Marker words leave a gap in the sample stream.
 
 Sample order
 ~~~~~~~~~~~~

@@ -40,6 +40,10 @@ module decimator (
   logic [8:0]   pair_sum [16];
   logic [10:0]  quad_total [8];
   logic [9:0]   quad_sum [8];
+  logic [11:0]  half_save_sum [2];
+  logic [11:0]  half_save_carry [2];
+  logic [11:0]  sum_half_save [2];
+  logic [11:0]  sum_half_carry [2];
   logic [10:0]  octet_sum [4];
   logic [12:0]  half_total [2];
   logic [11:0]  half_sum [2];
@@ -84,6 +88,16 @@ module decimator (
   logic [4:0]  tag_held_position;
   logic        tag_next;
   logic [4:0]  tag_next_position;
+
+  // Compress three vectors into a sum and a shifted carry
+  function automatic logic [23:0] carry_save(logic [11:0] first, logic [11:0] second,
+                                             logic [11:0] third);
+    logic [11:0] sum;
+    logic [11:0] carry;
+    sum = first ^ second ^ third;
+    carry = (first & second) | (first & third) | (second & third);
+    return {carry[10:0], 1'b0, sum};
+  endfunction
 
   // Decode the settings
   // Pass and any unknown mode run at ratio 1, and a shift above 8 is held at 8. The decoded copy
@@ -166,6 +180,35 @@ module decimator (
     assign quad_sum[j] = quad_total[j][9:0];
   end
 
+  // Add sixteen samples in carry-save form
+  // The carry-save rows of four quads are compressed to two vectors in this stage, so the next
+  // stage needs one adder for the sixteen-sample sum. The sum stays below 4096, so 12-bit vectors
+  // give it exactly.
+  for (genvar j = 0; j < 2; j++) begin : half_save
+    logic [11:0] row [8];
+    logic [23:0] first_left;
+    logic [23:0] first_right;
+    logic [23:0] second_left;
+    logic [23:0] second_right;
+    logic [23:0] third;
+    logic [23:0] fourth;
+
+    for (genvar k = 0; k < 4; k++) begin : operand
+      assign row[2*k] = 12'(quad[4*j+k].second_sum);
+      assign row[2*k+1] = 12'({quad[4*j+k].second_carry, 1'b0});
+    end
+
+    assign first_left = carry_save(row[0], row[1], row[2]);
+    assign first_right = carry_save(row[3], row[4], row[5]);
+    assign second_left = carry_save(first_left[11:0], first_left[23:12], first_right[11:0]);
+    assign second_right = carry_save(first_right[23:12], row[6], row[7]);
+    assign third = carry_save(second_left[11:0], second_left[23:12], second_right[11:0]);
+    assign fourth = carry_save(third[11:0], third[23:12], second_right[23:12]);
+
+    assign half_save_sum[j] = fourth[11:0];
+    assign half_save_carry[j] = fourth[23:12];
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sum_first <= 1'b0;
@@ -176,11 +219,17 @@ module decimator (
       for (int j = 0; j < 8; j++) begin
         sum_quad[j] <= '0;
       end
+      for (int j = 0; j < 2; j++) begin
+        sum_half_save[j] <= '0;
+        sum_half_carry[j] <= '0;
+      end
     end else begin
       sum_first <= input_first;
       sum_samples <= in_samples;
       sum_pair <= pair_sum;
       sum_quad <= quad_sum;
+      sum_half_save <= half_save_sum;
+      sum_half_carry <= half_save_carry;
     end
   end
 
@@ -195,35 +244,10 @@ module decimator (
   end
 
   // Add up 16 samples
-  // The four quad sums go through two carry-save rows and one adder, in parallel with the octet
-  // adders rather than behind them.
   for (genvar j = 0; j < 2; j++) begin : half
-    logic [9:0]  quad_a;
-    logic [9:0]  quad_b;
-    logic [9:0]  quad_c;
-    logic [10:0] quad_d;
-    logic [9:0]  first_sum;
-    logic [9:0]  first_carry;
-    logic [10:0] carry_in_row;
-    logic [10:0] second_sum;
-    logic [10:0] second_carry;
-
-    assign quad_a = sum_quad[4*j];
-    assign quad_b = sum_quad[4*j+1];
-    assign quad_c = sum_quad[4*j+2];
-    assign quad_d = {1'b0, sum_quad[4*j+3]};
-
-    assign first_sum = quad_a ^ quad_b ^ quad_c;
-    assign first_carry = (quad_a & quad_b) | (quad_a & quad_c) | (quad_b & quad_c);
-
-    assign carry_in_row = {first_carry, 1'b0};
-    assign second_sum = {1'b0, first_sum} ^ carry_in_row ^ quad_d;
-    assign second_carry = ({1'b0, first_sum} & carry_in_row) | ({1'b0, first_sum} & quad_d)
-                          | (carry_in_row & quad_d);
-
     prefix_adder #(.Width(12)) u_adder (
-      .augend  ({1'b0, second_sum}),
-      .addend  ({second_carry, 1'b0}),
+      .augend  (sum_half_save[j]),
+      .addend  (sum_half_carry[j]),
       .carry_in(1'b0),
       .sum     (half_total[j])
     );

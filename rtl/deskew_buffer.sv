@@ -21,35 +21,32 @@ module deskew_buffer #(
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
 
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic                     running;
-  logic                     data_write;
+  logic                     word_write;
+  logic                     marker_restart;
   logic [DEPTH-1:0]         entry_write;
   logic [32:0]              stored [DEPTH];
   logic [32:0]              selected;
 
-  // Report the marker that goes into entry 0 on this edge
-  assign marker_written = lane_marker;
+  // Restart at a marker only while the deskew is acquiring
+  // Once locked, the pointer runs free so that any marker period works.
+  assign word_write = lane_valid | lane_marker;
+  assign marker_restart = lane_marker & restart;
+  assign marker_written = marker_restart;
 
   // Pick the entry to write
-  assign data_write = lane_valid & running;
-
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      entry_write[entry] = lane_marker ? (entry == 0) : (data_write & (write_pointer == POINTER_WIDTH'(entry)));
+      entry_write[entry] = marker_restart ? (entry == 0) : (word_write & (write_pointer == POINTER_WIDTH'(entry)));
     end
   end
 
-  // Restart at each marker, then step per data word
+  // Step the write pointer per word
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      running <= 1'b0;
-    end else if (restart) begin
-      running <= 1'b0;
-    end else if (lane_marker) begin
+    end else if (marker_restart) begin
       write_pointer <= POINTER_WIDTH'(1);
-      running <= 1'b1;
-    end else if (data_write) begin
+    end else if (word_write) begin
       write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
     end
   end
@@ -90,7 +87,7 @@ module deskew_buffer #(
       read_data <= '0;
     end else begin
       read_marker <= selected[32];
-      read_valid <= running & ~selected[32];
+      read_valid <= ~selected[32];
       read_data <= selected[31:0];
     end
   end

@@ -36,7 +36,7 @@ module deskew_control #(
 
   // Open a round only after DEPTH cycles without a marker
   // Markers of one round lie closer together than that, so a restart in mid-round waits for the next round instead of pairing markers of two rounds.
-  // Once locked, the read pointer runs free and only the markers read out are checked.
+  // Once locked, every pointer runs free and only the markers read out are checked.
   assign quiet = quiet_count == LAST_ENTRY;
   assign accept = ~locked & ((|seen) | quiet);
 
@@ -101,13 +101,14 @@ module deskew_control #(
     end
   end
 
-  // Register the restart and the error pulse
+  // Restart the write pointers at markers until locked
+  assign restart = ~locked;
+
+  // Register the error pulse
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      restart <= 1'b0;
       deskew_error <= 1'b0;
     end else begin
-      restart <= clear;
       deskew_error <= error;
     end
   end

@@ -48,7 +48,8 @@ module lane_unit (
   );
 
   // Chain the four decoders through the running disparity
-  assign disparity_chain[0] = running_disparity;
+  // The locking marker sets the disparity by its own comma. Bit 0 is set only in 0x283, the form sent at RD+.
+  assign disparity_chain[0] = alignment_changed ? aligned_word[0] : running_disparity;
 
   for (genvar symbol_index = 0; symbol_index < 4; symbol_index++) begin : g_symbol
     symbol_decoder u_symbol_decoder (
@@ -109,16 +110,16 @@ module lane_unit (
     end
   end
 
-  // Restart the decoder state after each new alignment
+  // Carry the decoder state from word to word
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       running_disparity <= 1'b0;
       training_index <= '0;
       seeded <= 1'b0;
     end else begin
-      running_disparity <= disparity_chain[4] & ~alignment_changed;
+      running_disparity <= disparity_chain[4];
       training_index <= marker_word ? 6'd0 : training_index + 6'd1;
-      seeded <= ~alignment_changed & (marker_word | seeded);
+      seeded <= marker_word | (seeded & ~alignment_changed);
     end
   end
 

@@ -1,7 +1,7 @@
 // Meridian-ACQ top level
 
 module meridian_acq #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

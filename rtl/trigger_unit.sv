@@ -67,9 +67,10 @@ module trigger_unit (
   logic [31:0]  timestamp_word_count;
   logic [7:0]   crossing_sample;
   logic [7:0]   crossing_previous;
-  logic [7:0]   oriented_sample;
-  logic [7:0]   oriented_previous;
-  logic [7:0]   oriented_level;
+  logic [7:0]   rising_numerator;
+  logic [7:0]   rising_denominator;
+  logic [7:0]   falling_numerator;
+  logic [7:0]   falling_denominator;
   logic [7:0]   numerator;
   logic [7:0]   denominator;
   logic [7:0]   quotient;
@@ -321,18 +322,20 @@ module trigger_unit (
   end
 
   // Form numerator and denominator
-  // Inverting all three values turns a falling crossing into a rising one with the same fraction.
-  assign oriented_sample = crossing_sample ^ {8{trigger_falling}};
-  assign oriented_previous = crossing_previous ^ {8{trigger_falling}};
-  assign oriented_level = trigger_level ^ {8{trigger_falling}};
+  // Both slopes are subtracted and the slope register picks one at the end, which keeps it off
+  // the borrow chain. A falling crossing is the rising one with all three values inverted.
+  assign rising_numerator = crossing_sample - trigger_level;
+  assign rising_denominator = crossing_sample - crossing_previous;
+  assign falling_numerator = trigger_level - crossing_sample;
+  assign falling_denominator = crossing_previous - crossing_sample;
 
   always_ff @(posedge pipeline_clock or negedge reset_n) begin
     if (!reset_n) begin
       numerator <= '0;
       denominator <= '0;
     end else begin
-      numerator <= oriented_sample - oriented_level;
-      denominator <= oriented_sample - oriented_previous;
+      numerator <= trigger_falling ? falling_numerator : rising_numerator;
+      denominator <= trigger_falling ? falling_denominator : rising_denominator;
     end
   end
 
