@@ -59,3 +59,9 @@ $(SYNTH_DIR)/timing.rpt: $(SYNTH_DIR)/timing.sha
 -include flow/flow.mk
 
 FORCE:
+
+# Sign-off and CI
+-include signoff/signoff.mk
+
+# Own sign-off scripts
+-include signoff/own_checks.mk
