@@ -1,0 +1,47 @@
+# The project's own sign-off scripts
+
+OWN_DIR ?= $(BUILD)/own
+OWN_FLOW ?= $(or $(FLOW_BUILD),$(BUILD)/flow)
+OWN_FLOW_LOGS ?= $(or $(FLOW_WORK),$(abspath $(OWN_FLOW)))/logs/sky130hd/$(TOP)/base
+
+.PHONY: scan-shift stage-margins rc-correlation
+
+# Scan shift through every chain
+# The routed netlist is judged. SCAN_NETLIST=build/placed_check/meridian_acq.v judges the placed one,
+# which placed-check writes.
+SCAN_NETLIST ?= $(OWN_FLOW)/final.v
+SCAN_CHAINS ?= $(OWN_FLOW)/scan_chains.txt
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --top $(TOP) \
+	  --sram-model tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	  --clock-gate-model tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
+	  --work $(OWN_DIR)/scan_shift --threads $(THREADS)
+
+# Four-state reset check
+include tools/reset_check.mk
+
+# Setup margin of each stage
+# Each report is brought up to date first. A stage whose report cannot be made still gets its row,
+# and fails there as missing or older than its database.
+STAGE_REPORTS = $(SYNTH_DIR)/timing.rpt $(OWN_FLOW)/place_report.txt $(OWN_FLOW)/cts.odb $(OWN_FLOW)/route_report.txt
+
+stage-margins:
+	-@$(if $(STAGE_REPORTS),$(MAKE) --no-print-directory $(STAGE_REPORTS),true)
+	python3 scripts/stage_margins.py --sdc constraints/func.sdc \
+	  --synthesis $(SYNTH_DIR)/timing.rpt $(SYNTH_NETLIST) \
+	  --placement $(OWN_FLOW)/place_report.txt $(OWN_FLOW)/placed.odb \
+	  --clock-tree $(OWN_FLOW_LOGS)/4_1_cts.log $(OWN_FLOW)/cts.odb \
+	  --routing $(OWN_FLOW)/route_report.txt $(OWN_FLOW)/final.odb
+
+# Estimated against extracted parasitics on the routed block
+RC_CORRELATION_DEF ?= $(OWN_FLOW)/final.def
+
+rc-correlation:
+	python3 scripts/rc_correlation.py --def $(RC_CORRELATION_DEF) --sdc constraints/func.sdc \
+	  --layer-rc $(TECH_DIR)/layer_rc.tcl \
+	  --sram-lef $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  --sram-lib $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  --route-layers flow/route_layers.tcl \
+	  --rules $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	  --openroad $(or $(OPENROAD),openroad) --work $(OWN_DIR)/rc_correlation
