@@ -5,9 +5,8 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 # Hooks run inside a procedure, so the procedures below share these as globals
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
+set ::trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set block $::block
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_master [[ord::get_db] findMaster $trunk_cell]
 set core [$block getCoreArea]
 
 proc to_um {value} {
@@ -43,19 +42,21 @@ foreach inst [$block getInsts] {
 }
 set macro_clearance 30.0
 set trunk_y [expr {min($trunk_y, $macro_bottom - round($macro_clearance * $::dbu))}]
-set trunk_row ""
+
+# Find the full row at that height
+set ::trunk_row ""
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] <= $trunk_y && $trunk_y < [$box yMax] && [$box xMin] <= [$core xMin] + [$core dx] / 16} {
-    set trunk_row $row
+  if {[$box yMin] <= $trunk_y && $trunk_y < [$box yMax] && [$box dx] >= 0.9 * [$core dx]} {
+    set ::trunk_row $row
   }
 }
-if {$trunk_row eq ""} {
+if {$::trunk_row eq ""} {
   utl::error FLW 941 "clock_trunk: no full row at [format %.1f [to_um $trunk_y]] um"
 }
-set trunk_y [[$trunk_row getBBox] yMin]
-set site_width [[$trunk_row getSite] getWidth]
-puts [format "clock_trunk: trunk on the row at %.2f um" [to_um $trunk_y]]
+set ::trunk_y [[$::trunk_row getBBox] yMin]
+set ::site_width [[$::trunk_row getSite] getWidth]
+puts [format "clock_trunk: trunk on the row at %.2f um" [to_um $::trunk_y]]
 
 # Place a buffer centred on x in the trunk row
 proc place_trunk_buffer {name x} {
@@ -68,10 +69,6 @@ proc place_trunk_buffer {name x} {
   $inst setPlacementStatus PLACED
   return $inst
 }
-set ::trunk_master $trunk_master
-set ::trunk_row $trunk_row
-set ::trunk_y $trunk_y
-set ::site_width $site_width
 
 proc new_clock_net {name} {
   set net [odb::dbNet_create $::block $name]
@@ -81,12 +78,14 @@ proc new_clock_net {name} {
 
 # Build the binary trunk: middle, quarter points, eighth points, then one tap per eighth
 # Each level drives two buffers at equal distances to its left and right, so the wire lengths
-# of a level match and all eight taps sit four buffers from the port.
+# of a level match and all eight taps sit at the same depth from the port. A branch longer than
+# 600 um gets a repeater at its midpoint: the middle's two 1.07 mm branches alone left a slew
+# of 0.80 ns, over the limit of 0.75 ns.
+set longest_branch [expr {round(600.0 * $::dbu)}]
 set width [$core dx]
 set left_edge [$core xMin]
 set levels {middle quarter eighth tap}
 set root [place_trunk_buffer clock_trunk_middle [expr {$left_edge + $width / 2}]]
-[$root findITerm A] disconnect
 [$root findITerm A] connect $clock_net
 set drivers [list $root]
 set trunk_nets [list $clock_net]
@@ -105,10 +104,24 @@ for {set level 1} {$level < 4} {incr level} {
     set driver [lindex $drivers $index]
     set net [new_clock_net "[$driver getName]_out"]
     [$driver findITerm X] connect $net
-    foreach load [lrange $next [expr {2 * $index}] [expr {2 * $index + 1}]] {
-      [$load findITerm A] connect $net
-    }
     lappend trunk_nets $net
+    set driver_x [lindex [center $driver] 0]
+    foreach load [lrange $next [expr {2 * $index}] [expr {2 * $index + 1}]] {
+      set load_x [lindex [center $load] 0]
+      if {abs($load_x - $driver_x) <= $longest_branch} {
+        [$load findITerm A] connect $net
+        continue
+      }
+
+      # Repeat a long branch at its midpoint
+      set repeater [place_trunk_buffer "[$load getName]_repeater" [expr {($driver_x + $load_x) / 2}]]
+      lappend trunk_buffers $repeater
+      [$repeater findITerm A] connect $net
+      set branch [new_clock_net "[$repeater getName]_out"]
+      [$repeater findITerm X] connect $branch
+      [$load findITerm A] connect $branch
+      lappend trunk_nets $branch
+    }
   }
   set drivers $next
 }
@@ -135,7 +148,10 @@ foreach inst $trunk_buffers {
 }
 
 # Report the branch lengths of each level
-foreach driver [lrange $trunk_buffers 0 6] {
+foreach driver $trunk_buffers {
+  if {[string match clock_trunk_tap_* [$driver getName]]} {
+    continue
+  }
   lassign [center $driver] driver_x driver_y
   set lengths {}
   foreach iterm [[[$driver findITerm X] getNet] getITerms] {
@@ -171,6 +187,9 @@ if {[llength [$clock_net getITerms]] != 1} {
 }
 
 # Keep the trunk as built
+# The tree step then builds below the taps and balances the branches behind the clock gates
+# with the rest. Handing it the tap and gated nets by name (-clk_nets) leaves the gated branches
+# unbalanced, which spread the registers' clock arrival over 3.2 ns at the slow corner.
 foreach inst $trunk_buffers {
   set_dont_touch [$inst getName]
 }
@@ -185,32 +204,12 @@ foreach net $trunk_nets {
 }
 puts "clock_trunk: [llength $trunk_buffers] buffers, [llength $trunk_nets] trunk nets with rule clock_trunk"
 
-# Collect the nets behind clock gates
-# The tree builder gives a tree only to the nets it is handed, so each gated net is listed too.
-proc gated_nets {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set gclk [[$iterm getInst] findITerm GCLK]
-    if {$gclk ne "NULL" && [$gclk getNet] ne "NULL"} {
-      lappend found [$gclk getNet]
-      lappend found {*}[gated_nets [$gclk getNet]]
-    }
-  }
-  return $found
+# Leave the port budgets out of the tree step
+# Before the tree they count from the ideal clock edge, some 5 ns ahead of the registers'
+# clock, and the tree builder skewed the port registers by up to 0.45 ns to meet them. The
+# repair step reads the constraints again, with the budgets counting from the built tree.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs -no_clocks]
+  unset_output_delay -clock $clock [all_outputs]
 }
-set ring_net [[$block findBTerm ring_clk] getNet]
-set tree_nets [concat $tap_nets [list $ring_net]]
-set gated {}
-foreach net $tree_nets {
-  lappend gated {*}[gated_nets $net]
-}
-puts "clock_trunk: [llength $gated] gated clock nets"
-
-# Hand the tap, ring and gated nets to the tree step
-# Their names exist only once the trunk is built, so the hook sets the tree's arguments itself.
-set tree_names [lmap net [concat $tree_nets $gated] { $net getName }]
-set ::env(CTS_ARGS) [list -clk_nets $tree_names -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable \
-  -repair_clock_nets]
+puts "clock_trunk: port delays set aside for the tree step"

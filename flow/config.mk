@@ -41,16 +41,21 @@ export MAX_ROUTING_LAYER = met5
 
 ## Place
 # Cells take about a seventh of the area beside the macros, and a target density of 0.5 keeps
-# the datapath compact. The routability mode stays off and the route layer adjustments wait for
-# the route stage, because together they inflate the cells of a flat block and overfill the rest.
+# the datapath compact. A site of padding on each side of every cell in global placement thins
+# the pins in the middle of the south band, where global routing fell 2,290 tracks short on met1
+# and met2 without it. A lower density of 0.4 spread the band but stretched the reset tree, and
+# placement missed its margin by 3 ns. The routability mode stays off and the route layer
+# adjustments wait for the route stage, because together they inflate the cells of a flat block
+# and overfill the rest.
 export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(MERIDIAN_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(MERIDIAN_FLOW)/tie_padding.tcl
 
 ## Clock tree
-# The hook builds the core clock trunk and hands the tap, ring and gated nets to the tree step.
+# The hook builds the core clock trunk, and the tree step builds the trees below its taps.
 # Repair waits for the constraints to be read again with the tree built, so that the port
 # budgets count from the mean clock arrival.
 export CTS_BUF_LIST
@@ -62,3 +67,8 @@ export HOLD_SLACK_MARGIN = 0.1
 
 ## Route
 export PRE_GLOBAL_ROUTE_TCL = $(MERIDIAN_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MERIDIAN_FLOW)/route_repair.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+## Finish
+export USE_FILL = 1

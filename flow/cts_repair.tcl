@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(MERIDIAN_SDC)
 estimate_parasitics -placement
+
+# Balance the taps' trees
+source [file join [file dirname [info script]] clock_balance.tcl]
 puts [format "cts_repair: before repair, setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 

@@ -30,7 +30,8 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: floorplan place placed-def placed-picture place-report cts clock-report flow-clean FORCE
+.PHONY: floorplan place placed-def placed-picture place-report cts clock-report grt route finish \
+  routed-picture route-report eco flow-clean FORCE
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/placed.odb
@@ -48,7 +49,13 @@ $(FLOW_STAMPS)/place.md5: FORCE
 	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,scan_stitch.tcl tie_padding.tcl),$(call flow_settings,Place))
 
 $(FLOW_STAMPS)/cts.md5: FORCE
-	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl cts_repair.tcl tie_padding.tcl),$(call flow_settings,Clock))
+	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl tie_padding.tcl),$(call flow_settings,Clock))
+
+$(FLOW_STAMPS)/route.md5: FORCE
+	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,route_layers.tcl route_repair.tcl clock_balance.tcl tie_padding.tcl),$(call flow_settings,Route))
+
+$(FLOW_STAMPS)/finish.md5: FORCE
+	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,fill_layers.py gds_final.py),$(call flow_settings,Finish))
 
 $(FLOW_STAMPS)/report.md5: FORCE
 	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,place_report.tcl route_layers.tcl picture.tcl),true)
@@ -96,7 +103,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(FLOW_STAMPS)/cts.md5
 	@echo "flow: clock tree"
 	$(FLOW_ORFS) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
-	@grep -h "^clock_trunk:\|^cts_repair:" $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/4_1_cts.log
+	@grep -h "^clock_trunk:\|^clock_balance: [^r]\|^cts_repair:" $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/4_1_cts.log
 
 # Check the tap spread and the port registers' skew, one session a corner
 CLOCK_REPORT = scripts/clock_report.tcl
@@ -111,6 +118,78 @@ $(FLOW_BUILD)/cts_clock.txt: $(FLOW_BUILD)/cts.odb $(CLOCK_REPORT)
 	@cat $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/4_cts_clock_{slow,fast}.log | grep "^clock_report:" > $@
 
 clock-report: $(FLOW_BUILD)/cts_clock.txt
+
+# Global route with timing repair and antenna repair
+grt: $(FLOW_BUILD)/grt.odb
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(FLOW_STAMPS)/route.md5
+	@echo "flow: global route"
+	$(FLOW_ORFS) do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@
+
+# Detailed route and fill cells
+route: $(FLOW_BUILD)/route.odb
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb
+	@echo "flow: detailed route"
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+# Metal fill, the final database and the hand-off views
+# The GDS takes a KLayout technology whose layer map names the kit's fill layers. No SPEF is
+# written, because sign-off extracts its own.
+FLOW_FILL_TECH = $(FLOW_BUILD)/klayout_fill.lyt
+FLOW_FINAL = $(addprefix $(FLOW_BUILD)/final.,odb def v sdc gds)
+finish: $(FLOW_FINAL)
+
+$(FLOW_FILL_TECH): $(FLOW_SOURCE)/fill_layers.py $(FLOW_STAMPS)/finish.md5
+	python3 $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
+
+$(FLOW_FINAL) &: $(FLOW_BUILD)/route.odb $(FLOW_FILL_TECH) $(FLOW_STAMPS)/finish.md5
+	@echo "flow: fill and final views"
+	$(FLOW_ORFS) KLAYOUT_TECH_FILE=$(abspath $(FLOW_FILL_TECH)) RCX_RULES= \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	klayout -zz -r $(FLOW_SOURCE)/gds_final.py -rd gds=$(FLOW_RESULTS)/6_final.gds
+	for view in odb def v sdc gds; do cp $(FLOW_RESULTS)/6_final.$$view $(FLOW_BUILD)/final.$$view; done
+
+# Time both corners on extracted wires, and count violations
+route-report: $(FLOW_BUILD)/route_report.txt
+
+$(FLOW_BUILD)/route_report.txt: $(FLOW_BUILD)/final.odb $(FLOW_SOURCE)/route_report.tcl
+	@echo "flow: routed design report"
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/route_report.tcl) RUN_LOG_NAME_STEM=6_route_report
+	cp $(FLOW_WORK)/reports/sky130hd/meridian_acq/base/6_route_report.txt $@
+
+# Check the clock of the routed design on its extracted wires
+$(FLOW_BUILD)/final_clock.txt: $(FLOW_BUILD)/route_report.txt $(CLOCK_REPORT)
+	@echo "flow: clock report of the routed design"
+	@rm -f $@
+	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,slow,$(FLOW_RESULTS)/6_final_slow.spef)
+	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,fast,$(FLOW_RESULTS)/6_final_fast.spef)
+	@cat $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/6_final_clock_{slow,fast}.log | grep "^clock_report:" > $@
+
+route-report: $(FLOW_BUILD)/final_clock.txt
+
+# Draw the routed design
+routed-picture: $(FLOW_BUILD)/routed.png
+
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/routed_picture.tcl
+	@echo "flow: routed picture"
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
+	  RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/routed_picture.tcl) RUN_LOG_NAME_STEM=6_routed_picture
+	cp $(FLOW_RESULTS)/6_final.png $@
+
+# Repair the routed design in one scripted round, on request
+# ECO_SPEF_DIR names sign-off's parasitics folder (CORNER.spef); the flow's extraction serves otherwise.
+ECO_SPEF_DIR ?=
+eco: $(FLOW_BUILD)/eco.odb
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(FLOW_SOURCE)/eco.tcl
+	@echo "flow: ECO round"
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	  $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
+	@grep -h "^eco:" $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/7_eco.log
+	cp $(FLOW_RESULTS)/7_eco.odb $@
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

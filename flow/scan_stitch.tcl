@@ -38,16 +38,11 @@ if {$scan_count != [llength $core_flops] + [llength $ring_flops]} {
 puts "scan_stitch: [llength $core_flops] core flops, [llength $ring_flops] ring flops"
 
 # Find synchronizer first stages
-# A first stage drives only the data pin of its second stage, and is never a chain's last flop.
+# Every synchronizer wrapper names its first flop u_first. Match the name alone, because a
+# repair buffer or an earlier stitch can give its output more than one load.
 set ::first_stage {}
 foreach inst [concat $core_flops $ring_flops] {
-  if {![string match *u_first [$inst getName]]} {
-    continue
-  }
-  set loads [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {
-    expr {[$iterm isOutputSignal] ? [continue] : $iterm}
-  }]
-  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+  if {[string match *u_first [$inst getName]]} {
     dict set ::first_stage $inst 1
   }
 }
@@ -82,15 +77,24 @@ proc order_chain {flops} {
   return $ordered
 }
 
-# Move a first stage away from the chain's end
+# Choose a chain's last flop
+# The last flop drives scan_out in functional mode too, so it must be a flop that the reset
+# clears (scan_out is then known after reset) and never a synchronizer's first stage.
+proc good_tail {inst} {
+  if {[dict exists $::first_stage $inst]} {
+    return 0
+  }
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
+
 proc fix_tail {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![dict exists $::first_stage [lindex $chain $index]]} {
+    if {[good_tail [lindex $chain $index]]} {
       break
     }
   }
   if {$index < 0} {
-    utl::error FLW 922 "scan_stitch: chain holds only synchronizer first stages"
+    utl::error FLW 922 "scan_stitch: chain holds no flop with reset that may end it"
   }
   set tail [lindex $chain $index]
   concat [lreplace $chain $index $index] [list $tail]

@@ -1,3 +1,12 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 001,synthesis,+2.673,0,,,,2707043,depth 8; first full RTL; timed without wires at ss
 001,synthesis,+0.104,0,,,,2717228,depth 4 after timing fixes; synthesis wire estimate
+002,cts,+0.736,0,+0.100,,,,"taps by name (-clk_nets); port registers -1.554 to +0.316 ns at ss; clock report FAIL"
+002,cts,+1.336,0,+0.100,,,,"whole-network tree, taps balanced by pads; tap spread 0.009 ns; port registers -0.157 to +0.119 ns at ss"
+003,grt,,,,2290,,,"density 0.5; adjustments 0.45/0.35/0.10; crossbar area"
+003,grt,,,,2,,,"density 0.5, one site of padding; adjustments 0.20/0.20/0; none over the tracks"
+004,route,+0.544,0,+0.070,0,0,2944220,"extracted; 11 slew violations (SRAM data pins, trunk)"
+004,route,+1.050,0,+0.096,2,0,2923703,"extracted; 0 antenna and 0 limit violations; port registers -0.169 to +0.159 ns at ss"
+005,eco,+1.084,0,+0.161,,0,,"hold margin 0.12 ns: 1131 hold buffers, 2319 nets routed again"
+004,route,+0.903,0,+0.069,2,0,2923653,"after the scan stitch change; 0 antenna and 0 limit violations; port registers -0.192 to +0.101 ns at ss"
+004,route,+1.390,0,+0.118,0,0,2881495,"40,342-cell netlist; 0 antenna and 0 limit violations; placement WNS +1.238; port registers -0.186 to +0.157 ns at ss"

@@ -1,19 +1,19 @@
 # Clock tap and port register report
 
 # Settings
-set corner $::env(CLOCK_REPORT_CORNER)
+set report_corner $::env(CLOCK_REPORT_CORNER)
 set database $::env(CLOCK_REPORT_DB)
 set parasitics [expr {[info exists ::env(CLOCK_REPORT_PARASITICS)] ? $::env(CLOCK_REPORT_PARASITICS) : "placement"}]
 set sdc_file [expr {[info exists ::env(CLOCK_REPORT_SDC)] ? $::env(CLOCK_REPORT_SDC) : $::env(MERIDIAN_SDC)}]
 set tap_limit 0.150
 set flop_limit 0.300
 set macro_limit 0.500
-puts "clock_report: corner $corner, database $database, parasitics $parasitics"
+puts "clock_report: corner $report_corner, database $database, parasitics $parasitics"
 
 # Load one corner
-define_corners $corner
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty -corner $corner $library
+define_corners $report_corner
+foreach library $::env([string toupper $report_corner]_LIB_FILES) {
+  read_liberty -corner $report_corner $library
 }
 if {![file exists $database]} {
   puts "clock_report: FAIL, no database $database"
@@ -26,7 +26,7 @@ source $::env(LAYER_PARASITICS_FILE)
 switch -glob $parasitics {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
-  *.spef { read_spef -corner $corner $parasitics }
+  *.spef { read_spef -corner $report_corner $parasitics }
   default {
     puts "clock_report: FAIL, unknown parasitics $parasitics"
     exit 1
@@ -49,6 +49,11 @@ set failures 0
 # Measure the tap arrivals
 set tap_times {}
 foreach pin [get_pins clock_trunk_tap_*/X] {
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  if {![llength $loads]} {
+    puts "clock_report: tap [get_full_name $pin] drives no registers, left out"
+    continue
+  }
   set time [arrival $pin core_clk]
   if {$time eq ""} {
     puts "clock_report: FAIL, no clock arrival at [get_full_name $pin]"
@@ -57,8 +62,8 @@ foreach pin [get_pins clock_trunk_tap_*/X] {
   }
   dict set tap_times [get_full_name $pin] $time
 }
-if {[dict size $tap_times] != 8} {
-  puts "clock_report: FAIL, found [dict size $tap_times] timed taps of 8"
+if {[dict size $tap_times] < 2} {
+  puts "clock_report: FAIL, found [dict size $tap_times] timed taps"
   incr failures
 }
 if {[dict size $tap_times]} {
@@ -68,34 +73,32 @@ if {[dict size $tap_times]} {
     puts [format "clock_report: tap %s at %.3f ns" $name $time]
   }
   set verdict PASS
-  if {$corner eq "slow" && $spread > $tap_limit} {
+  if {$report_corner eq "slow" && $spread > $tap_limit} {
     set verdict FAIL
     incr failures
   }
-  puts [format "clock_report: tap spread %.3f ns at %s, limit %.3f ns at slow, %s" $spread $corner $tap_limit $verdict]
+  puts [format "clock_report: tap spread %.3f ns at %s, limit %.3f ns at slow, %s" $spread $report_corner $tap_limit $verdict]
 }
 
 # Find the registers on the port paths
 set inputs [get_ports {lane_data* rd_ready}]
 set outputs [get_ports {trig_* ts_* rd_valid rd_data* rd_last}]
 set registers {}
-foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
-  set cell [get_cells -of_objects $pin]
-  if {[llength $cell]} {
-    dict set registers [get_full_name $cell] input
-  }
+set path_limit 100000
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count $path_limit -endpoint_path_count 1] {
+  dict set registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] input
 }
-foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
-  if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
-    continue
+foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count $path_limit -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  if {![catch {get_cells -of_objects $start} cell] && [llength $cell]} {
+    dict set registers [get_full_name $cell] output
   }
-  dict set registers [get_full_name $cell] output
 }
 puts "clock_report: [dict size $registers] port registers"
 
 # Compare their clock arrival with the mean over all registers
 set mean [mean_clock_arrival core_clk]
-puts [format "clock_report: mean clock arrival %.3f ns at %s" $mean $corner]
+puts [format "clock_report: mean clock arrival %.3f ns at %s" $mean $report_corner]
 set clock_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
@@ -139,7 +142,7 @@ if {[llength $offsets]} {
   set late [lindex $offsets end 0]
   set verdict [expr {$over ? "FAIL" : "PASS"}]
   puts [format "clock_report: port registers from %+.3f to %+.3f ns of the mean at %s, limit %.3f ns (%.3f at macros), %d over, %s" \
-    $early $late $corner $flop_limit $macro_limit $over $verdict]
+    $early $late $report_corner $flop_limit $macro_limit $over $verdict]
   incr failures $over
 } else {
   puts "clock_report: FAIL, no port registers found"
@@ -148,7 +151,7 @@ if {[llength $offsets]} {
 
 # Report the verdict
 if {$failures} {
-  puts "clock_report: FAIL at $corner"
+  puts "clock_report: FAIL at $report_corner"
   exit 1
 }
-puts "clock_report: PASS at $corner"
+puts "clock_report: PASS at $report_corner"

@@ -1,0 +1,131 @@
+# Routed design ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+
+# Read the parasitics of each corner
+# Sign-off's extraction is taken where it exists, else the flow's of the routed design.
+foreach corner {slow fast} {
+  set spef ""
+  foreach candidate [list [expr {[info exists ::env(ECO_SPEF_DIR)] ? "$::env(ECO_SPEF_DIR)/$corner.spef" : ""}] \
+    $::env(RESULTS_DIR)/6_final_$corner.spef] {
+    if {$candidate ne "" && [file exists $candidate]} {
+      set spef $candidate
+      break
+    }
+  }
+  if {$spef eq ""} {
+    utl::error FLW 951 "eco: no parasitics for corner $corner"
+  }
+  read_spef -corner $corner $spef
+  puts "eco: $corner parasitics from $spef"
+}
+
+# Report the starting point
+proc eco_status {label} {
+  tee -variable limits -quiet { report_check_types -max_slew -max_capacitance -violators }
+  set count [regexp -all -line {VIOLATED} $limits]
+  puts [format "eco: %s, setup WNS %.3f ns at slow, hold WNS %.3f ns at fast, %d limit violations" \
+    $label [worst_slack -max -corner slow] [worst_slack -min -corner fast] $count]
+  return $count
+}
+set limit_count [eco_status "before"]
+set needed [expr {[worst_slack -max -corner slow] < $setup_margin || [worst_slack -min -corner fast] < $hold_margin \
+  || $limit_count > 0}]
+if {!$needed} {
+  puts "eco: nothing to repair at setup margin $setup_margin ns and hold margin $hold_margin ns"
+}
+
+# Record the cells as they stand
+remove_fillers
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Repair on the extracted parasitics
+global_route -start_incremental
+if {$needed} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  # Repair the slew of the hold cells' wires
+  repair_design
+}
+
+# Legalise only new and resized cells
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+    && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+source [file join [file dirname [info script]] tie_padding.tcl]
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every net at a changed cell
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+    && [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed new, resized or moved cells, [dict size $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental
+if {[dict size $touched]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+}
+
+# Fill the rows and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the database of the round
+orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+write_def $::env(RESULTS_DIR)/7_eco.def
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
+
+# Report the result on the routed wires
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+foreach {corner rc_set} {slow max fast min} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $rules.$rc_set.calibre
+  write_spef $::env(RESULTS_DIR)/7_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_$corner.spef
+}
+eco_status "after"
+tee -variable antennas -quiet { check_antennas }
+puts "eco: [lindex [regexp -inline {\d+ net violations} $antennas] 0] after the round"

@@ -1,0 +1,35 @@
+# Repairs after global route
+
+source [file join [file dirname [info script]] tie_padding.tcl]
+
+# Balance the taps' trees again on the global routes
+# Balanced on placement estimates alone, the taps' mean clock arrival drew 0.44 ns apart once the
+# clock wires were routed and extracted.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set balance_parasitics global_routing
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Repair the slew and load that hold repair left
+# Delay cells that hold repair put far from the SRAMs drove their data pins with slews of up to
+# 1.9 ns, against the limit of 0.75 ns.
+repair_design
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "route_repair: setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+# Repair antennas with a margin below the allowed ratios
+# The SRAM pins carry an antenna gate area only in the run-time copy of their LEF, so the nets
+# into the macros are repaired as well.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Report what is left on the global routes
+check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antennas.log
