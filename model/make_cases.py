@@ -305,6 +305,15 @@ def make_trigger():
         [0x7B] * 31 + [0x7B],
         [0x80] * 32,
     ])
+    # Sweep every arm and fire pair through the prefix, entering each word disarmed
+    sweep = []
+    for arm_position in range(31):
+        for fire_position in range(arm_position + 1, 32):
+            samples = [0x7D] * 32
+            samples[arm_position] = 0x10
+            samples[fire_position] = 0xC0
+            sweep.append(samples)
+    case.words(sweep)
     case.noise(300, 0x51, 0x00, 0xFF)
     case.noise(200, 0x52, 0x70, 0x90)
     # Check falling edges
@@ -519,6 +528,16 @@ def make_readout():
     case.noise(3500, 0xA5, 0x00, 0x7B)
     case.readout(record, READY_HIGH, budget=1200)
     case.noise(1200, 0xA6, 0x00, 0x7B)
+    # Record once both word counters have carried into their third byte
+    case.noise(66000 - case.position, 0xA7, 0x00, 0x7B)
+    case.settle(high=0x7B)
+    target = case.position + 80
+    record = case.arm(config, target)
+    case.noise(target + 40 - case.position, 0xA8, 0x00, 0x7B)
+    case.words([edge_word(0x30, 0xC0, 26)])
+    case.noise(100, 0xA9, 0x00, 0x7B)
+    case.readout(record, READY_HIGH, budget=1200)
+    case.noise(1200, 0xAA, 0x00, 0x7B)
     case.params[18] = case.position
     return case
 

@@ -262,6 +262,7 @@ module meridian_acq_tb;
   logic [39:0] slipped_previous [8];
   int inject_kind = 0;
   int inject_lane = 0;
+  int inject_symbol_index = 1;
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
@@ -303,9 +304,11 @@ module meridian_acq_tb;
       lane_state = scrambler[k];
       for (int d = 15; d > 0; d--)
         encoded_history[k][d] = encoded_history[k][d - 1];
-      if (send_marker)
+      if (send_marker && inject_kind == 6 && inject_lane == k)
+        encoded = encode_flipped_marker(8'(k), lane_negative, lane_state);
+      else if (send_marker)
         encoded = encode_marker(8'(k), lane_negative, lane_state);
-      else if (inject_kind != 0 && inject_lane == k)
+      else if (inject_kind != 0 && inject_kind != 6 && inject_lane == k)
         encoded = inject(k, word[32*k +: 32], lane_negative, lane_state);
       else
         encoded = encode_data(word[32*k +: 32], lane_negative, lane_state);
@@ -313,7 +316,7 @@ module meridian_acq_tb;
       scrambler[k] = lane_state;
       encoded_history[k][0] = encoded;
     end
-    if (!send_marker && inject_kind != 0)
+    if (inject_kind != 0 && send_marker == (inject_kind == 6))
       inject_kind = 0;
     since_marker++;
     for (int k = 0; k < 8; k++) begin
@@ -322,7 +325,8 @@ module meridian_acq_tb;
     end
   end
 
-  // Lane error injection: 1 training byte, 2 invalid code, 3 wrong disparity, 4 comma in symbol 2, 5 lone marker
+  // Lane error injection: 1 training byte, 2 invalid code, 3 wrong disparity, 4 comma in symbol 2, 5 lone marker,
+  // 6 marker comma of the wrong disparity
   function automatic logic [39:0] inject(input int lane, input logic [31:0] bytes, inout logic lane_negative,
                                          inout logic [15:0] lane_state);
     case (inject_kind)
@@ -339,10 +343,10 @@ module meridian_acq_tb;
     for (int j = 0; j < 4; j++) begin
       logic [7:0] value;
       value = bytes[8*j +: 8] ^ scramble_key(lane_state);
-      if (j == 1 && kind == 2) begin
+      if (j == inject_symbol_index && kind == 2) begin
         word[10*j +: 10] = lane_negative ? 10'h08F : 10'h370;
         lane_negative = symbol_negative(word[10*j +: 10], lane_negative);
-      end else if (j == 1 && kind == 3) begin
+      end else if (j == inject_symbol_index && kind == 3) begin
         word[10*j +: 10] = lane_negative ? 10'h346 : 10'h0B9;
         lane_negative = symbol_negative(word[10*j +: 10], lane_negative);
       end else if (j == 2 && kind == 4) begin
@@ -352,6 +356,19 @@ module meridian_acq_tb;
         word[10*j +: 10] = encode_symbol(value, lane_negative);
       end
     end
+    return word;
+  endfunction
+
+  // Send the comma in the form of the other disparity and carry on from what it implies
+  function automatic logic [39:0] encode_flipped_marker(input logic [7:0] lane, inout logic lane_negative,
+                                                        inout logic [15:0] lane_state);
+    logic [39:0] word;
+    word[9:0] = lane_negative ? COMMA_POSITIVE : COMMA_NEGATIVE;
+    lane_negative = symbol_negative(word[9:0], lane_negative);
+    word[19:10] = encode_symbol(lane, lane_negative);
+    word[29:20] = encode_symbol(8'h00, lane_negative);
+    word[39:30] = encode_symbol(8'h00, lane_negative);
+    lane_state = 16'hFFFF;
     return word;
   endfunction
 
@@ -641,10 +658,13 @@ module meridian_acq_tb;
     fail("command_busy stayed high");
   endtask
 
+  logic [31:0] status_seen = '0;
+
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input int tries, input string what);
     logic [31:0] value;
     for (int i = 0; i < tries; i++) begin
       ring_read(STATUS, value);
+      status_seen = value;
       if ((value & mask) == expected)
         return;
     end
@@ -729,7 +749,9 @@ module meridian_acq_tb;
     ring_read(DESCRIPTOR2, word2);
   endtask
 
+  // Every caller has just read STATUS, so an accepted read must leave read_refused as it found it
   task automatic run_readout(input int mode);
+    logic refused_before = status_seen[18];
     read_received = 0;
     read_mode = mode;
     low_cycles = 0;
@@ -743,6 +765,8 @@ module meridian_acq_tb;
     reading = 0;
     read_mode = READY_HIGH;
     wait_status(32'h80, 32'h0, 10, "readout_active to clear");
+    if (!refused_before && status_seen[18])
+      fail("read_refused set by a read command that was accepted");
   endtask
 
   // The arm crosses into the core domain, so record word 0 is found from DESCRIPTOR2. The case file holds
@@ -1202,6 +1226,11 @@ module meridian_acq_tb;
     inject_error(2, 5, 32'h0000_20FF);
     inject_error(3, 6, 32'h0040_00FF);
     inject_error(4, 1, 32'h0000_02FF);
+    inject_error(2, 2, 32'h0000_04FF, 2);
+    inject_error(2, 0, 32'h0000_01FF, 0);
+    inject_error(2, 7, 32'h0000_80FF, 3);
+    inject_error(6, 7, 32'h0080_00FF);
+    inject_error(6, 4, 32'h0010_00FF);
     $display("%t lone marker on one lane", $realtime);
     inject_kind = 5;
     inject_lane = 3;
@@ -1212,10 +1241,14 @@ module meridian_acq_tb;
     read_check(LANE_STATUS, 32'hFFFF_FFFF, 32'h0000_00FF);
   endtask
 
-  task automatic inject_error(input int kind, input int lane, input logic [31:0] expected);
-    $display("%t error kind %0d on lane %0d", $realtime, kind, lane);
+  task automatic inject_error(input int kind, input int lane, input logic [31:0] expected, input int symbol = 1);
+    if (kind == 2 || kind == 3)
+      $display("%t error kind %0d on lane %0d symbol %0d", $realtime, kind, lane, symbol);
+    else
+      $display("%t error kind %0d on lane %0d", $realtime, kind, lane);
     while (since_marker % marker_period < 4 || since_marker % marker_period > marker_period - 4)
       @(negedge core_clk);
+    inject_symbol_index = symbol;
     inject_lane = lane;
     inject_kind = kind;
     core_cycles(60);
