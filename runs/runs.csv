@@ -10,3 +10,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 005,eco,+1.084,0,+0.161,,0,,"hold margin 0.12 ns: 1131 hold buffers, 2319 nets routed again"
 004,route,+0.903,0,+0.069,2,0,2923653,"after the scan stitch change; 0 antenna and 0 limit violations; port registers -0.192 to +0.101 ns at ss"
 004,route,+1.390,0,+0.118,0,0,2881495,"40,342-cell netlist; 0 antenna and 0 limit violations; placement WNS +1.238; port registers -0.186 to +0.157 ns at ss"
+006,rc,,,,,,,"flow's global-route estimate, two neighbours: 451 of 500 nets outside 10% (median +28.4%), 62 of 100 paths outside 5% (median +5.5%)"
+006,rc,,,,,0,,"one neighbour, block rebuilt: 234 of 500 nets outside 10% (median -1.9%), 0 of 100 paths outside 5% (median +0.5%, worst +2.7%)"

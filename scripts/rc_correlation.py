@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
 # Correlation of the layer RC estimate with extraction
+#
+# The estimate is the flow's own, estimate_parasitics -global_routing on the global route stage whose
+# guides the router follows, so that the figures measure the layer and via RC and not a second global
+# route. It is compared net by net and path by path with OpenRCX on the routed block.
 
 import argparse
 import csv
@@ -16,6 +20,7 @@ import numpy
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 CAP_LIMIT = 0.10
 DELAY_LIMIT = 0.05
+MISMATCH_LIMIT = 100
 
 
 def say(text):
@@ -30,7 +35,10 @@ def fail(text):
 # Routed length of every net on each layer, in um
 def routed_lengths(def_file):
     lengths = {}
+    classes = {}
+    macros = set()
     scale = None
+    in_components = False
     in_nets = False
     name = None
     statement = []
@@ -58,6 +66,15 @@ def routed_lengths(def_file):
                 if match:
                     scale = float(match.group(1))
                 continue
+            if line.startswith("COMPONENTS "):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                in_components = False
+            if in_components:
+                match = re.match(r"\s*-\s+(\S+)\s+sky130_sram_", line)
+                if match:
+                    macros.add(match.group(1))
+                continue
             if not in_nets:
                 in_nets = line.startswith("NETS ")
                 continue
@@ -73,10 +90,13 @@ def routed_lengths(def_file):
                 text = " ".join(statement)
                 if not re.search(r"\+ USE (POWER|GROUND)", text):
                     lengths[name] = {layer: value / scale for layer, value in finish(statement).items()}
+                    instances = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", text.split("+")[0])
+                    classes[name] = {"clock": bool(re.search(r"\+ USE CLOCK", text)),
+                                     "sram": any(instance in macros for instance in instances)}
                 name = None
     if scale is None or not lengths:
         fail(f"no routed nets read from {def_file}")
-    return lengths
+    return lengths, classes
 
 
 def layer_rc(path):
@@ -104,62 +124,93 @@ def histogram(errors, limit):
     return "\n".join(f"    {label:>16}  {count:5d}" for label, count in zip(labels, counts))
 
 
-def session(args, work):
-    for old in ["nets.csv", "paths.csv", "extracted.spef", "global_route_lengths.txt"]:
-        (work / old).unlink(missing_ok=True)
-    environment = dict(os.environ, RC_DEF=str(Path(args.def_file).resolve()), RC_SDC=str(Path(args.sdc).resolve()),
-                       RC_LAYER_RC=str(Path(args.layer_rc).resolve()), RC_SRAM_LEF=str(Path(args.sram_lef).resolve()),
-                       RC_SRAM_LIB=str(Path(args.sram_lib).resolve()), RC_RULES=str(Path(args.rules).resolve()),
-                       RC_ROUTE_LAYERS=str(Path(args.route_layers).resolve()), RC_NETS=str(work / "longest_nets.txt"),
-                       RC_PATHS=str(args.paths), RC_OUT=str(work))
-    environment.setdefault("MIN_ROUTING_LAYER", "met1")
-    environment.setdefault("MAX_ROUTING_LAYER", "met5")
-    log = work / "openroad.log"
-    say(f"estimating and extracting, log {log}")
+def run(command, script, environment, log, timeout, threads):
     start = time.time()
-    script = Path(__file__).resolve().with_suffix(".tcl")
     try:
         with open(log, "w") as stream:
-            result = subprocess.run([args.openroad, "-no_init", "-exit", str(script)], stdout=stream,
-                                    stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
+            result = subprocess.run([command, "-threads", str(threads), "-no_init", "-exit", str(script)], stdout=stream,
+                                    stderr=subprocess.STDOUT, env=environment, timeout=timeout)
     except subprocess.TimeoutExpired:
-        fail(f"timed out after {args.timeout} s, see {log}")
-    for line in log.read_text(errors="replace").splitlines():
-        if line.startswith("rc_correlation:") or re.search(r"\[ERROR", line):
+        fail(f"timed out after {timeout} s, see {log}")
+    text = log.read_text(errors="replace")
+    for line in text.splitlines():
+        if re.match(r"rc_(estimate|correlation):", line) or re.search(r"\[ERROR", line):
             print(f"  {line}")
-    if result.returncode != 0 or not (work / "paths.csv").is_file():
-        fail(f"the session exited with {result.returncode}, see {log}")
-    say(f"session took {time.time() - start:.0f} s")
+    say(f"{script.stem} took {time.time() - start:.0f} s")
+    return result.returncode, text
+
+
+def session(args, work):
+    for old in ["nets.csv", "paths.csv", "extracted.spef", "estimated.spef", "estimated_lengths.csv"]:
+        (work / old).unlink(missing_ok=True)
+    environment = dict(os.environ, RC_DEF=str(Path(args.def_file).resolve()), RC_DB=str(Path(args.estimate_db).resolve()),
+                       RC_SDC=str(Path(args.sdc).resolve()), RC_LAYER_RC=str(Path(args.layer_rc).resolve()),
+                       RC_SRAM_LEF=str(Path(args.sram_lef).resolve()), RC_SRAM_LIB=str(Path(args.sram_lib).resolve()),
+                       RC_RULES=str(Path(args.rules).resolve()), RC_NETS=str(work / "longest_nets.txt"),
+                       RC_PATHS=str(args.paths), RC_OUT=str(work))
+    scripts = Path(__file__).resolve().parent
+
+    # Estimate with the tool that routed the block
+    say(f"estimating on {args.estimate_db}, log {work / 'estimate.log'}")
+    code, _ = run(args.estimate_tool, scripts / "rc_estimate.tcl", environment, work / "estimate.log", args.timeout,
+                   args.threads)
+    if code != 0 or not (work / "estimated_lengths.csv").is_file():
+        fail(f"the estimate exited with {code}, see {work / 'estimate.log'}")
+
+    # Extract and time
+    say(f"extracting and timing, log {work / 'openroad.log'}")
+    code, text = run(args.openroad, scripts / "rc_correlation.tcl", environment, work / "openroad.log", args.timeout,
+                      args.threads)
+    if code != 0 or not (work / "paths.csv").is_file():
+        fail(f"the session exited with {code}, see {work / 'openroad.log'}")
+
+    # Refuse an estimate of another netlist
+    # A few pins that detailed routing added are expected. More show that the databases are of different runs.
+    mismatches = len(re.findall(r"STA-1651", text))
+    say(f"{mismatches} pins of the routed block not in the estimate")
+    if mismatches > MISMATCH_LIMIT:
+        fail(f"{mismatches} pins differ between {args.estimate_db} and {args.def_file}; they are of different runs")
+
+
+def read_csv(path, count, what):
+    with open(path) as stream:
+        rows = list(csv.DictReader(stream))
+    if len(rows) != count:
+        fail(f"{len(rows)} of {count} {what} in {path}")
+    return rows
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the layer RC estimate with OpenRCX on a routed block")
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed block")
+    parser.add_argument("--estimate-db", required=True, help="database of the global route stage")
+    parser.add_argument("--estimate-tool", required=True, help="the tool that wrote that database")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--layer-rc", required=True)
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--sram-lib", required=True)
-    parser.add_argument("--route-layers", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--nets", type=int, default=500)
     parser.add_argument("--paths", type=int, default=100)
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--reuse", action="store_true", help="judge the last session's results again")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.sdc, args.layer_rc, args.sram_lef, args.sram_lib, args.route_layers, args.rules]:
+    for path in [args.def_file, args.estimate_db, args.sdc, args.layer_rc, args.sram_lef, args.sram_lib, args.rules]:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:
             fail(f"{path} is missing or empty")
-    if not shutil.which(args.openroad):
-        fail(f"{args.openroad} is not on PATH")
+    for tool in [args.openroad, args.estimate_tool]:
+        if not shutil.which(tool):
+            fail(f"{tool} is not on PATH")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     # Pick the longest nets of the routed block
     say(f"reading routed wires from {args.def_file}")
-    lengths = routed_lengths(args.def_file)
+    lengths, classes = routed_lengths(args.def_file)
     longest = sorted(lengths, key=lambda name: -sum(lengths[name].values()))[:args.nets]
     if len(longest) < args.nets:
         fail(f"only {len(longest)} routed nets, {args.nets} wanted")
@@ -168,84 +219,82 @@ def main():
         f" down to {shortest:.0f} um")
     (work / "longest_nets.txt").write_text("\n".join(longest) + "\n")
 
-    # Estimate, extract and time in one session
+    # Estimate, extract and time
     if not args.reuse:
         session(args, work)
 
     # Capacitance of the longest nets
-    with open(work / "nets.csv") as stream:
-        nets = list(csv.DictReader(stream))
-    if len(nets) != len(longest):
-        fail(f"{len(nets)} of {len(longest)} nets in nets.csv")
+    nets = read_csv(work / "nets.csv", len(longest), "nets")
+    if [net["net"] for net in nets] != longest:
+        fail("nets.csv does not list the longest nets of this block")
     estimated = numpy.array([float(net["estimated_total"]) for net in nets])
     extracted = numpy.array([float(net["extracted_total"]) for net in nets])
-    placement = numpy.array([float(net["placement_total"]) for net in nets])
-    if numpy.any(extracted <= 0):
-        fail("a net has no extracted capacitance")
+    if numpy.any(extracted <= 0) or numpy.any(estimated <= 0):
+        fail("a net has no estimated or extracted capacitance")
     cap_errors = estimated / extracted - 1
     cap_misses = int(numpy.sum(numpy.abs(cap_errors) > CAP_LIMIT))
     print()
     print(f"Capacitance of the {len(nets)} longest nets, global-route estimate against extraction")
     print(f"  {distribution(cap_errors)}; {cap_misses} outside {CAP_LIMIT:.0%}")
     print(histogram(cap_errors, CAP_LIMIT))
-    print(f"  placement estimate: {distribution(placement / extracted - 1)}")
     worst = numpy.argsort(-numpy.abs(cap_errors))[:5]
     for index in worst:
         print(f"    {nets[index]['net']:<50} {estimated[index]:8.1f} fF estimated, {extracted[index]:8.1f} fF extracted"
               f" ({cap_errors[index]:+.1%})")
 
-    # Capacitance per um of each layer, fitted to the extracted wire capacitance
+    # Length of the estimate against the routed length
+    # A length error shows here and not in the layer table below.
+    estimate_rows = {row["net"]: row for row in read_csv(work / "estimated_lengths.csv", len(longest), "nets")}
+    if set(estimate_rows) != set(longest):
+        fail("estimated_lengths.csv does not list the longest nets of this block")
+    estimate_lengths = numpy.array([[float(estimate_rows[net["net"]][layer]) for layer in LAYERS] for net in nets])
     matrix = numpy.array([[lengths[net["net"]][layer] for layer in LAYERS] for net in nets])
+    ratios = estimate_lengths.sum(axis=1) / matrix.sum(axis=1) - 1
+    print()
+    print(f"Global-route length against routed length: {distribution(ratios)};"
+          f" {int(numpy.sum(numpy.abs(ratios) > CAP_LIMIT))} outside {CAP_LIMIT:.0%}")
+    print(f"  {'layer':<6} {'estimate um':>12} {'routed um':>10} {'ratio':>7}")
+    for index, layer in enumerate(LAYERS):
+        print(f"  {layer:<6} {estimate_lengths[:, index].sum():>12.0f} {matrix[:, index].sum():>10.0f}"
+              f" {estimate_lengths[:, index].sum() / max(matrix[:, index].sum(), 1e-9):>7.3f}")
+
+    # Capacitance per um of each layer, fitted to the extraction over routed lengths
     extracted_wire = numpy.array([float(net["extracted_wire"]) for net in nets])
     estimated_wire = numpy.array([float(net["estimated_wire"]) for net in nets])
+    pins = extracted - extracted_wire
     fitted = numpy.linalg.lstsq(matrix, extracted_wire, rcond=None)[0]
     setting = layer_rc(args.layer_rc)
     print()
     print("Wire capacitance per layer, fitted to the extraction over routed lengths (fF/um)")
-    print(f"  {'layer':<6} {'length um':>10} {'set-up':>8} {'fitted':>8} {'difference':>10}")
+    print(f"  {'layer':<6} {'set-up':>8} {'fitted':>8} {'difference':>10}")
     for index, layer in enumerate(LAYERS):
-        total = matrix[:, index].sum()
-        difference = fitted[index] / setting[layer] - 1 if total > 0 else float("nan")
-        print(f"  {layer:<6} {total:>10.0f} {setting[layer]:>8.4f} {fitted[index]:>8.4f} {difference:>+10.1%}")
+        difference = fitted[index] / setting[layer] - 1 if matrix[:, index].sum() > 0 else float("nan")
+        print(f"  {layer:<6} {setting[layer]:>8.4f} {fitted[index]:>8.4f} {difference:>+10.1%}")
     print(f"  wire capacitance of these nets: {estimated_wire.sum():.0f} fF estimated, {extracted_wire.sum():.0f} fF"
           f" extracted ({estimated_wire.sum() / extracted_wire.sum() - 1:+.1%})")
 
-    # Nets that run mostly on one layer
-    print()
-    print("Nets with 70% or more of their routed length on one layer")
-    print(f"  {'layer':<6} {'nets':>5} {'median error':>13}")
-    for index, layer in enumerate(LAYERS):
-        shares = matrix[:, index] / numpy.maximum(matrix.sum(axis=1), 1e-9)
-        chosen = shares >= 0.7
-        if chosen.any():
-            print(f"  {layer:<6} {int(chosen.sum()):>5} {numpy.median(cap_errors[chosen]):>+13.1%}")
+    # The set-up's layer capacitance on the routed wires
+    # Shown for diagnosis only: it takes the routed lengths, which no estimate has before routing.
+    on_routes = (pins + matrix @ numpy.array([setting[layer] for layer in LAYERS])) / extracted - 1
+    print(f"  set-up capacitance on the routed lengths: {distribution(on_routes)};"
+          f" {int(numpy.sum(numpy.abs(on_routes) > CAP_LIMIT))} outside {CAP_LIMIT:.0%}")
 
-    # Global-route length against routed length
-    # The estimate takes its lengths from a global route, so a length error shows here and not in the layer table.
-    global_route = work / "global_route_lengths.txt"
-    if global_route.is_file():
-        by_name = {}
-        for line in global_route.read_text().splitlines()[1:]:
-            fields = line.split()
-            if len(fields) != 4 or not re.match(r"^-?\d+(\.\d+)?$", fields[2]):
-                fail(f"{global_route}: unparsed line: {line[:80]}")
-            by_name[fields[1].replace("\\", "")] = float(fields[2])
-        ratios = numpy.array([by_name.get(net["net"].replace("\\", ""), float("nan")) / sum(lengths[net["net"]].values()) - 1
-                              for net in nets])
-        if numpy.isnan(ratios).any():
-            fail(f"{int(numpy.isnan(ratios).sum())} nets have no global-route length in {global_route}")
-        print()
-        print(f"Global-route length against routed length: {distribution(ratios)}")
-        for index, layer in enumerate(LAYERS):
-            chosen = matrix[:, index] / numpy.maximum(matrix.sum(axis=1), 1e-9) >= 0.7
-            if chosen.any():
-                print(f"  {layer} nets: median {numpy.median(ratios[chosen]):+.1%}")
+    # Classes of nets
+    print()
+    print(f"Nets by class (pins take a median {numpy.median(pins / extracted):.1%} of the extracted capacitance)")
+    print(f"  {'class':<24} {'nets':>5} {'outside':>8} {'median error':>13} {'median length ratio':>20}")
+    groups = [(f"70% or more on {layer}", matrix[:, index] / matrix.sum(axis=1) >= 0.7)
+              for index, layer in enumerate(LAYERS)]
+    groups.append(("clock", numpy.array([classes[net["net"]]["clock"] for net in nets])))
+    groups.append(("SRAM pins", numpy.array([classes[net["net"]]["sram"] for net in nets])))
+    groups.append(("pins 20% or more", pins / extracted >= 0.2))
+    for label, chosen in groups:
+        if chosen.any():
+            print(f"  {label:<24} {int(chosen.sum()):>5} {int(numpy.sum(numpy.abs(cap_errors[chosen]) > CAP_LIMIT)):>8}"
+                  f" {numpy.median(cap_errors[chosen]):>+13.1%} {numpy.median(ratios[chosen]):>+20.1%}")
 
     # Delay of the worst setup paths
-    with open(work / "paths.csv") as stream:
-        paths = list(csv.DictReader(stream))
-    if len(paths) != args.paths:
-        fail(f"{len(paths)} of {args.paths} paths in paths.csv")
+    paths = read_csv(work / "paths.csv", args.paths, "paths")
     estimated_delay = numpy.array([float(path["estimated_delay"]) for path in paths])
     extracted_delay = numpy.array([float(path["extracted_delay"]) for path in paths])
     delay_errors = estimated_delay / extracted_delay - 1

@@ -14,7 +14,6 @@ read_liberty $::env(RC_SRAM_LIB)
 read_def $::env(RC_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(RC_SDC)
-source $::env(RC_LAYER_RC)
 
 # Find the nets under comparison
 set nets {}
@@ -66,26 +65,11 @@ extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $out/extracted.spef
 puts "rc_correlation: extracted with [file tail $::env(RC_RULES)]"
 
-# Estimate from placement
-estimate_parasitics -placement
-set placement_caps [net_caps $nets]
-
-# Estimate from a new global route
-# The router leaves nets that already have wires alone, so the wires go first.
-set removed 0
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-}
-puts "rc_correlation: removed the wires of $removed nets"
-source $::env(RC_ROUTE_LAYERS)
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# Time on the flow's estimate
+# The estimate was made on the global route stage. Pins that detailed routing added since (antenna
+# diodes) are missing from it and are warned of.
+read_spef $out/estimated.spef
 set estimated_caps [net_caps $nets]
-report_wire_length -net [dict values $nets] -global_route -file $out/global_route_lengths.txt
 
 # Worst setup paths with the estimate
 set paths {}
@@ -101,9 +85,9 @@ set extracted_caps [net_caps $nets]
 
 # Write nets
 set stream [open $out/nets.csv w]
-puts $stream "net,placement_total,placement_wire,estimated_total,estimated_wire,extracted_total,extracted_wire"
-foreach {name net} $nets placement $placement_caps estimated $estimated_caps extracted $extracted_caps {
-  puts $stream [join [concat [list $name] $placement $estimated $extracted] ,]
+puts $stream "net,estimated_total,estimated_wire,extracted_total,extracted_wire"
+foreach {name net} $nets estimated $estimated_caps extracted $extracted_caps {
+  puts $stream [join [concat [list $name] $estimated $extracted] ,]
 }
 close $stream
 

@@ -35,13 +35,16 @@ stage-margins:
 	  --routing $(OWN_FLOW)/route_report.txt $(OWN_FLOW)/final.odb
 
 # Estimated against extracted parasitics on the routed block
+# The estimate is made on the global route stage by the tool that wrote it, since only that tool
+# reads its database.
 RC_CORRELATION_DEF ?= $(OWN_FLOW)/final.def
+RC_CORRELATION_DB ?= $(OWN_FLOW)/grt.odb
 
 rc-correlation:
-	python3 scripts/rc_correlation.py --def $(RC_CORRELATION_DEF) --sdc constraints/func.sdc \
+	python3 scripts/rc_correlation.py --def $(RC_CORRELATION_DEF) --estimate-db $(RC_CORRELATION_DB) \
+	  --estimate-tool $(PNR_EXE) --sdc constraints/func.sdc \
 	  --layer-rc $(TECH_DIR)/layer_rc.tcl \
 	  --sram-lef $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  --sram-lib $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-	  --route-layers flow/route_layers.tcl \
 	  --rules $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-	  --openroad $(or $(OPENROAD),openroad) --work $(OWN_DIR)/rc_correlation
+	  --openroad $(or $(OPENROAD),openroad) --threads $(THREADS) --work $(OWN_DIR)/rc_correlation

@@ -28,8 +28,8 @@ CLOCK_LAYERS = ["met3", "met4"]
 RC_SETS = ["min", "nom", "max"]
 
 # Neighbours at minimum spacing beside a routed wire, out of two
-# One is taken because estimates on global routes correlate with extraction there. With two, the
-# estimate ran 28% above OpenRCX on the longest nets and 5% above on the worst paths.
+# One is taken, because with two the global-route estimate ran a median 28% above OpenRCX on the
+# 500 longest nets and 5.5% above on the 100 worst setup paths (with one, -3% and +0.5%).
 NEIGHBOURS = 1
 
 
