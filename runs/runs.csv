@@ -12,3 +12,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 004,route,+1.390,0,+0.118,0,0,2881495,"40,342-cell netlist; 0 antenna and 0 limit violations; placement WNS +1.238; port registers -0.186 to +0.157 ns at ss"
 006,rc,,,,,,,"flow's global-route estimate, two neighbours: 451 of 500 nets outside 10% (median +28.4%), 62 of 100 paths outside 5% (median +5.5%)"
 006,rc,,,,,0,,"one neighbour, block rebuilt: 234 of 500 nets outside 10% (median -1.9%), 0 of 100 paths outside 5% (median +0.5%, worst +2.7%)"
+007,place,+1.238,0,,4,,2856805,"no regions; lanes drawn to the middle; end taps 121 and 21 sinks; global route 5.01 m"
+007,place,+1.332,0,,12,,,"lane regions 130 um high, released before repair; global route 5.38 m; seed 2: +1.219, 28"
+007,place,+1.489,0,,7,,,"lane and capture-register regions; global route 5.45 m"
+007,place,+1.077,0,,22,,,"lane, write and capture-register regions; global route 5.71 m; seed 2: +1.361, 17"
+007,place,+0.937,0,,25,,,"as above with crossbar and decimator in the middle third; global route 6.19 m"
+007,route,+1.318,0,+0.126,11,0,2891881,"lane and capture-register regions with a reset tree; wire 4.24 m; recovery +2.59; port registers -0.305 to +0.194 ns at ss, FAIL; withdrawn"
