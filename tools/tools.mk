@@ -22,7 +22,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES = $(SYNTH_DIR)/stages
 SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(TECH_DIR) $(THREADS)
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -35,30 +35,30 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@set -o pipefail; $(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log || true
 
-# Equivalence with the RTL: eqcheck-NAME proves EQCHECK_NETLIST_NAME
-EQCHECK_NETLIST_synth = $(SYNTH_NETLIST)
-EQCHECK_STAGES_synth = $(SYNTH_STAGES)
-EQCHECK_NAMES ?= synth
+# Equivalence with the RTL: eqcheck-NAME proves EQUIVALENCE_NETLIST_NAME
+EQUIVALENCE_NETLIST_synth = $(SYNTH_NETLIST)
+EQUIVALENCE_STAGES_synth = $(SYNTH_STAGES)
+EQUIVALENCE_NAMES ?= synth
 
-eqcheck: $(foreach name,$(EQCHECK_NAMES),$(BUILD)/eqcheck-$(name)/verdict)
+equivalence: $(foreach name,$(EQUIVALENCE_NAMES),$(BUILD)/equivalence-$(name)/verdict)
 
-eqcheck-%: $(BUILD)/eqcheck-%/verdict ;
+equivalence-%: $(BUILD)/equivalence-%/verdict ;
 
 .SECONDEXPANSION:
-.PRECIOUS: $(BUILD)/eqcheck-%/inputs.sha
-$(BUILD)/eqcheck-%/inputs.sha: FORCE $$(EQCHECK_NETLIST_$$*)
-	@$(STAMP) $@ --design $(DESIGN) --text "$(THREADS) $(EQCHECK_REMOVED_PORTS_$*)" \
-	  tools/eqcheck_job.py $(TECH_OUTPUTS) $(EQCHECK_NETLIST_$*) $(EQCHECK_STAGES_$*)
+.PRECIOUS: $(BUILD)/equivalence-%/inputs.sha
+$(BUILD)/equivalence-%/inputs.sha: FORCE $$(EQUIVALENCE_NETLIST_$$*)
+	@$(STAMP) $@ --design $(DESIGN) --text "$(THREADS) $(EQUIVALENCE_REMOVED_PORTS_$*)" \
+	  tools/eqcheck_job.py $(TECH_OUTPUTS) $(EQUIVALENCE_NETLIST_$*) $(EQUIVALENCE_STAGES_$*)
 
-$(BUILD)/eqcheck-%/verdict: $(BUILD)/eqcheck-%/inputs.sha
+$(BUILD)/equivalence-%/verdict: $(BUILD)/equivalence-%/inputs.sha
 	@rm -f $@
-	python3 tools/eqcheck_job.py --design $(DESIGN) --netlist $(EQCHECK_NETLIST_$*) --tech $(TECH_DIR) \
-	  --work $(BUILD)/eqcheck-$* --threads $(THREADS) \
-	  $(if $(EQCHECK_STAGES_$*),--stages $(EQCHECK_STAGES_$*)) \
-	  $(foreach port,$(EQCHECK_REMOVED_PORTS_$*),--remove-port $(port))
-	@echo "eqcheck-$*: running in $(realpath $(BUILD))/eqcheck-$*"
-	@cd $(realpath $(BUILD))/eqcheck-$* && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; \
+	python3 tools/eqcheck_job.py --design $(DESIGN) --netlist $(EQUIVALENCE_NETLIST_$*) --tech $(TECH_DIR) \
+	  --work $(BUILD)/equivalence-$* --threads $(THREADS) \
+	  $(if $(EQUIVALENCE_STAGES_$*),--stages $(EQUIVALENCE_STAGES_$*)) \
+	  $(foreach port,$(EQUIVALENCE_REMOVED_PORTS_$*),--remove-port $(port))
+	@echo "equivalence-$*: running in $(realpath $(BUILD))/equivalence-$*"
+	@cd $(realpath $(BUILD))/equivalence-$* && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -h "Verdict" run.log; \
-	  if [ $$status -ne 0 ]; then echo "eqcheck-$*: FAIL, exit $$status"; exit 1; fi
-	@grep -h "Verdict" $(BUILD)/eqcheck-$*/run.log > $@
-	@echo "eqcheck-$*: PASS"
+	  if [ $$status -ne 0 ]; then echo "equivalence-$*: FAIL, exit $$status"; exit 1; fi
+	@grep -h "Verdict" $(BUILD)/equivalence-$*/run.log > $@
+	@echo "equivalence-$*: PASS"
