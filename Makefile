@@ -12,7 +12,7 @@ export PDK_ROOT
 STAMP = python3 scripts/stamp.py
 SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
 
-.PHONY: all tech synth-timing eqcheck-synth FORCE
+.PHONY: all tech synth-timing equivalence-synth FORCE
 all: synth-timing
 
 # Technology set-up
@@ -42,7 +42,7 @@ $(TECH_DIR)/tech.mk: $(TECH_DIR)/inputs.sha
 # Synthesis and equivalence
 include tools/tools.mk
 
-eqcheck-synth: $(BUILD)/eqcheck-synth/verdict
+equivalence-synth: $(BUILD)/equivalence-synth/verdict
 
 # Setup margin at synthesis, timed without wires
 synth-timing: $(SYNTH_DIR)/timing.rpt

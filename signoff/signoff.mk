@@ -42,8 +42,8 @@ signoff-quick:
 	$(SIGNOFF_RUN) --only slack,electrical --out $(SIGNOFF_OUT)/quick
 
 # Function checks of CI
-# Mutants join once every bench run passes, and coverage at RTL freeze.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Mutants joined once every bench run passed, and coverage at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci:
 	$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci
@@ -63,15 +63,12 @@ placed-check: $(PLACED_NETLIST)
 	  { echo "placed-check: failed, see $(PLACED_CHECK_DIR)/check.log"; exit 1; }
 
 # Equivalence of the placed netlist with the RTL
-# The rule and its settings in tools/tools.mk carry the tool's name, so they are reached
-# through EQUIVALENCE_TOOL. The stitched scan outputs are left out of the comparison.
-EQUIVALENCE_PREFIX := $(shell echo $(EQUIVALENCE_TOOL) | tr a-z A-Z)
-$(EQUIVALENCE_PREFIX)_NETLIST_placed = $(PLACED_NETLIST)
-$(EQUIVALENCE_PREFIX)_STAGES_placed = $(SYNTH_STAGES)
-$(EQUIVALENCE_PREFIX)_REMOVED_PORTS_placed = scan_out
+# The stitched scan outputs are left out of the comparison.
+EQUIVALENCE_NETLIST_placed = $(PLACED_NETLIST)
+EQUIVALENCE_STAGES_placed = $(SYNTH_STAGES)
+EQUIVALENCE_REMOVED_PORTS_placed = scan_out
 
-equivalence-placed: placed-check
-	$(MAKE) --no-print-directory $(EQUIVALENCE_TOOL)-placed
+equivalence-placed: placed-check $(BUILD)/equivalence-placed/verdict
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
