@@ -18,8 +18,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test controls
 # Test mode off: both reset synchronizers are in the reset path.
 set_case_analysis 0 [get_ports test_mode]
-# Scan enable off: every scan flop loads its data input and every clock gate follows its enable.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets FLOW_SCAN_FREE and leaves scan_en free, so that the scan enable net gets
+# buffered to the slew limit and shift paths get hold repair.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  # Scan enable off: every scan flop loads its data input and every clock gate follows its enable.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

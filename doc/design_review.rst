@@ -36,7 +36,7 @@ The plan was reviewed before design work against the requirements alone, by revi
      - A chained clock trunk reached the end taps about 1.1 ns after the middle ones, against sign-off's 300 ps limit at port registers.
      - high
      - A balanced binary trunk of clkbuf_16 from the south middle, with all taps within 0.15 ns at ss.
-     - Open: the clock tree stage is not built yet
+     - Clock tree stage and ``scripts/clock_report.tcl`` at ss and ff, run 002 (tap spread 0.005 ns after the tree and 0.052 ns routed at ss), then sign-off's clocks check
    * - R6
      - A 4-entry readout FIFO was shorter than the reads in flight when ``rd_ready`` fell, so a word was lost. With credits it ran at 0.8 words per cycle.
      - medium
@@ -51,14 +51,14 @@ The plan was reviewed before design work against the requirements alone, by revi
      - One scan chain per eighth of the strip gave chains 70% over and 34% under the mean.
      - medium
      - Core flops sorted along x and cut into eight equal counts.
-     - Scan stitch at placement, held by ``scripts/check_floorplan.py`` (chain lengths within 5%)
+     - Scan stitch at placement (chains 0 to 7 of 1,047 or 1,048 flops), held by ``scripts/check_floorplan.py`` (lengths within 5%), and the scan shift simulation through all nine chains (``make scan-shift``)
    * - R9
      - Port 1's ``addr1[6:2]`` and ``csb1`` are on the macro's east edge and ``addr1[8:7]`` on its bottom edge, outside any channel budget.
      - medium
      - Read address and ``csb1`` registers in the channel east of each column, counted in the channel budget.
-     - Placement run: congestion at the channels (see ``runs/``)
+     - Global route, run 003: the overflow sat beside the crossbar pins in the middle of the south band, not in the channels, and is 0 on the routed block (run 004)
    * - R10
      - The unit estimates add up to 42,100 cells, so coming nearest 40,000 drives ``DESKEW_DEPTH`` to its floor.
      - medium
      - The estimate is stated as 42,000. The depth is set from the first synthesis, and if the size is still off at a limit of the depth, the planned size is corrected.
-     - First synthesis: cells per unit and the depth chosen (``runs/``)
+     - Synthesis at depths 4 and 12, run 001: 40,840 and 44,821 cells, so the depth is 4 and the planned size is corrected to about 41,000 cells

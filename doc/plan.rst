@@ -107,9 +107,15 @@ Sizes
    * - Record
      - 511 words x 32 samples = 16,352 samples, in 8 x 512 x 32 bits
    * - Deskew
-     - ``DESKEW_DEPTH`` words per lane correct ``DESKEW_DEPTH`` - 2 words of skew. Each step of the depth costs about 400 cells
+     - ``DESKEW_DEPTH`` words per lane correct ``DESKEW_DEPTH`` - 2 words of skew. Each step of the depth costs about 500 cells
+   * - ``DESKEW_DEPTH``
+     - 4, the depth that comes nearest the planned 40,000 cells (synthesis gave 40,840 cells at 4 and 44,821 at 12, ``runs/001-first-synthesis.rst``)
+   * - Correctable skew
+     - 2 words, or 80 unit intervals at 3.5 Gb/s
+   * - Marker spacing
+     - At least ``DESKEW_DEPTH`` + skew words between one lane's markers while the deskew acquires, so 6 words at the largest skew
    * - Cells
-     - About 42,000 by the unit estimates, against the requirement's estimate of 40,000
+     - About 41,000. The planned size of 40,000 is corrected to this, because the design is still over it with the depth at its lower limit
 
 Timing budget
 -------------
@@ -195,7 +201,11 @@ Utilization is (standard cell area + macro area) / core area, from the synthesiz
    south: lane_data in lane order, core_clk and core_rst_n in the middle
    west: ring ports
 
+As built (run 004), the die is 4,274 x 1,437 um and the core 4,254 x 1,417 um, at 45.0% starting utilization. The south band is 477 um high, the channel between the macro rows 66.5 um and the north band 40 um. The columns stand at x = 237, 1,243, 2,346 and 3,352 um, so the channels are 226 um at each end, 323 um beside the middle one and 420 um in the middle.
+
 The macros stand in two rows of four, all R0, so port 0 faces south to the datapath and port 1's data faces north to the readout. Vertical channels of at least 60 um separate the columns. The lanes' 256 bits converge on the middle of the south band, and the rotator's 256 bits fan out again to the banks, so the south band's horizontal tracks on met3 and met5 carry about 600 crossing wires. Soft placement blockages keep random logic out of the channel mouths.
+
+The placer draws the lane units towards the middle of the south band rather than leaving each under its pins, because most of their loads sit in the middle third. Placement regions that held each lane in its slot were tried (run 007). They lengthened the wires by 10%, brought back global-route overflow at the middle channel and pushed one lane input register past the port-register skew limit, so they are not used.
 
 Clock, power and scan
 ---------------------
@@ -205,3 +215,8 @@ Clock, power and scan
 The power grid has met1 rails, met4 vertical and met5 horizontal straps, and met5 straps across every macro joined to its met4 ring. The block is fed at the ends of its met4 and met5 straps on the four edges. Static drop must stay within 3% per rail with 10 mW per SRAM.
 
 Scan flops replace the flops after the floorplan (``sdfrtp`` for flops with reset, ``sdfxtp`` for the rest) and are stitched by location after global placement. Chains 0 to 7 cover the core domain: the core flops are sorted along x and cut into eight equal counts, because the middle third holds far more flops than an end eighth. Chain 8 is the ring domain. No chain ends on a synchronizer's first stage. ``sdlclkp`` clock gates take ``scan_en`` on their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7dde3b8``. From then on, an RTL change needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``. The outline above, from the frozen netlist at 45% starting utilization, is fixed in the flow settings from then on.

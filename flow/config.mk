@@ -26,10 +26,11 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 ## Floorplan
-# Starting utilization counts the cells and macros of the netlist before scan
-export CORE_UTILIZATION = 45
-export CORE_ASPECT_RATIO = 0.3333
-export CORE_MARGIN = 10
+# Fix the outline that 45% starting utilization gave for the frozen netlist
+# Starting utilization counts the cells and macros of the netlist before scan: 438,624 um2 of
+# cells and 2,276,308 um2 of SRAM in a 4,254.1 x 1,417.1 um core (3.00:1) give 45.0%.
+export DIE_AREA = 0 0 4274.57 1438.05
+export CORE_AREA = 10.12 10.88 4264.2 1428.0
 export MACRO_PLACE_HALO = 10 10
 export FOOTPRINT_TCL = $(MERIDIAN_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(MERIDIAN_FLOW)/scan_swap.tcl

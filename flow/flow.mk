@@ -15,7 +15,7 @@ endif
 FLOW_WORK := $(abspath $(FLOW_BUILD))
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/meridian_acq/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS = FLOW_SCAN_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
@@ -178,6 +178,7 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/routed_picture.
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/routed_picture.tcl) RUN_LOG_NAME_STEM=6_routed_picture
 	cp $(FLOW_RESULTS)/6_final.png $@
+	cp $(FLOW_RESULTS)/6_final_small.png $(FLOW_BUILD)/routed_small.png
 
 # Repair the routed design in one scripted round, on request
 # ECO_SPEF_DIR names sign-off's parasitics folder (CORNER.spef); the flow's extraction serves otherwise.

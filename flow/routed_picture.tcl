@@ -25,6 +25,10 @@ proc draw_routed {} {
   # Save about 1500 pixels across
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
   save_image -resolution [expr {$width / 1500.0}] $::env(RESULTS_DIR)/6_final.png
+
+  # Save a small copy for the documents
+  gui::set_display_controls "Misc/Scale bar" visible false
+  save_image -resolution [expr {$width / 800.0}] $::env(RESULTS_DIR)/6_final_small.png
 }
 
 # Draw in the offscreen window

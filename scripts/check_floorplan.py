@@ -152,8 +152,9 @@ def main():
     check("starting utilization", not missing and abs(utilization - UTILIZATION_PCT[0]) <= UTILIZATION_PCT[1],
           f"{utilization:.1f}% of the core from {cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros"
           + (f", no size for {sorted(missing)[:3]}" if missing else ""))
-    check("utilization setting", config.get("CORE_UTILIZATION") == str(int(UTILIZATION_PCT[0])),
-          f"CORE_UTILIZATION = {config.get('CORE_UTILIZATION')}")
+    check("fixed outline", bool(config.get("DIE_AREA")) and bool(config.get("CORE_AREA"))
+          and "CORE_UTILIZATION" not in config,
+          f"DIE_AREA = {config.get('DIE_AREA')}, CORE_AREA = {config.get('CORE_AREA')}")
 
     # Macros in two rows of four, R0
     print("check_floorplan: macros")
