@@ -135,9 +135,9 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# Metal fill, the final database and the hand-off views
-# The GDS takes a KLayout technology whose layer map names the kit's fill layers. No SPEF is
-# written, because sign-off extracts its own.
+# Metal fill and the final database
+# The GDS takes a KLayout technology whose layer map names the kit's fill layers. The views for
+# integration, SPEF and Liberty among them, are made by flow/handoff.mk.
 FLOW_FILL_TECH = $(FLOW_BUILD)/klayout_fill.lyt
 FLOW_FINAL = $(addprefix $(FLOW_BUILD)/final.,odb def v sdc gds)
 finish: $(FLOW_FINAL)
@@ -194,3 +194,6 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Hand-off views
+-include $(FLOW_SOURCE)/handoff.mk

@@ -40,7 +40,7 @@ regexp {(\d+) net violations} $antennas -> antenna_count
 puts $report "router violations $drc_count, antenna violations $antenna_count"
 
 # Extract each corner with the kit's rules
-# The SPEF files serve the ECO step; the hand-off carries none, since sign-off extracts its own.
+# The SPEF files serve the ECO step; the hand-off writes its own from the kit's rules.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 foreach {corner rc_set} {slow max fast min} {
   define_process_corner -ext_model_index 0 $corner

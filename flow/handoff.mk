@@ -1,0 +1,144 @@
+# Hand-off views
+
+FLOW_SOURCE ?= flow
+FLOW_BUILD ?= $(or $(BUILD),build)/flow
+PDK_ROOT ?= /opt/pdk
+TECH_DIR ?= $(or $(BUILD),build)/tech
+SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
+
+ifndef PNR_EXE
+include tools/tools.mk
+endif
+
+HANDOFF_DIR ?= $(or $(BUILD),build)/handoff
+HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
+HANDOFF_TOP = meridian_acq
+HANDOFF_THREADS ?= $(or $(THREADS),4)
+HANDOFF_DB = $(FLOW_BUILD)/final.odb
+HANDOFF_STAMP = $(or $(STAMP),python3 scripts/stamp.py)
+HANDOFF_CHECK = python3 $(FLOW_SOURCE)/handoff_check.py --top $(HANDOFF_TOP)
+HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR_EXE) -exit
+
+# Corners and their extraction rules
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_RC_ss_100C_1v60 = max
+HANDOFF_RC_tt_025C_1v80 = nom
+HANDOFF_RC_ff_n40C_1v95 = min
+handoff_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(HANDOFF_RC_$(1)).calibre
+handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
+  $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+HANDOFF_BASE = $(HANDOFF_DIR)/$(HANDOFF_TOP)
+HANDOFF_NETLIST = $(HANDOFF_BASE).v
+HANDOFF_LEF = $(HANDOFF_BASE).lef
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/model/func.sdc
+HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib $(HANDOFF_BASE)_$(corner).spef) \
+  $(HANDOFF_BASE)_func.sdc $(HANDOFF_BASE)_shift.sdc
+
+.PHONY: handoff handoff-check FORCE
+.PRECIOUS: $(HANDOFF_STAMPS)/spef_%.sha $(HANDOFF_STAMPS)/model_%.sha $(HANDOFF_STAMPS)/sdc_%.sha
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: views in $(HANDOFF_DIR)"
+	@ls -l $(HANDOFF_VIEWS)
+
+# Stamp each view's inputs
+$(HANDOFF_STAMPS)/gds.sha: FORCE $(FLOW_BUILD)/final.gds
+	@$(HANDOFF_STAMP) $@ $(FLOW_BUILD)/final.gds
+
+$(HANDOFF_STAMPS)/lef.sha: FORCE $(HANDOFF_DB)
+	@$(HANDOFF_STAMP) $@ $(HANDOFF_DB) $(FLOW_SOURCE)/handoff_abstract.tcl
+
+$(HANDOFF_STAMPS)/netlist.sha: FORCE $(HANDOFF_DB)
+	@$(HANDOFF_STAMP) $@ $(HANDOFF_DB) $(FLOW_SOURCE)/handoff_netlist.tcl
+
+$(HANDOFF_STAMPS)/spef_%.sha: FORCE $(HANDOFF_DB)
+	@$(HANDOFF_STAMP) $@ --text "$* $(HANDOFF_RC_$*)" $(HANDOFF_DB) $(FLOW_SOURCE)/handoff_spef.tcl \
+	  $(call handoff_rules,$*)
+
+$(HANDOFF_STAMPS)/constraints_model.sha: FORCE
+	@$(HANDOFF_STAMP) $@ constraints/func.sdc
+
+$(HANDOFF_STAMPS)/sdc_%.sha: FORCE
+	@$(HANDOFF_STAMP) $@ constraints/$*.sdc
+
+# Copy the final GDS, whose pins already stand on the drawing datatype too
+# The LEF and netlist are only read by the checks, so they are ordered ahead without causing a rebuild.
+$(HANDOFF_BASE).gds: $(HANDOFF_STAMPS)/gds.sha | $(HANDOFF_LEF) $(HANDOFF_NETLIST)
+	@echo "handoff: GDS"
+	cp $(FLOW_BUILD)/final.gds $@.new
+	$(HANDOFF_CHECK) gds $@.new --netlist $(HANDOFF_NETLIST) --lef $(HANDOFF_LEF)
+	@mv $@.new $@
+
+# Write the abstract with pins and obstructions
+$(HANDOFF_LEF): $(HANDOFF_STAMPS)/lef.sha | $(HANDOFF_NETLIST)
+	@echo "handoff: abstract LEF"
+	HANDOFF_LEF=$(abspath $@.new) $(HANDOFF_RUN) $(FLOW_SOURCE)/handoff_abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	@grep -h "^handoff_abstract:" $(HANDOFF_DIR)/abstract.log
+	$(HANDOFF_CHECK) lef $@.new --netlist $(HANDOFF_NETLIST)
+	@mv $@.new $@
+
+# Write the netlist without fill, taps and decaps
+$(HANDOFF_NETLIST): $(HANDOFF_STAMPS)/netlist.sha
+	@echo "handoff: netlist"
+	HANDOFF_NETLIST=$(abspath $@.new) $(HANDOFF_RUN) $(FLOW_SOURCE)/handoff_netlist.tcl > $(HANDOFF_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/netlist.log; exit 1; }
+	@grep -h "^handoff_netlist:" $(HANDOFF_DIR)/netlist.log
+	$(HANDOFF_CHECK) netlist $@.new
+	@mv $@.new $@
+
+# Extract each corner in a session of its own
+$(HANDOFF_BASE)_%.spef: $(HANDOFF_STAMPS)/spef_%.sha | $(HANDOFF_NETLIST)
+	@echo "handoff: parasitics at $* with the $(HANDOFF_RC_$*) rules"
+	HANDOFF_CORNER=$* HANDOFF_RULES=$(call handoff_rules,$*) HANDOFF_SPEF=$(abspath $@.new) \
+	  $(HANDOFF_RUN) $(FLOW_SOURCE)/handoff_spef.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
+	@grep -h "^handoff_spef:" $(HANDOFF_DIR)/spef_$*.log
+	$(HANDOFF_CHECK) spef $@.new --netlist $(HANDOFF_NETLIST)
+	@mv $@.new $@
+
+# Leave the port drive out of the model's constraints
+# The driving cell's delay would be counted into every arc of the model and again at the top.
+$(HANDOFF_MODEL_SDC): $(HANDOFF_STAMPS)/constraints_model.sha
+	@mkdir -p $(@D)
+	@grep -q "^set_driving_cell" constraints/func.sdc || { echo "handoff: no set_driving_cell in constraints/func.sdc"; exit 1; }
+	grep -v "^set_driving_cell" constraints/func.sdc > $@
+
+# Write each corner's timing model in a session of its own, on that corner's parasitics
+# The layout flow's scan_en stays free, so that scan_in and scan_en get arcs in the model.
+$(HANDOFF_STAMPS)/model_%.sha: FORCE $(HANDOFF_DB) $(HANDOFF_BASE)_%.spef $(HANDOFF_MODEL_SDC)
+	@$(HANDOFF_STAMP) $@ --text "$*" $(HANDOFF_DB) $(HANDOFF_BASE)_$*.spef $(HANDOFF_MODEL_SDC) \
+	  $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_timing.tcl $(call handoff_liberty,$*)
+
+$(HANDOFF_BASE)_%.lib: $(HANDOFF_STAMPS)/model_%.sha | $(HANDOFF_NETLIST)
+	@echo "handoff: timing model at $*"
+	FLOW_SCAN_FREE=1 HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(call handoff_liberty,$*)" \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF_BASE)_$*.spef) HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
+	  HANDOFF_MODEL=$(abspath $@.new) $(HANDOFF_RUN) $(FLOW_SOURCE)/handoff_timing.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
+	@grep -h "^handoff_timing:\|WARNING" $(HANDOFF_DIR)/model_$*.log
+	$(HANDOFF_CHECK) liberty $@.new --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_MODEL_SDC)
+	@mv $@.new $@
+
+# Copy the constraints of each mode as delivered
+$(HANDOFF_BASE)_%.sdc: $(HANDOFF_STAMPS)/sdc_%.sha
+	@echo "handoff: $* constraints"
+	cp constraints/$*.sdc $@.new
+	$(HANDOFF_CHECK) sdc $@.new --source constraints/$*.sdc
+	@mv $@.new $@
+
+# Check the views as they stand
+handoff-check:
+	$(HANDOFF_CHECK) netlist $(HANDOFF_NETLIST)
+	$(HANDOFF_CHECK) lef $(HANDOFF_LEF) --netlist $(HANDOFF_NETLIST)
+	$(HANDOFF_CHECK) gds $(HANDOFF_BASE).gds --netlist $(HANDOFF_NETLIST) --lef $(HANDOFF_LEF)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_CHECK) spef $(HANDOFF_BASE)_$$corner.spef --netlist $(HANDOFF_NETLIST) || exit 1; \
+	  $(HANDOFF_CHECK) liberty $(HANDOFF_BASE)_$$corner.lib --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_MODEL_SDC) || exit 1; \
+	done
+	$(HANDOFF_CHECK) sdc $(HANDOFF_BASE)_func.sdc --source constraints/func.sdc
+	$(HANDOFF_CHECK) sdc $(HANDOFF_BASE)_shift.sdc --source constraints/shift.sdc
+
+FORCE:
