@@ -201,7 +201,7 @@ Utilization is (standard cell area + macro area) / core area, from the synthesiz
    south: lane_data in lane order, core_clk and core_rst_n in the middle
    west: ring ports
 
-As built (run 004), the die is 4,274 x 1,437 um and the core 4,254 x 1,417 um, at 45.0% starting utilization. The south band is 477 um high, the channel between the macro rows 66.5 um and the north band 40 um. The columns stand at x = 237, 1,243, 2,346 and 3,352 um, so the channels are 226 um at each end, 323 um beside the middle one and 420 um in the middle.
+As built (runs 004 and 008), the die is 4,274.6 x 1,438.1 um and the core 4,254.1 x 1,417.1 um (3.00:1), at 45.0% starting utilization from the frozen netlist. These figures are fixed in the flow settings. The south band is 477 um high, the channel between the macro rows 66.5 um and the north band 40 um. The columns stand at x = 237, 1,243, 2,346 and 3,352 um, so the channels are 226 um at each end, 323 um beside the middle one and 420 um in the middle.
 
 The macros stand in two rows of four, all R0, so port 0 faces south to the datapath and port 1's data faces north to the readout. Vertical channels of at least 60 um separate the columns. The lanes' 256 bits converge on the middle of the south band, and the rotator's 256 bits fan out again to the banks, so the south band's horizontal tracks on met3 and met5 carry about 600 crossing wires. Soft placement blockages keep random logic out of the channel mouths.
 

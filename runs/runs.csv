@@ -18,3 +18,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 007,place,+1.077,0,,22,,,"lane, write and capture-register regions; global route 5.71 m; seed 2: +1.361, 17"
 007,place,+0.937,0,,25,,,"as above with crossbar and decimator in the middle third; global route 6.19 m"
 007,route,+1.318,0,+0.126,11,0,2891881,"lane and capture-register regions with a reset tree; wire 4.24 m; recovery +2.59; port registers -0.305 to +0.194 ns at ss, FAIL; withdrawn"
+008,signoff,+1.455,0,+0.106,0,0,2881495,"first full sign-off on run 004: FAIL on crossings (stale row), electrical (268 scan_en pins over slew), record; DRC and LVS pass; IR 0.80%"
+008,route,+0.906,0,+0.106,0,0,2893081,"scan_en free in the flow, outline fixed; 58,601 cells; placement +1.540"
