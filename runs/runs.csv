@@ -20,3 +20,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 007,route,+1.318,0,+0.126,11,0,2891881,"lane and capture-register regions with a reset tree; wire 4.24 m; recovery +2.59; port registers -0.305 to +0.194 ns at ss, FAIL; withdrawn"
 008,signoff,+1.455,0,+0.106,0,0,2881495,"first full sign-off on run 004: FAIL on crossings (stale row), electrical (268 scan_en pins over slew), record; DRC and LVS pass; IR 0.80%"
 008,route,+0.906,0,+0.106,0,0,2893081,"scan_en free in the flow, outline fixed; 58,601 cells; placement +1.540"
+009,rc,,,,,,,"set-up as is, extraction with via resistance: 236 of 500 nets outside 10% (median -3.4%), 0 of 100 paths outside 5% (median +1.8%, worst +4.0%)"
+009,route,+0.896,0,+0.112,218,0,2892236,"global route met1 and met2 at 0.5: 213 of 500 nets outside 10% (median -0.4%), 0 of 100 paths (worst +4.5%); not adopted"
+009,route,+1.138,0,+0.110,5782,0,2892714,"met1 0.5, met2 0.6, met3 0.3: 208 of 500 nets (median +0.6%), 1 of 100 paths (worst +14.0%); not adopted"
+009,route,+1.104,0,+0.106,1,0,2891634,"estimate forecast from the rules: 171 of 500 nets (median -3.9%), 3 of 100 paths (worst +5.6%); not adopted"
+009,route,+1.240,0,+0.098,220,0,2892643,"forecast with met1 and met2 at 0.5: 168 of 500 nets (median -1.4%), 4 of 100 paths (worst +16.3%); not adopted"

@@ -144,7 +144,8 @@ def session(args, work):
     for old in ["nets.csv", "paths.csv", "extracted.spef", "estimated.spef", "estimated_lengths.csv"]:
         (work / old).unlink(missing_ok=True)
     environment = dict(os.environ, RC_DEF=str(Path(args.def_file).resolve()), RC_DB=str(Path(args.estimate_db).resolve()),
-                       RC_SDC=str(Path(args.sdc).resolve()), RC_LAYER_RC=str(Path(args.layer_rc).resolve()),
+                       RC_SDC=str(Path(args.sdc).resolve()), RC_TECH_LEF=str(Path(args.tech_lef).resolve()),
+                       RC_LAYER_RC=str(Path(args.layer_rc).resolve()),
                        RC_SRAM_LEF=str(Path(args.sram_lef).resolve()), RC_SRAM_LIB=str(Path(args.sram_lib).resolve()),
                        RC_RULES=str(Path(args.rules).resolve()), RC_NETS=str(work / "longest_nets.txt"),
                        RC_PATHS=str(args.paths), RC_OUT=str(work))
@@ -190,6 +191,7 @@ def main():
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--sram-lib", required=True)
     parser.add_argument("--rules", required=True)
+    parser.add_argument("--tech-lef", required=True, help="technology LEF of the rules' corner, with via resistance")
     parser.add_argument("--work", required=True)
     parser.add_argument("--nets", type=int, default=500)
     parser.add_argument("--paths", type=int, default=100)
@@ -199,7 +201,8 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="judge the last session's results again")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.estimate_db, args.sdc, args.layer_rc, args.sram_lef, args.sram_lib, args.rules]:
+    for path in [args.def_file, args.estimate_db, args.sdc, args.layer_rc, args.sram_lef, args.sram_lib, args.rules,
+                 args.tech_lef]:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:
             fail(f"{path} is missing or empty")
     for tool in [args.openroad, args.estimate_tool]:

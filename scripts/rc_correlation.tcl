@@ -5,8 +5,10 @@ set out $::env(RC_OUT)
 set path_count $::env(RC_PATHS)
 
 # Read the routed block at the slow corner
+# The technology LEF is the kit's for the rules' corner. OpenRCX takes via resistance from the cut
+# layers of the LEF alone, and the flow's technology LEF has none.
 puts "rc_correlation: reading $::env(RC_DEF)"
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $::env(RC_TECH_LEF)
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(RC_SRAM_LEF)
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib

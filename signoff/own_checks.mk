@@ -47,4 +47,5 @@ rc-correlation:
 	  --sram-lef $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  --sram-lib $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	  --rules $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	  --tech-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__max.tlef \
 	  --openroad $(or $(OPENROAD),openroad) --threads $(THREADS) --work $(OWN_DIR)/rc_correlation
