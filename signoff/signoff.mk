@@ -3,6 +3,9 @@
 SIGNOFF_CONFIG = signoff/meridian_acq.toml
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 SIGNOFF_LAYOUT = $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 PLACED_DEF = $(FLOW_BUILD)/placed.def
 PLACED_CHECK_DIR = $(BUILD)/placed_check
@@ -22,7 +25,7 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@failed=0; \
 	echo "signoff: checks into $(SIGNOFF_OUT)/full"; \
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT)/full || failed=1; \
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || failed=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: $$script"; \
 	  $(MAKE) --no-print-directory $$script || { failed=1; echo "signoff: $$script failed"; }; \
