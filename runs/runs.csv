@@ -25,3 +25,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 009,route,+1.138,0,+0.110,5782,0,2892714,"met1 0.5, met2 0.6, met3 0.3: 208 of 500 nets (median +0.6%), 1 of 100 paths (worst +14.0%); not adopted"
 009,route,+1.104,0,+0.106,1,0,2891634,"estimate forecast from the rules: 171 of 500 nets (median -3.9%), 3 of 100 paths (worst +5.6%); not adopted"
 009,route,+1.240,0,+0.098,220,0,2892643,"forecast with met1 and met2 at 0.5: 168 of 500 nets (median -1.4%), 4 of 100 paths (worst +16.3%); not adopted"
+010,signoff,+1.233,0,+0.091,0,0,2893081,"SIGNOFF PASS on the layout of 7cce8aa, 29 checks; IR 0.81% VPWR, 0.76% VGND; power 203 mW"
