@@ -137,13 +137,14 @@ foreach entry $offsets {
     incr over
   }
 }
+# Report the port-register spread
+# Sign-off's clocks check holds the port registers to their limit on its own extraction, so the
+# spread here is a figure for the run records and fails nothing.
 if {[llength $offsets]} {
   set early [lindex $offsets 0 0]
   set late [lindex $offsets end 0]
-  set verdict [expr {$over ? "FAIL" : "PASS"}]
-  puts [format "clock_report: port registers from %+.3f to %+.3f ns of the mean at %s, limit %.3f ns (%.3f at macros), %d over, %s" \
-    $early $late $report_corner $flop_limit $macro_limit $over $verdict]
-  incr failures $over
+  puts [format "clock_report: port registers from %+.3f to %+.3f ns of the mean at %s, %d beyond %.3f ns (%.3f at macros)" \
+    $early $late $report_corner $over $flop_limit $macro_limit]
 } else {
   puts "clock_report: FAIL, no port registers found"
   incr failures
