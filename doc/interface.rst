@@ -1,7 +1,7 @@
 Meridian-ACQ interface
 ======================
 
-Meridian-ACQ has two clock domains. The core domain (``core_clk``, 87.5 MHz) takes the eight lanes, records and reads out. The ring domain (``ring_clk``, 20 MHz, asynchronous to the core) holds the register ring node and the configuration registers. This page gives what you see at the ports and in the registers. The internal structure is in the plan (``plan.rst``).
+Meridian-ACQ has two clock domains. The core domain (``core_clk``, 87.5 MHz) takes the eight lanes, records and reads out. The ring domain (``ring_clk``, 20 MHz, asynchronous to the core) holds the register ring node and the configuration registers. This page gives what you see at the ports and in the registers. The internal structure is in *Meridian-ACQ specification*.
 
 Ports
 -----

@@ -3,7 +3,7 @@ Meridian-ACQ specification
 
 Meridian-ACQ is the sample reassembly block of the acquisition ASIC. Eight converter slices deliver their samples over eight 8b/10b lanes. The block aligns and decodes the lanes, removes their skew, puts the 32 samples of each cycle in time order, triggers on them, decimates them and records them in eight SRAM banks, from which a 32-bit valid/ready port reads the record back. It runs at 87.5 MHz, so that 32 samples a cycle make 2.8 GS/s. It is one flat block on sky130hd, closed at ss, 1.60 V, 100 C with on-chip variation. Configuration arrives over a daisy-chained register ring at 20 MHz.
 
-What is seen at the ports and registers is in ``interface.rst``. The lane coding follows the reference document "SATA protocol working model", sections "Speeds, 8b/10b, and the clock that falls out of them" and "The link layer: scrambling, CRC and primitives", with the scrambler polynomial and the word format given in ``interface.rst``.
+What is seen at the ports and registers is specified in *Meridian-ACQ interface*. The lane coding follows the reference document "SATA protocol working model", sections "Speeds, 8b/10b, and the clock that falls out of them" and "The link layer: scrambling, CRC and primitives", with the scrambler polynomial and the word format given in *Meridian-ACQ interface*, section "Lanes".
 
 Data flow
 ---------
@@ -109,7 +109,7 @@ Sizes
    * - Deskew
      - ``DESKEW_DEPTH`` words per lane correct ``DESKEW_DEPTH`` - 2 words of skew. Each step of the depth costs about 500 cells
    * - ``DESKEW_DEPTH``
-     - 4, the depth that comes nearest the planned 40,000 cells (synthesis gave 40,840 cells at 4 and 44,821 at 12, ``runs/001-first-synthesis.rst``)
+     - 4, the depth that comes nearest the planned 40,000 cells (synthesis gave 40,840 cells at 4 and 44,821 at 12, run 001)
    * - Correctable skew
      - 2 words, or 80 unit intervals at 3.5 Gb/s
    * - Marker spacing
@@ -172,7 +172,7 @@ Clocks, modes and resets
 
 The two clocks never share a scan chain, so the domains stay asynchronous in both modes. Crossings are single-bit levels through two-stage synchronizers, or held data qualified by such a level. They are bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups.
 
-Each reset passes through a reset synchronizer with asynchronous assertion and a two-stage release, bypassed when ``test_mode`` is 1. What a reset of one domain alone does is in ``interface.rst``.
+Each reset passes through a reset synchronizer with asynchronous assertion and a two-stage release, bypassed when ``test_mode`` is 1. What a reset of one domain alone does is given in *Meridian-ACQ interface*, section "Resets".
 
 The apply handshake carries the configuration. A COMMAND write copies the ring-side registers into an apply image, which no reset clears and which holds still while the request is high. The request and acknowledge are four-phase levels. The core loads the image into a shadow set and commits it only if the synchronized request is still high two core cycles after the load, so a ring reset during an apply leaves the old configuration in force. Core status reaches the ring through a continuous snapshot handshake of the same kind.
 
