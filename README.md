@@ -4,28 +4,28 @@ Meridian-ACQ is the sample reassembly block of a digital-oscilloscope acquisitio
 
 ![Routed block](doc/layout.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS (run 010), and the project's own checks pass except one: the pre-route RC estimate misses its capacitance bound against OpenRCX on the 500 longest nets. That item stands in `signoff/pending` with its figure.
+**Status: not signed off.** `make signoff` from a clean checkout gives SIGNOFF PASS from the sign-off command (run 012), and the project's own checks pass except one: the pre-route RC estimate misses its capacitance bound against OpenRCX on the 500 longest nets. That item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The figures come from sign-off run 010 on the layout of commit `7cce8aa`, unless another run is named. Every run is listed in `runs/runs.csv`, with a record in `runs/`. Figures that touch the SRAMs rest on the macro's typical-only timing view with a 10% derate, and its power on the assumed 10 mW, so they are estimates.
+The figures come from run 012, `make signoff` from a clean checkout of commit `fb01ae7`, unless another run is named. Every run is listed in `runs/runs.csv`, with a record in `runs/`. Figures that touch the SRAMs rest on the macro's typical-only timing view with a 10% derate, and its power on the assumed 10 mW, so they are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5% OCV | 87.5 MHz (11.428 ns), setup uncertainty 0.343 ns | setup slack +1.233 ns | 010 |
-| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | worst +0.091 ns (shift mode at ff), +0.157 ns in functional mode | 010 |
-| Ring and scan shift clocks | 20 MHz | setup slack +40.5 ns in shift mode at ss | 010 |
-| Setup margin by stage | 15%, 10%, 5%, 0% of the period | +2.451, +1.540, +1.770, +1.130 ns against 1.714, 1.143, 0.571, 0 | 008 |
-| Throughput | 32 samples per cycle | 32 (testbench workload) | 010 |
-| Trigger flag at the north edge | at most 12 cycles after the latest lane's word | 9 cycles | 010 |
-| Readout rate | one word per cycle | 1.0 word per cycle | 010 |
+| Core clock at ss, 1.60 V, 100 C, 5% OCV | 87.5 MHz (11.428 ns), setup uncertainty 0.343 ns | setup slack +1.236 ns | 012 |
+| Hold at ss, tt and ff, both modes | >= 0 with 50 ps uncertainty | worst +0.040 ns (shift mode at ff), +0.173 ns in functional mode | 012 |
+| Ring and scan shift clocks | 20 MHz | setup slack +42.1 ns in shift mode at ss | 012 |
+| Setup margin by stage | 15%, 10%, 5%, 0% of the period | +2.451, +1.550, +1.820, +1.170 ns against 1.714, 1.143, 0.571, 0 | 012 |
+| Throughput | 32 samples per cycle | 32 (testbench workload) | 012 |
+| Trigger flag at the north edge | at most 12 cycles after the latest lane's word | 9 cycles | 012 |
+| Readout rate | one word per cycle | 1.0 word per cycle | 012 |
 | Starting utilization | 45% | 45.0% (netlist before scan) | 008 |
 | Outline | 3:1 strip | core 4,254.1 x 1,417.1 um (3.00:1) | 008 |
-| Size | about 40,000 cells (planned) | 40,334 synthesized cells, depth 4 | 001, 010 |
-| Static IR drop, 10 mW per SRAM | 3% per rail | 0.81% VPWR, 0.76% VGND | 010 |
-| Clock taps, port registers | within 0.15 ns, within 300 ps of the mean | 0.068 ns, -0.247 to +0.130 ns at ss | 008 |
-| Pre-route RC against OpenRCX | 500 longest nets within 10% in capacitance, 100 worst paths within 5% in delay | paths met (median +0.5%), nets missed (234 of 500 outside) | 006 |
-| DRC, LVS, antennas | clean | clean (KLayout deck, Magic and Netgen, router's antenna check) | 010 |
+| Size | about 40,000 cells (planned) | 40,334 synthesized cells, depth 4 | 001, 012 |
+| Static IR drop, 10 mW per SRAM | 3% per rail | 0.81% VPWR, 0.76% VGND | 012 |
+| Clock taps, port registers | taps within 0.15 ns, port registers within 300 ps of the mean | taps 0.070 ns at ss by the flow's extraction, sign-off's clocks check passed | 012 |
+| Pre-route RC against OpenRCX | 500 longest nets within 10% in capacitance, 100 worst paths within 5% in delay | paths met (median +1.8%), nets missed (236 of 500 outside) | 009 |
+| DRC, LVS, antennas | clean | clean (KLayout deck, Magic and Netgen, router's antenna check) | 012 |
 
 ## Using it
 
@@ -50,7 +50,7 @@ Closed:
 
 - RTL of every unit at full size, and its self-checking testbench of twelve runs, which pass in Verilator and in the four-state simulator. Sign-off's bench, gate-level simulation of the synthesized and routed netlists, coverage and mutant bars pass. One mutant survives, a missing reset on a readout pipeline flag that changes no port (`runs/` and the mutant notes).
 - Synthesis, equivalence of the synthesized and routed netlists with the RTL, and CI's equivalence of the placed netlist.
-- Floorplan, scan (nine chains, eight equal core chains), clock trunk, placement, routing, fill and GDS, with every stage meeting its setup margin and sign-off passing timing in both modes at ss, tt and ff, electrical limits, clocks, crossings, IR drop, DRC and LVS (run 010).
+- Floorplan, scan (nine chains, eight equal core chains), clock trunk, placement, routing, fill and GDS, with every stage meeting its setup margin and sign-off passing timing in both modes at ss, tt and ff, electrical limits, clocks, crossings, IR drop, DRC and LVS (runs 010 and 012).
 - The project's own checks: scan shift through every chain, the four-state reset check on RTL, synthesized and routed netlists, stage margins, floorplan and scan targets, clock taps.
 - Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDCs (`make handoff`).
 
