@@ -43,4 +43,4 @@ The lock check was not applicable in that clone, because the locked limits are c
 
 Hold in shift mode lost 51 ps because hold repair at ff now sees the minimum RC, as it should, and so adds fewer delay cells. It still passes.
 
-The project's own checks on this layout: scan shift through all nine chains, the four-state reset check on RTL, synthesized and routed netlists, the floorplan and scan check, and the stage margins (+2.451, +1.550, +1.820 and +1.170 ns against 1.714, 1.143, 0.571 and 0 ns) passed. The RC correlation failed as in run 009.
+The project's own checks on this layout: scan shift through all nine chains, the four-state reset check on RTL, synthesized and routed netlists, the floorplan and scan check, and the stage margins (+2.451, +1.550, +1.820 and +1.170 ns against 1.714, 1.143, 0.571 and 0 ns) passed. The RC correlation failed as in run 009: 254 of the 500 longest nets outside 10% in capacitance (median -3.3%), and 0 of the 100 worst paths outside 5% in delay (median +1.4%, worst +4.9%).

@@ -24,7 +24,7 @@ The figures come from run 012, `make signoff` from a clean checkout of commit `f
 | Size | about 40,000 cells (planned) | 40,334 synthesized cells, depth 4 | 001, 012 |
 | Static IR drop, 10 mW per SRAM | 3% per rail | 0.81% VPWR, 0.76% VGND | 012 |
 | Clock taps, port registers | taps within 0.15 ns, port registers within 300 ps of the mean | taps 0.070 ns at ss by the flow's extraction, sign-off's clocks check passed | 012 |
-| Pre-route RC against OpenRCX | 500 longest nets within 10% in capacitance, 100 worst paths within 5% in delay | paths met (median +1.8%), nets missed (236 of 500 outside) | 009 |
+| Pre-route RC against OpenRCX | 500 longest nets within 10% in capacitance, 100 worst paths within 5% in delay | paths met (median +1.4%, worst +4.9%), nets missed (254 of 500 outside) | 012 |
 | DRC, LVS, antennas | clean | clean (KLayout deck, Magic and Netgen, router's antenna check) | 012 |
 
 ## Using it
@@ -56,7 +56,7 @@ Closed:
 
 Open:
 
-- RC correlation (`rc_correlation` in `signoff/pending`): all 100 worst setup paths fall within 5% of OpenRCX in delay, but 236 of the 500 longest nets fall outside 10% in capacitance. Three attempts (runs 006 and 009) showed that coupling to neighbours, which only the detailed router decides, makes up 21 to 61% of a net's capacitance, so no layer set-up of the estimate meets the bound.
+- RC correlation (`rc_correlation` in `signoff/pending`): all 100 worst setup paths fall within 5% of OpenRCX in delay, but 254 of the 500 longest nets fall outside 10% in capacitance (run 012). Three attempts (runs 006 and 009) showed that coupling to neighbours, which only the detailed router decides, makes up 21 to 61% of a net's capacitance, so no layer set-up of the estimate meets the bound.
 - The correctable lane skew is 2 words, because `DESKEW_DEPTH` is at its lower limit of 4 to come nearest the planned size (run 001).
 - The lane units are not held under their pins: the placer draws them towards the middle, and placement regions made wire length and congestion worse (run 007).
 - The SRAM timing and power rest on the macro's typical-only view and an assumed 10 mW per macro, so those figures are estimates.
