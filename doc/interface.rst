@@ -37,7 +37,7 @@ Ports
    * - ``ts_valid``
      - out
      - 1
-     - High for one cycle, exactly 10 core cycles after each ``trig_valid``
+     - High for one cycle, exactly 10 core cycles after each ``trig_valid``, whether or not a record takes that crossing
    * - ``ts_word``
      - out
      - 32
@@ -146,11 +146,13 @@ Each sample word holds 32 samples, position 0 earliest. Position *p* takes the d
 Trigger and timestamp
 ---------------------
 
-Samples are unsigned 8-bit values. With the rising slope, a sample is *below* when x < level - hysteresis (compared with sign, so nothing is below when the hysteresis exceeds the level) and *above* when x >= level. With the falling slope, *below* means x > level + hysteresis and *above* means x <= level. A below sample arms the trigger and an above sample disarms it. A sample fires when it is above and the trigger was armed just before it. The armed state carries from word to word, and is cleared by reset and while the trigger is disabled.
+Samples are unsigned 8-bit values. With the rising slope, a sample is *below* when x < level - hysteresis (compared with sign, so nothing is below when the hysteresis exceeds the level) and *above* when x >= level. With the falling slope, *below* means x > level + hysteresis and *above* means x <= level. A below sample arms the trigger and an above sample disarms it. A sample fires when it is above and the trigger was armed just before it. The armed state carries from word to word, and is cleared by reset, while the trigger is disabled, and by every APPLY that is not refused. After such an APPLY, a fire therefore needs a below sample under the new settings first, even where the old settings had left the trigger armed.
+
+Each sample word is compared, checked for a fire and interpolated with one set of settings. A word that reached the trigger before the APPLY uses the old settings throughout, and every later word the new ones.
 
 For every sample word with at least one firing sample, ``trig_valid`` is high for one cycle with the first firing position. It follows the latest lane's word that holds the sample by at most 12 core cycles (10 in this design).
 
-The timestamp follows 10 cycles later. ``ts_word`` counts sample words since the core reset ended (the first is 0, and it wraps at 2^32). ``ts_fraction`` is floor(256 (x[i] - level) / (x[i] - x[i-1])) on the rising slope and floor(256 (level - x[i]) / (x[i-1] - x[i])) on the falling slope, where x[i-1] is sample 31 of the previous sample word when i is 0. The crossing then lies ``ts_fraction``/256 of a sample interval before sample ``ts_position``.
+The timestamp follows 10 cycles later, for every crossing that ``trig_valid`` reports. A record takes at most one of them, and its descriptor names it by ``ts_word`` and ``ts_position`` (below). ``ts_word`` counts sample words since the core reset ended (the first is 0, and it wraps at 2^32). ``ts_fraction`` is floor(256 (x[i] - level) / (x[i] - x[i-1])) on the rising slope and floor(256 (level - x[i]) / (x[i-1] - x[i])) on the falling slope, where x[i-1] is sample 31 of the previous sample word when i is 0. The crossing then lies ``ts_fraction``/256 of a sample interval before sample ``ts_position``.
 
 Recording
 ---------
@@ -182,14 +184,18 @@ Output words are written to all eight banks at one address, with samples 4b to 4
 
 The record controller ignores crossings in the first ``pre`` output words. The first crossing after that, in output word A at position p, is the trigger. Words up to and including A are written as they are. From address A+1 on, each written word holds the previous output word's samples p to 31 followed by the current output word's samples 0 to p-1, so the trigger sample is sample 0 of address T = A+1. ``post`` such words are written, at T to T + post - 1, and the record is complete. Samples p to 31 of word A thus appear twice, once at A and once at the start of T.
 
-The descriptor (DESCRIPTOR0 to DESCRIPTOR2) gives T, p, ``pre_words`` = min(pre, A), ``post_words``, the decimation, the forced flag and ``record_start_word``.
+The descriptor (DESCRIPTOR0 to DESCRIPTOR3) gives T, p, ``pre_words``, ``post_words``, the decimation, the forced flag, ``record_start_word``, and the trigger's input location ``trigger_word`` and ``trigger_input_position``. ``pre_words`` is the number of words written before A, at most ``pre``. It is below ``pre`` only for a forced trigger (STOP) in the first ``pre`` words, and readout then starts at A - ``pre_words`` and never returns words of an earlier record.
+
+``trigger_word`` and ``trigger_input_position`` are the ``ts_word`` and ``ts_position`` of the crossing that the record took, so you can pick its timestamp among all those reported while the record ran. With decimation, the trigger sample is the output sample that holds this input sample. For a forced trigger they give the first input sample of output word A, that is the ``ts_word`` index of that word's first input word and position 0.
 
 Readout
 -------
 
 A READ command reads the complete record in time order: the ``pre_words`` words before the trigger word, the trigger word, then the ``post_words`` words from T. That is ``pre_words`` + 1 + ``post_words`` record words. Each record word leaves as eight 32-bit words, bank 0 first, with sample 4b+j in bits 8j+7..8j of bank *b*'s word. ``rd_last`` marks the final word.
 
-A word transfers at a rising edge of ``core_clk`` when ``rd_valid`` and ``rd_ready`` are both high. ``rd_valid``, ``rd_data`` and ``rd_last`` then hold until the transfer, except after a STOP command (below). With ``rd_ready`` held high, one word transfers every cycle. A record can be read again, until the next ARM.
+A word transfers at a rising edge of ``core_clk`` when ``rd_valid`` and ``rd_ready`` are both high. Once ``rd_valid`` is high, ``rd_valid``, ``rd_data`` and ``rd_last`` hold until the transfer, and every readout ends with a transfer that has ``rd_last`` high. With ``rd_ready`` held high, one word transfers every cycle. A record can be read again, until the next ARM.
+
+A STOP command abandons a readout. No further bank reads are issued, and the words already read are dropped once they have landed, except a word that the port is already offering. That word stays until it transfers. Unless it carries ``rd_last``, one end word follows it with ``rd_data`` = 0 and ``rd_last`` high, so the host always sees the record end. If the port offers nothing when the reads have landed, the end word comes at once. Readout abandoned is set, and the readout stays active until the end word has transferred. While only the end word is left, an ARM is accepted, since the banks are no longer read, but a READ is refused.
 
 Ring
 ----
@@ -250,7 +256,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no 
    * - 0x04
      - DESCRIPTOR0
      - RO
-     - Bits 8:0 T, 13:9 p, 17:14 decimation shift, 19:18 decimation mode, 20 forced, 21 valid
+     - Bits 8:0 T, 13:9 p, 17:14 decimation shift, 19:18 decimation mode, 20 forced, 21 valid, 26:22 ``trigger_input_position``
    * - 0x05
      - DESCRIPTOR1
      - RO
@@ -259,6 +265,10 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no 
      - DESCRIPTOR2
      - RO
      - ``record_start_word``
+   * - 0x07
+     - DESCRIPTOR3
+     - RO
+     - ``trigger_word``
    * - 0x08
      - TRIGGER
      - RW
@@ -291,7 +301,7 @@ Sticky flags are cleared by the CLEAR command. Core flags are also cleared by th
 Commands
 ~~~~~~~~
 
-A write to COMMAND starts one command transfer to the core. With APPLY set, the RW registers are copied into an apply image first. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy, or while the core is in reset, is refused: it has no effect, the frame returns the error bit and command overrun is set. A COMMAND write with no command bit set is accepted and does nothing.
+A write to COMMAND starts one command transfer to the core. The RW registers are copied into an apply image first, and the core uses the image only when APPLY is set. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy, while the core is in reset, or while the core waits for its configuration after a reset, is refused: it has no effect, the frame returns the error bit and command overrun is set. A COMMAND write with no command bit set is accepted and does nothing.
 
 STATUS bit 1 also stays high after a command until a status snapshot taken after the command has reached the ring side, so a STATUS read after bit 1 falls shows the command's effect. The snapshot repeats every 6 to 8 ``ring_clk`` cycles. Until the first snapshot after a reset has arrived, STATUS bit 0 reads 1 and the core fields read 0.
 
@@ -307,7 +317,7 @@ Resets
    * - Reset
      - Outcome
    * - ``core_rst_n``
-     - Clears every core register. Lane lock, deskew, the record, the readout and the applied configuration are lost. ``trig_valid``, ``ts_valid`` and ``rd_valid`` are low and ``rd_ready`` is ignored. The ring keeps forwarding frames, reads of core status return reset values with STATUS bit 0 set, and writes land in the RW registers. When the reset ends, the ring side starts an APPLY by itself, as soon as no other command is in transfer, and the lanes are ignored until it has executed. A command that was in transfer when the core reset began executes after the reset ends
+     - Clears every core register. Lane lock, deskew, the record, the readout and the applied configuration are lost. ``trig_valid``, ``ts_valid`` and ``rd_valid`` are low and ``rd_ready`` is ignored. The ring keeps forwarding frames, reads of core status return reset values with STATUS bit 0 set, and writes land in the RW registers. When the reset ends, the core asks for its configuration. The ring side withdraws a command that is still in transfer without having executed, copies the RW registers as they stand, and starts an APPLY by itself. The core executes no command until that APPLY arrives, and ignores the lanes until it has executed, so the core always starts with the RW registers as they stand after the reset. A command withdrawn this way has no effect
    * - ``ring_rst_n``
      - Clears the ring node, the RW registers and any command in transfer. The core keeps its applied configuration and keeps recording and reading out. The apply image is not cleared
 
@@ -325,13 +335,13 @@ Where requests meet
    * - Case
      - Outcome
    * - ARM while a readout is active
-     - Refused, arm refused set. The readout goes on
+     - Refused, arm refused set. The readout goes on. Once a STOP has ended the bank reads and only the end word is left, an ARM is accepted
    * - READ while recording (record state 1 to 3), or with no complete record
      - Refused, read refused set
    * - STOP while waiting for the trigger or in prefill
      - Forced trigger at the next output word, position 0, forced flag set. ``pre_words`` is the number of words written before it, at most ``pre``
    * - STOP during a readout
-     - No further reads. Once the reads in flight have landed, the readout FIFO is cleared and ``rd_valid`` falls without a transfer. Readout abandoned is set
+     - No further reads. The word on offer stays until it transfers, the words behind it are dropped, and an end word with ``rd_last`` follows unless the word on offer was the last. Readout abandoned is set
    * - STOP when idle or complete, without a readout
      - No effect
    * - ARM and READ in one command
@@ -342,6 +352,10 @@ Where requests meet
      - If the core has not reached its execute point, nothing executes and the old configuration stays. Otherwise the command has executed and the handshake completes without the ring side
    * - Core reset during a readout
      - The readout ends at once, ``rd_valid`` falls, nothing is flagged
+   * - Core reset during a command transfer
+     - The command is withdrawn if it has not executed, and the core starts with the automatic APPLY of the RW registers as they stand after the reset
+   * - APPLY while the trigger is armed
+     - The trigger is disarmed. The next fire needs a below sample under the new settings
    * - A frame cut by a ring reset
      - Dropped: not executed, and its remaining bytes are not forwarded
    * - Write and read of one SRAM address

@@ -27,10 +27,10 @@ Register stages are counted from the edge that captures the latest lane's word (
      - Byte-wide 32x32 crossbar under the slice map
      - n+5, n+6
    * - ``trigger_unit``
-     - 64 comparators, a prefix of the last event before each position, the one-mux armed loop, first fire, port registers, and a pipelined divider for the timestamp fraction
+     - 64 comparators, a prefix of the last event before each position, the one-mux armed loop, first fire, port registers, and a pipelined divider for the timestamp fraction. Level and slope travel with each word, and every apply that takes effect disarms the loop
      - n+7 to n+9, ts at n+19
    * - ``decimator``
-     - Pass, pick or average by 2^k, packing into 32-sample words, and the trigger tag carried with its word
+     - Pass, pick or average by 2^k, packing into 32-sample words, and the trigger tag carried with its word, together with the input location of the fire and of the output word
      - 3
    * - ``write_unit``
      - Record controller, rotation by the trigger position, one write register set per bank
@@ -39,7 +39,7 @@ Register stages are counted from the edge that captures the latest lane's word (
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``. Port 0 writes, port 1 reads
      - macro
    * - ``readout_unit``
-     - Per-bank read registers, capture at each macro's ``dout1``, two gather stages, an 8-entry FIFO with credit-based issue
+     - Per-bank read registers, capture at each macro's ``dout1``, two gather stages, an 8-entry FIFO with credit-based issue, and the end word of an abandoned readout
      - 4
    * - ``ring_node``, ``config_regs``, ``status_regs``
      - Ring protocol, registers in the ring domain, the apply image, and the command and snapshot handshakes to the core
@@ -49,6 +49,8 @@ Register stages are counted from the edge that captures the latest lane's word (
      -
 
 The trigger path has one loop that must close in a cycle: the armed state that carries from word to word. It is written as ``armed <= any_event ? last_event_value : armed``, so the loop holds one multiplexer. Every firing decision ``fire[i] = above[i] & (event_before[i] ? value_before[i] : armed)`` uses registered inputs only.
+
+New trigger settings reach the thresholds one cycle after the core commits an apply. The same cycle clears the armed state, so the first word compared with the new thresholds starts disarmed, and an armed state left by the old level cannot fire against the new one (with the old level at 100 and the input constant at 80, a new level of 60 would otherwise fire at once and divide by zero in the interpolator). The level and slope then travel with each word to the interpolator, so that a word found under the old settings is also interpolated with them.
 
 Trigger latency
 ~~~~~~~~~~~~~~~
@@ -88,6 +90,8 @@ Trigger tag and record
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A decimated word leaves the decimator 1 to 2^k cycles after the trigger decision, depending on the phase of the input word. The decision therefore joins its word inside the decimator as a tag (flag and decimated position), and the packer carries the tag to the output word that holds the trigger sample. The write unit acts on the tag and on nothing else, so every ratio and every phase pairs the trigger with the right word.
+
+The tag also carries where the trigger lies in the input: the ``ts_word`` index and position of the earliest fire of the output word, and the index of the output word's first input word. The descriptor stores the fire's pair, or for a forced trigger the first input word and position 0. A periodic input fires many times while a record fills, and the position alone repeats (every fourth fire at a period of 280 samples) and means something else under decimation, so the host needs the pair to pick the record's timestamp.
 
 The write unit holds the previous output word. After the trigger word at address A it writes the previous word's samples from the trigger position on, followed by the current word's first samples, so the trigger sample is sample 0 of bank 0 at T = A+1. Because the trigger word takes two addresses, a record holds at most 511 words (16,352 samples plus the duplicated part), and an apply needs pre + post <= 511 and post >= 1.
 
@@ -176,10 +180,14 @@ Each reset passes through a reset synchronizer with asynchronous assertion and a
 
 The apply handshake carries the configuration. A COMMAND write copies the ring-side registers into an apply image, which no reset clears and which holds still while the request is high. The request and acknowledge are four-phase levels. The core loads the image into a shadow set and commits it only if the synchronized request is still high two core cycles after the load, so a ring reset during an apply leaves the old configuration in force. Core status reaches the ring through a continuous snapshot handshake of the same kind.
 
+A request can stand across a core reset, and its image was taken before the registers that the ring wrote during the reset. The core therefore leaves reset in a reload state and raises a level that asks for its configuration. The ring side withdraws any request that the core has not acknowledged, copies the registers again, and raises a fresh apply request together with an answer level. The core takes a request only while it sees the answer, and only once it has seen the answer low after its reset, so every answer that it takes was raised after the reset. COMMAND writes are refused until the reload has executed, so no accepted command is ever withdrawn.
+
 Memories
 --------
 
 Bank *b* holds samples 4b to 4b+3 of each record word, so one address of all eight banks is one 32-sample word. Every bank is written in the same cycle at one address. Recording and readout never overlap, so a read never targets the address being written. The readout reads one bank per cycle through port 1 and sustains one 32-bit word per cycle.
+
+A STOP during a readout ends the bank reads at once. Once the reads in flight have landed, the FIFO is emptied, but the port keeps the word that it offers until the host takes it, and then sends an end word (zero data, ``rd_last`` high) unless that word was the last. The banks are free from that point, so an ARM is accepted while the end word waits, and a host that never takes it cannot block recording.
 
 Floorplan
 ---------
@@ -219,4 +227,4 @@ Scan flops replace the flops after the floorplan (``sdfrtp`` for flops with rese
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``7dde3b8``. From then on, an RTL change needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``. The outline above, from the frozen netlist at 45% starting utilization, is fixed in the flow settings from then on.
+The RTL was frozen at commit ``7dde3b8``. It has changed once since, for five cases of a second review of the plan (run 013). From then on, an RTL change needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``. The outline above, from the frozen netlist at 45% starting utilization, is fixed in the flow settings from then on.
