@@ -24,6 +24,7 @@ module config_regs (
   output logic [8:0]   cfg_post_words,
   output logic         cfg_training_check,
   output logic         core_configured,
+  output logic         settings_applied,
   output logic         cmd_arm,
   output logic         cmd_stop,
   output logic         cmd_read,
@@ -92,22 +93,30 @@ module config_regs (
   logic       command_request;
   logic       acknowledge_ring;
   logic       wanted_ring;
+  logic       reloading_ring;
+  logic       reload_answer;
 
   logic       command_write;
   logic       command_refused;
   logic       command_accept;
+  logic       withdraw;
   logic       automatic_apply;
   logic       request_start;
 
   // Decode command write
-  assign command_busy = command_request | acknowledge_ring;
+  // Commands wait until the core has taken its configuration after a reset, so none can be withdrawn
+  // once accepted.
+  assign command_busy = command_request | acknowledge_ring | wanted_ring;
   assign command_write = register_write & (register_address == ADDRESS_COMMAND);
-  assign command_refused = command_write & (command_busy | core_in_reset_ring);
+  assign command_refused = command_write & (command_busy | core_in_reset_ring | reloading_ring);
   assign command_accept = command_write & ~command_refused & (register_write_data[5:0] != 6'd0);
   assign config_error = command_refused;
 
-  // Start an apply of its own once the core asks for its configuration
-  assign automatic_apply = wanted_ring & ~command_busy & ~command_write;
+  // Answer the core's request for its configuration
+  // A request still standing from before a core reset carries an image taken before the reset, so
+  // it is withdrawn first. The answer flag then marks the fresh request until the core has taken it.
+  assign withdraw = wanted_ring & ~reload_answer & command_request & ~acknowledge_ring;
+  assign automatic_apply = wanted_ring & ~reload_answer & ~command_request & ~acknowledge_ring;
   assign request_start = command_accept | automatic_apply;
 
   // Write ring-side registers
@@ -178,8 +187,18 @@ module config_regs (
       command_request <= 1'b0;
     end else if (request_start) begin
       command_request <= 1'b1;
-    end else if (acknowledge_ring) begin
+    end else if (acknowledge_ring || withdraw) begin
       command_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clock or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      reload_answer <= 1'b0;
+    end else if (automatic_apply) begin
+      reload_answer <= 1'b1;
+    end else if (!wanted_ring) begin
+      reload_answer <= 1'b0;
     end
   end
 
@@ -206,6 +225,7 @@ module config_regs (
   // Synchronize core levels into the ring domain
   logic acknowledge;
   logic configuration_wanted;
+  logic reload;
 
   sync_2ff u_acknowledge_sync (
     .clock(ring_clock),
@@ -221,14 +241,29 @@ module config_regs (
     .data_out(wanted_ring)
   );
 
-  // Synchronize request into the core domain
+  sync_2ff u_reload_sync (
+    .clock(ring_clock),
+    .reset_n(ring_reset_n),
+    .data_in(reload),
+    .data_out(reloading_ring)
+  );
+
+  // Synchronize ring levels into the core domain
   logic request_core;
+  logic answer_core;
 
   sync_2ff u_request_sync (
     .clock(core_clock),
     .reset_n(core_reset_n),
     .data_in(command_request),
     .data_out(request_core)
+  );
+
+  sync_2ff u_answer_sync (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .data_in(reload_answer),
+    .data_out(answer_core)
   );
 
   // Core handshake states
@@ -241,9 +276,14 @@ module config_regs (
   settings_t shadow_settings;
   logic [5:0] shadow_command;
   settings_t committed;
-  logic      apply_attempted;
+  logic      answer_cleared;
+  logic      request_usable;
 
-  assign shadow_load = request_core & ~settle_first & ~settle_second & ~acknowledge;
+  // Take only the answered request while reloading
+  // The answer flag rises with the fresh request, a ring cycle after any stale one fell, so a
+  // request seen together with the answer is the fresh one.
+  assign request_usable = ~reload | (answer_cleared & answer_core);
+  assign shadow_load = request_core & request_usable & ~settle_first & ~settle_second & ~acknowledge;
   assign execute = settle_second & request_core;
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
@@ -311,6 +351,7 @@ module config_regs (
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_configured <= 1'b0;
+      settings_applied <= 1'b0;
       apply_refused <= 1'b0;
       cmd_realign <= 1'b0;
       cmd_clear <= 1'b0;
@@ -321,6 +362,7 @@ module config_regs (
       if (commit) begin
         core_configured <= 1'b1;
       end
+      settings_applied <= commit;
       apply_refused <= execute & shadow_command[APPLY] & ~settings_valid;
       cmd_realign <= execute & shadow_command[REALIGN];
       cmd_clear <= execute & shadow_command[CLEAR];
@@ -330,16 +372,22 @@ module config_regs (
     end
   end
 
-  // Ask for one apply after each core reset
+  // Ask for a fresh apply after each core reset
+  // The request waits until the answer of an earlier reset has fallen, so every answer that the
+  // core takes was raised after this reset ended.
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      apply_attempted <= 1'b0;
+      reload <= 1'b1;
+      answer_cleared <= 1'b0;
       configuration_wanted <= 1'b0;
     end else begin
       if (execute && shadow_command[APPLY]) begin
-        apply_attempted <= 1'b1;
+        reload <= 1'b0;
       end
-      configuration_wanted <= ~apply_attempted & ~(execute & shadow_command[APPLY]);
+      if (!answer_core) begin
+        answer_cleared <= 1'b1;
+      end
+      configuration_wanted <= reload & ~(execute & shadow_command[APPLY]) & (answer_cleared | ~answer_core);
     end
   end
 

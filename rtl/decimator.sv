@@ -17,6 +17,9 @@ module decimator (
   output logic [255:0] out_samples,
   output logic         out_tag,
   output logic [4:0]   out_tag_position,
+  output logic [31:0]  out_fire_word,
+  output logic [4:0]   out_fire_input_position,
+  output logic [31:0]  out_first_word,
   output logic [31:0]  start_word
 );
 
@@ -88,6 +91,15 @@ module decimator (
   logic [4:0]  tag_held_position;
   logic        tag_next;
   logic [4:0]  tag_next_position;
+  logic        tag_keep;
+  logic [31:0] fire_word_held;
+  logic [4:0]  fire_input_held;
+  logic [31:0] first_word_held;
+  logic [31:0] fire_word_next;
+  logic [4:0]  fire_input_next;
+  logic [31:0] first_word_next;
+  logic        held_clock;
+  logic        location_clock;
 
   // Compress three vectors into a sum and a shifted carry
   function automatic logic [23:0] carry_save(logic [11:0] first, logic [11:0] second,
@@ -422,8 +434,54 @@ module decimator (
   // Carry the earliest tag of each output word
   assign decimated_position = 5'({word_phase, tag_position} >> ratio_shift);
   assign word_tag = accept & tag_fire;
-  assign tag_next = (tag_held & ~group_start) | word_tag;
-  assign tag_next_position = (tag_held & ~group_start) ? tag_held_position : decimated_position;
+  assign tag_keep = tag_held & ~group_start;
+  assign tag_next = tag_keep | word_tag;
+  assign tag_next_position = tag_keep ? tag_held_position : decimated_position;
+
+  // Carry the input location of the earliest fire and of the group's first word
+  // The word count is the one that the timestamp port reports, so the record's trigger can be
+  // matched to its timestamp.
+  assign fire_word_next = tag_keep ? fire_word_held : tag_word;
+  assign fire_input_next = tag_keep ? fire_input_held : tag_position;
+  assign first_word_next = group_start ? tag_word : first_word_held;
+
+  clock_gate u_held_gate (
+    .clock      (clock),
+    .enable     (accept),
+    .test_enable(scan_enable),
+    .gated_clock(held_clock)
+  );
+
+  always_ff @(posedge held_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fire_word_held <= '0;
+      fire_input_held <= '0;
+      first_word_held <= '0;
+    end else begin
+      fire_word_held <= fire_word_next;
+      fire_input_held <= fire_input_next;
+      first_word_held <= first_word_next;
+    end
+  end
+
+  clock_gate u_location_gate (
+    .clock      (clock),
+    .enable     (accept & group_last),
+    .test_enable(scan_enable),
+    .gated_clock(location_clock)
+  );
+
+  always_ff @(posedge location_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      out_fire_word <= '0;
+      out_fire_input_position <= '0;
+      out_first_word <= '0;
+    end else begin
+      out_fire_word <= fire_word_next;
+      out_fire_input_position <= fire_input_next;
+      out_first_word <= first_word_next;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

@@ -66,6 +66,9 @@ module meridian_acq #(
   logic [255:0] decimated_samples;
   logic         decimated_tag;
   logic [4:0]   decimated_tag_position;
+  logic [31:0]  decimated_fire_word;
+  logic [4:0]   decimated_fire_input_position;
+  logic [31:0]  decimated_first_word;
   logic [31:0]  record_start_word;
 
   // Record
@@ -86,6 +89,8 @@ module meridian_acq #(
   logic [3:0]   descriptor_shift;
   logic         descriptor_forced;
   logic [31:0]  descriptor_start_word;
+  logic [31:0]  descriptor_trigger_word;
+  logic [4:0]   descriptor_trigger_input_position;
 
   // Readout
   logic [8:0]   first_address;
@@ -94,6 +99,7 @@ module meridian_acq #(
   logic [71:0]  bank_read_address;
   logic [255:0] bank_read_data;
   logic         readout_active;
+  logic         readout_reading;
   logic         read_refused;
   logic         readout_abandoned;
 
@@ -109,6 +115,7 @@ module meridian_acq #(
   logic [8:0]   cfg_post_words;
   logic         cfg_training_check;
   logic         core_configured;
+  logic         settings_applied;
   logic         cmd_arm;
   logic         cmd_stop;
   logic         cmd_read;
@@ -216,82 +223,91 @@ module meridian_acq #(
 
   // Find triggers and timestamps
   trigger_unit u_trigger (
-    .clock         (core_clk),
-    .reset_n       (core_reset_n),
-    .scan_enable   (scan_en),
-    .in_valid      (crossbar_valid),
-    .in_samples    (crossbar_samples),
-    .level         (cfg_trigger_level),
-    .hysteresis    (cfg_trigger_hysteresis),
-    .falling       (cfg_trigger_falling),
-    .enable        (cfg_trigger_enable),
-    .trig_valid    (trig_valid),
-    .trig_position (trig_position),
-    .ts_valid      (ts_valid),
-    .ts_word       (ts_word),
-    .ts_position   (ts_position),
-    .ts_fraction   (ts_fraction),
-    .tag_valid     (tag_valid),
-    .tag_fire      (tag_fire),
-    .tag_position  (tag_position),
-    .tag_word      (tag_word)
-  );
-
-  // Decimate with the trigger tag
-  decimator u_decimator (
     .clock            (core_clk),
     .reset_n          (core_reset_n),
     .scan_enable      (scan_en),
     .in_valid         (crossbar_valid),
     .in_samples       (crossbar_samples),
+    .level            (cfg_trigger_level),
+    .hysteresis       (cfg_trigger_hysteresis),
+    .falling          (cfg_trigger_falling),
+    .enable           (cfg_trigger_enable),
+    .settings_applied (settings_applied),
+    .trig_valid       (trig_valid),
+    .trig_position    (trig_position),
+    .ts_valid         (ts_valid),
+    .ts_word          (ts_word),
+    .ts_position      (ts_position),
+    .ts_fraction      (ts_fraction),
     .tag_valid        (tag_valid),
     .tag_fire         (tag_fire),
     .tag_position     (tag_position),
-    .tag_word         (tag_word),
-    .mode             (record_mode),
-    .shift            (record_shift),
-    .restart          (decimator_restart),
-    .out_valid        (decimated_valid),
-    .out_samples      (decimated_samples),
-    .out_tag          (decimated_tag),
-    .out_tag_position (decimated_tag_position),
-    .start_word       (record_start_word)
+    .tag_word         (tag_word)
+  );
+
+  // Decimate with the trigger tag
+  decimator u_decimator (
+    .clock                   (core_clk),
+    .reset_n                 (core_reset_n),
+    .scan_enable             (scan_en),
+    .in_valid                (crossbar_valid),
+    .in_samples              (crossbar_samples),
+    .tag_valid               (tag_valid),
+    .tag_fire                (tag_fire),
+    .tag_position            (tag_position),
+    .tag_word                (tag_word),
+    .mode                    (record_mode),
+    .shift                   (record_shift),
+    .restart                 (decimator_restart),
+    .out_valid               (decimated_valid),
+    .out_samples             (decimated_samples),
+    .out_tag                 (decimated_tag),
+    .out_tag_position        (decimated_tag_position),
+    .out_fire_word           (decimated_fire_word),
+    .out_fire_input_position (decimated_fire_input_position),
+    .out_first_word          (decimated_first_word),
+    .start_word              (record_start_word)
   );
 
   // Record into the banks
   write_unit u_write (
-    .clock                       (core_clk),
-    .reset_n                     (core_reset_n),
-    .scan_enable                 (scan_en),
-    .arm                         (cmd_arm),
-    .stop                        (cmd_stop),
-    .pre_words                   (cfg_pre_words),
-    .post_words                  (cfg_post_words),
-    .decimation_mode             (cfg_decimation_mode),
-    .decimation_shift            (cfg_decimation_shift),
-    .readout_active              (readout_active),
-    .in_valid                    (decimated_valid),
-    .in_samples                  (decimated_samples),
-    .in_tag                      (decimated_tag),
-    .in_tag_position             (decimated_tag_position),
-    .start_word                  (record_start_word),
-    .record_mode                 (record_mode),
-    .record_shift                (record_shift),
-    .decimator_restart           (decimator_restart),
-    .bank_write_enable           (bank_write_enable),
-    .bank_write_address          (bank_write_address),
-    .bank_write_data             (bank_write_data),
-    .record_state                (record_state),
-    .record_valid                (record_valid),
-    .arm_refused                 (arm_refused),
-    .descriptor_trigger_address  (descriptor_trigger_address),
-    .descriptor_trigger_position (descriptor_trigger_position),
-    .descriptor_pre_words        (descriptor_pre_words),
-    .descriptor_post_words       (descriptor_post_words),
-    .descriptor_mode             (descriptor_mode),
-    .descriptor_shift            (descriptor_shift),
-    .descriptor_forced           (descriptor_forced),
-    .descriptor_start_word       (descriptor_start_word)
+    .clock                             (core_clk),
+    .reset_n                           (core_reset_n),
+    .scan_enable                       (scan_en),
+    .arm                               (cmd_arm),
+    .stop                              (cmd_stop),
+    .pre_words                         (cfg_pre_words),
+    .post_words                        (cfg_post_words),
+    .decimation_mode                   (cfg_decimation_mode),
+    .decimation_shift                  (cfg_decimation_shift),
+    .readout_active                    (readout_reading),
+    .in_valid                          (decimated_valid),
+    .in_samples                        (decimated_samples),
+    .in_tag                            (decimated_tag),
+    .in_tag_position                   (decimated_tag_position),
+    .in_fire_word                      (decimated_fire_word),
+    .in_fire_input_position            (decimated_fire_input_position),
+    .in_first_word                     (decimated_first_word),
+    .start_word                        (record_start_word),
+    .record_mode                       (record_mode),
+    .record_shift                      (record_shift),
+    .decimator_restart                 (decimator_restart),
+    .bank_write_enable                 (bank_write_enable),
+    .bank_write_address                (bank_write_address),
+    .bank_write_data                   (bank_write_data),
+    .record_state                      (record_state),
+    .record_valid                      (record_valid),
+    .arm_refused                       (arm_refused),
+    .descriptor_trigger_address        (descriptor_trigger_address),
+    .descriptor_trigger_position       (descriptor_trigger_position),
+    .descriptor_pre_words              (descriptor_pre_words),
+    .descriptor_post_words             (descriptor_post_words),
+    .descriptor_mode                   (descriptor_mode),
+    .descriptor_shift                  (descriptor_shift),
+    .descriptor_forced                 (descriptor_forced),
+    .descriptor_start_word             (descriptor_start_word),
+    .descriptor_trigger_word           (descriptor_trigger_word),
+    .descriptor_trigger_input_position (descriptor_trigger_input_position)
   );
 
   for (genvar bank_index = 0; bank_index < 8; bank_index++) begin : bank
@@ -329,6 +345,7 @@ module meridian_acq #(
     .rd_last           (rd_last),
     .rd_ready          (rd_ready),
     .readout_active    (readout_active),
+    .readout_reading   (readout_reading),
     .read_refused      (read_refused),
     .readout_abandoned (readout_abandoned)
   );
@@ -373,6 +390,7 @@ module meridian_acq #(
     .cfg_post_words         (cfg_post_words),
     .cfg_training_check     (cfg_training_check),
     .core_configured        (core_configured),
+    .settings_applied       (settings_applied),
     .cmd_arm                (cmd_arm),
     .cmd_stop               (cmd_stop),
     .cmd_read               (cmd_read),
@@ -384,40 +402,42 @@ module meridian_acq #(
   );
 
   status_regs u_status (
-    .ring_clock                  (ring_clk),
-    .ring_reset_n                (ring_reset_n),
-    .core_clock                  (core_clk),
-    .core_reset_n                (core_reset_n),
-    .scan_enable                 (scan_en),
-    .lanes_locked                (lane_locked),
-    .deskew_locked               (deskew_locked),
-    .record_state                (record_state),
-    .readout_active              (readout_active),
-    .record_valid                (record_valid),
-    .core_configured             (core_configured),
-    .apply_refused               (apply_refused),
-    .arm_refused                 (arm_refused),
-    .read_refused                (read_refused),
-    .deskew_error                (deskew_error),
-    .readout_abandoned           (readout_abandoned),
-    .code_error                  (code_error),
-    .disparity_error             (disparity_error),
-    .training_error              (training_error),
-    .descriptor_trigger_address  (descriptor_trigger_address),
-    .descriptor_trigger_position (descriptor_trigger_position),
-    .descriptor_pre_words        (descriptor_pre_words),
-    .descriptor_post_words       (descriptor_post_words),
-    .descriptor_mode             (descriptor_mode),
-    .descriptor_shift            (descriptor_shift),
-    .descriptor_forced           (descriptor_forced),
-    .descriptor_start_word       (descriptor_start_word),
-    .cmd_clear                   (cmd_clear),
-    .register_address            (register_address),
-    .command_busy                (command_busy),
-    .command_overrun             (command_overrun),
-    .status_read_data            (status_read_data),
-    .status_hit                  (status_hit),
-    .core_in_reset_ring          (core_in_reset_ring)
+    .ring_clock                        (ring_clk),
+    .ring_reset_n                      (ring_reset_n),
+    .core_clock                        (core_clk),
+    .core_reset_n                      (core_reset_n),
+    .scan_enable                       (scan_en),
+    .lanes_locked                      (lane_locked),
+    .deskew_locked                     (deskew_locked),
+    .record_state                      (record_state),
+    .readout_active                    (readout_active),
+    .record_valid                      (record_valid),
+    .core_configured                   (core_configured),
+    .apply_refused                     (apply_refused),
+    .arm_refused                       (arm_refused),
+    .read_refused                      (read_refused),
+    .deskew_error                      (deskew_error),
+    .readout_abandoned                 (readout_abandoned),
+    .code_error                        (code_error),
+    .disparity_error                   (disparity_error),
+    .training_error                    (training_error),
+    .descriptor_trigger_address        (descriptor_trigger_address),
+    .descriptor_trigger_position       (descriptor_trigger_position),
+    .descriptor_pre_words              (descriptor_pre_words),
+    .descriptor_post_words             (descriptor_post_words),
+    .descriptor_mode                   (descriptor_mode),
+    .descriptor_shift                  (descriptor_shift),
+    .descriptor_forced                 (descriptor_forced),
+    .descriptor_start_word             (descriptor_start_word),
+    .descriptor_trigger_word           (descriptor_trigger_word),
+    .descriptor_trigger_input_position (descriptor_trigger_input_position),
+    .cmd_clear                         (cmd_clear),
+    .register_address                  (register_address),
+    .command_busy                      (command_busy),
+    .command_overrun                   (command_overrun),
+    .status_read_data                  (status_read_data),
+    .status_hit                        (status_hit),
+    .core_in_reset_ring                (core_in_reset_ring)
   );
 
   register_mux u_register_mux (

@@ -18,6 +18,7 @@ module readout_unit (
   output logic         rd_last,
   input  logic         rd_ready,
   output logic         readout_active,
+  output logic         readout_reading,
   output logic         read_refused,
   output logic         readout_abandoned
 );
@@ -65,6 +66,13 @@ module readout_unit (
   logic [32:0] fifo_head;
   logic        pipeline_empty;
   logic        clear;
+  logic        abandoning;
+  logic        end_pending;
+  logic        end_select;
+  logic        fifo_take;
+  logic        final_transfer;
+  logic [31:0] data_if_take;
+  logic        last_if_take;
   logic        take;
   logic        popped;
   logic        finished;
@@ -88,7 +96,7 @@ module readout_unit (
 
   // Issue one bank read per cycle within the credit
   assign credit_available = (outstanding != 4'(FIFO_DEPTH));
-  assign issue = readout_active & ~stopping & (words_left != 10'd0) & credit_available;
+  assign issue = readout_reading & ~stopping & (words_left != 10'd0) & credit_available;
   assign issue_last = (words_left == 10'd1) & (issue_bank == 3'd7);
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -279,37 +287,47 @@ module readout_unit (
   assign fifo_head = fifo_entry[read_pointer[2:0]];
 
   // Abandon once the reads in flight have landed
+  // The word on offer stays until it transfers, and an end word with rd_last follows unless that
+  // word was the last, so the host sees every readout end. The banks are free from the clear on.
   assign pipeline_empty = ~(issued_valid | macro_valid | capture_valid | west_valid | east_valid | gather_valid);
   assign clear = stopping & pipeline_empty;
+  assign readout_reading = readout_active & ~abandoning;
+  assign final_transfer = rd_ready & rd_valid & rd_last;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stopping <= 1'b0;
+      abandoning <= 1'b0;
       readout_abandoned <= 1'b0;
     end else begin
-      stopping <= readout_active & (stopping | stop) & ~clear;
+      stopping <= readout_reading & ~finished & ~final_transfer & (stopping | stop) & ~clear;
+      abandoning <= (abandoning | clear) & ~finished;
       readout_abandoned <= clear & readout_active;
     end
   end
 
   // Return credits and end the readout one cycle after the transfer
-  // The ready input arrives late in the cycle, so only the port registers, the read pointer and
-  // these two flags depend on it. Counting the credit a cycle late still leaves one spare entry.
+  // The ready input arrives late in the cycle, so only the port registers, the read pointer and a
+  // few single flags depend on it. Counting the credit a cycle late still leaves one spare entry.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       outstanding <= '0;
       readout_active <= 1'b0;
     end else begin
       outstanding <= clear ? 4'd0 : outstanding + 4'(issue) - 4'(popped);
-      readout_active <= (readout_active | read_accepted) & ~finished & ~clear;
+      readout_active <= (readout_active | read_accepted) & ~finished;
     end
   end
 
   // Prepare both outcomes before the ready arrives
+  assign fifo_take = fifo_nonempty & ~clear & ~abandoning;
+  assign end_select = end_pending | (clear & ~(rd_valid & rd_last));
   assign read_pointer_if_hold = clear ? write_pointer : read_pointer;
-  assign read_pointer_if_take = clear ? write_pointer : read_pointer + 4'(fifo_nonempty);
-  assign valid_if_take = fifo_nonempty & ~clear;
-  assign valid_if_hold = rd_valid & ~clear;
+  assign read_pointer_if_take = clear ? write_pointer : read_pointer + 4'(fifo_take);
+  assign valid_if_take = end_select | fifo_take;
+  assign valid_if_hold = rd_valid;
+  assign data_if_take = end_select ? 32'd0 : fifo_head[31:0];
+  assign last_if_take = end_select | fifo_head[32];
 
   // Select with the ready through one gate
   assign take = rd_ready | ~rd_valid;
@@ -320,19 +338,21 @@ module readout_unit (
       read_pointer <= '0;
       popped <= 1'b0;
       finished <= 1'b0;
+      end_pending <= 1'b0;
       rd_valid <= 1'b0;
       rd_data <= '0;
       rd_last <= 1'b0;
     end else begin
       if (gather_valid)
         write_pointer <= write_pointer + 4'd1;
-      popped <= take & valid_if_take;
-      finished <= rd_ready & rd_valid & rd_last;
+      popped <= take & fifo_take;
+      finished <= final_transfer;
+      end_pending <= end_select & ~take;
       if (take) begin
         read_pointer <= read_pointer_if_take;
         rd_valid <= valid_if_take;
-        rd_data <= fifo_head[31:0];
-        rd_last <= fifo_head[32];
+        rd_data <= data_if_take;
+        rd_last <= last_if_take;
       end else begin
         read_pointer <= read_pointer_if_hold;
         rd_valid <= valid_if_hold;

@@ -28,6 +28,8 @@ module status_regs (
   input  logic [3:0]  descriptor_shift,
   input  logic        descriptor_forced,
   input  logic [31:0] descriptor_start_word,
+  input  logic [31:0] descriptor_trigger_word,
+  input  logic [4:0]  descriptor_trigger_input_position,
   input  logic        cmd_clear,
   input  logic [6:0]  register_address,
   input  logic        command_busy,
@@ -60,6 +62,8 @@ module status_regs (
     logic [8:0]  pre_words;
     logic [8:0]  post_words;
     logic [31:0] start_word;
+    logic [31:0] trigger_word;
+    logic [4:0]  trigger_input_position;
   } snapshot_t;
 
   // Register addresses
@@ -69,6 +73,7 @@ module status_regs (
   localparam logic [6:0] ADDRESS_DESCRIPTOR0 = 7'h04;
   localparam logic [6:0] ADDRESS_DESCRIPTOR1 = 7'h05;
   localparam logic [6:0] ADDRESS_DESCRIPTOR2 = 7'h06;
+  localparam logic [6:0] ADDRESS_DESCRIPTOR3 = 7'h07;
   localparam logic [31:0] IDENTIFIER = 32'h4D41_0001;
 
   logic       core_running;
@@ -156,6 +161,8 @@ module status_regs (
         snapshot.pre_words <= descriptor_pre_words;
         snapshot.post_words <= descriptor_post_words;
         snapshot.start_word <= descriptor_start_word;
+        snapshot.trigger_word <= descriptor_trigger_word;
+        snapshot.trigger_input_position <= descriptor_trigger_input_position;
       end
     end
   end
@@ -265,6 +272,7 @@ module status_regs (
           status_read_data[19:18] = view.decimation_mode;
           status_read_data[20] = view.forced;
           status_read_data[21] = view.record_valid;
+          status_read_data[26:22] = view.trigger_input_position;
         end
       end
       ADDRESS_DESCRIPTOR1: begin
@@ -276,6 +284,11 @@ module status_regs (
       ADDRESS_DESCRIPTOR2: begin
         if (core_shown) begin
           status_read_data = view.start_word;
+        end
+      end
+      ADDRESS_DESCRIPTOR3: begin
+        if (core_shown) begin
+          status_read_data = view.trigger_word;
         end
       end
       default: status_hit = 1'b0;

@@ -10,6 +10,7 @@ module trigger_unit (
   input  logic [7:0]   hysteresis,
   input  logic         falling,
   input  logic         enable,
+  input  logic         settings_applied,
   output logic         trig_valid,
   output logic [4:0]   trig_position,
   output logic         ts_valid,
@@ -31,6 +32,7 @@ module trigger_unit (
   logic [7:0] trigger_level;
   logic       trigger_falling;
   logic       trigger_enabled;
+  logic       settings_fresh;
 
   // Comparator flags and prefix
   logic [31:0]  below;
@@ -38,6 +40,9 @@ module trigger_unit (
   logic [31:0]  block_event;
   logic [31:0]  block_value;
   logic         flag_valid;
+  logic         flag_enabled;
+  logic [7:0]   flag_level;
+  logic         flag_falling;
   logic [31:0]  flag_above;
   logic [31:0]  flag_event;
   logic [31:0]  flag_value;
@@ -54,6 +59,8 @@ module trigger_unit (
   logic [1:0]   count_enable;
   logic [31:0]  count_value [2];
   logic [255:0] tag_samples;
+  logic [7:0]   tag_level;
+  logic         tag_falling;
   logic [7:0]   previous_last;
   logic [263:0] extended_samples;
 
@@ -67,6 +74,8 @@ module trigger_unit (
   logic [31:0]  timestamp_word_count;
   logic [7:0]   crossing_sample;
   logic [7:0]   crossing_previous;
+  logic [7:0]   crossing_level;
+  logic         crossing_falling;
   logic [7:0]   rising_numerator;
   logic [7:0]   rising_denominator;
   logic [7:0]   falling_numerator;
@@ -94,6 +103,7 @@ module trigger_unit (
       trigger_level <= '0;
       trigger_falling <= 1'b0;
       trigger_enabled <= 1'b0;
+      settings_fresh <= 1'b0;
     end else begin
       for (int g = 0; g < 4; g++) begin
         if (falling) begin
@@ -108,6 +118,7 @@ module trigger_unit (
       trigger_level <= level;
       trigger_falling <= falling;
       trigger_enabled <= enable;
+      settings_fresh <= settings_applied;
     end
   end
 
@@ -149,12 +160,18 @@ module trigger_unit (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       flag_valid <= 1'b0;
+      flag_enabled <= 1'b0;
+      flag_level <= '0;
+      flag_falling <= 1'b0;
       flag_above <= '0;
       flag_event <= '0;
       flag_value <= '0;
       flag_samples <= '0;
     end else begin
       flag_valid <= in_valid;
+      flag_enabled <= trigger_enabled;
+      flag_level <= trigger_level;
+      flag_falling <= trigger_falling;
       flag_above <= above;
       flag_event <= block_event;
       flag_value <= block_value;
@@ -171,10 +188,12 @@ module trigger_unit (
   );
 
   // Carry the armed state across words
+  // The first word compared with newly applied settings starts disarmed, so an old armed state
+  // cannot fire against a new level.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       armed <= 1'b0;
-    end else if (!trigger_enabled) begin
+    end else if (!trigger_enabled || settings_fresh) begin
       armed <= 1'b0;
     end else if (flag_valid && prefix_event[31]) begin
       armed <= prefix_value[31];
@@ -207,12 +226,16 @@ module trigger_unit (
       tag_position <= '0;
       tag_word <= '0;
       tag_samples <= '0;
+      tag_level <= '0;
+      tag_falling <= 1'b0;
     end else begin
       tag_valid <= flag_valid;
-      tag_fire <= flag_valid & trigger_enabled & fire_found;
+      tag_fire <= flag_valid & flag_enabled & fire_found;
       tag_position <= fire_position;
       tag_word <= word_count;
       tag_samples <= flag_samples;
+      tag_level <= flag_level;
+      tag_falling <= flag_falling;
     end
   end
 
@@ -315,18 +338,24 @@ module trigger_unit (
     if (!reset_n) begin
       crossing_sample <= '0;
       crossing_previous <= '0;
+      crossing_level <= '0;
+      crossing_falling <= 1'b0;
     end else begin
       crossing_sample <= tag_samples[8*tag_position +: 8];
       crossing_previous <= extended_samples[8*tag_position +: 8];
+      crossing_level <= tag_level;
+      crossing_falling <= tag_falling;
     end
   end
 
   // Form numerator and denominator
   // Both slopes are subtracted and the slope register picks one at the end, which keeps it off
-  // the borrow chain. A falling crossing is the rising one with all three values inverted.
-  assign rising_numerator = crossing_sample - trigger_level;
+  // the borrow chain. A falling crossing is the rising one with all three values inverted. The
+  // level and slope travel with the word, so a fire found before an apply is interpolated with the
+  // settings that found it.
+  assign rising_numerator = crossing_sample - crossing_level;
   assign rising_denominator = crossing_sample - crossing_previous;
-  assign falling_numerator = trigger_level - crossing_sample;
+  assign falling_numerator = crossing_level - crossing_sample;
   assign falling_denominator = crossing_previous - crossing_sample;
 
   always_ff @(posedge pipeline_clock or negedge reset_n) begin
@@ -334,8 +363,8 @@ module trigger_unit (
       numerator <= '0;
       denominator <= '0;
     end else begin
-      numerator <= trigger_falling ? falling_numerator : rising_numerator;
-      denominator <= trigger_falling ? falling_denominator : rising_denominator;
+      numerator <= crossing_falling ? falling_numerator : rising_numerator;
+      denominator <= crossing_falling ? falling_denominator : rising_denominator;
     end
   end
 

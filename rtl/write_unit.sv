@@ -15,6 +15,9 @@ module write_unit (
   input  logic [255:0] in_samples,
   input  logic         in_tag,
   input  logic [4:0]   in_tag_position,
+  input  logic [31:0]  in_fire_word,
+  input  logic [4:0]   in_fire_input_position,
+  input  logic [31:0]  in_first_word,
   input  logic [31:0]  start_word,
   output logic [1:0]   record_mode,
   output logic [3:0]   record_shift,
@@ -32,7 +35,9 @@ module write_unit (
   output logic [1:0]   descriptor_mode,
   output logic [3:0]   descriptor_shift,
   output logic         descriptor_forced,
-  output logic [31:0]  descriptor_start_word
+  output logic [31:0]  descriptor_start_word,
+  output logic [31:0]  descriptor_trigger_word,
+  output logic [4:0]   descriptor_trigger_input_position
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -52,6 +57,9 @@ module write_unit (
   logic [255:0] previous_word;
   logic         word_tag;
   logic [4:0]   word_tag_position;
+  logic [31:0]  word_fire_word;
+  logic [4:0]   word_fire_input_position;
+  logic [31:0]  word_first_word;
   logic [8:0]   record_pre;
   logic [8:0]   record_post;
   logic [8:0]   write_address;
@@ -88,11 +96,17 @@ module write_unit (
       previous_word <= '0;
       word_tag <= 1'b0;
       word_tag_position <= '0;
+      word_fire_word <= '0;
+      word_fire_input_position <= '0;
+      word_first_word <= '0;
     end else begin
       current_word <= in_samples;
       previous_word <= current_word;
       word_tag <= in_tag;
       word_tag_position <= in_tag_position;
+      word_fire_word <= in_fire_word;
+      word_fire_input_position <= in_fire_input_position;
+      word_first_word <= in_first_word;
     end
   end
 
@@ -177,6 +191,8 @@ module write_unit (
       descriptor_shift <= '0;
       descriptor_forced <= 1'b0;
       descriptor_start_word <= '0;
+      descriptor_trigger_word <= '0;
+      descriptor_trigger_input_position <= '0;
     end else if (trigger_word) begin
       descriptor_trigger_address <= write_address + 9'd1;
       descriptor_trigger_position <= trigger_position;
@@ -186,6 +202,8 @@ module write_unit (
       descriptor_shift <= record_shift;
       descriptor_forced <= force_pending;
       descriptor_start_word <= start_word;
+      descriptor_trigger_word <= force_pending ? word_first_word : word_fire_word;
+      descriptor_trigger_input_position <= force_pending ? 5'd0 : word_fire_input_position;
     end
   end
 

@@ -216,8 +216,8 @@ reason = "With test_mode at 1 each reset pin bypasses its synchronizer and clear
 # Handshake levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.command_request", "u_config.acknowledge", "u_config.configuration_wanted", "u_status.snapshot_request", "u_status.snapshot_acknowledge", "u_status.core_running"]
-reason = "Request and acknowledge of the apply and snapshot handshakes, the request for a configuration after core reset, and the core's out-of-reset level are single-bit levels, each through a two-flop synchronizer."
+from = ["u_config.command_request", "u_config.acknowledge", "u_config.configuration_wanted", "u_config.reload_answer", "u_config.reload", "u_status.snapshot_request", "u_status.snapshot_acknowledge", "u_status.core_running"]
+reason = "Request and acknowledge of the apply and snapshot handshakes, the core's request for a fresh configuration after its reset with the ring side's answer, the core's reload and out-of-reset levels are single-bit levels, each through a two-flop synchronizer."
 
 # Apply image into the shadow set
 [[crossing]]
