@@ -14,6 +14,7 @@ bench-cases:
 	python3 model/make_cases.py
 
 $(BENCH_DIR)/verilator/Vmeridian_acq_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS)
+	@mkdir -p $(@D)
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module meridian_acq_tb \
 	  --Mdir $(BENCH_DIR)/verilator $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES)
 
