@@ -55,6 +55,10 @@ $(SYNTH_DIR)/timing.rpt: $(SYNTH_DIR)/timing.sha
 	  sta -no_init -exit scripts/synth_timing.tcl | grep "^synth timing"
 	@mv $@.new $@
 
+# Testbench runs in both simulators
+BENCH_DIR = $(BUILD)/tb
+include tools/simulator.mk
+
 # Physical flow
 -include flow/flow.mk
 
