@@ -2,6 +2,7 @@
 """Testbench case generator"""
 
 import itertools
+import math
 import os
 import sys
 
@@ -16,6 +17,7 @@ SKEW_LIMIT = 0xFF
 # Action codes shared with the testbench
 WRITE, READ_CHECK, COMMAND, ARM, READOUT, STOP_FORCED, STOP_IDLE, STOP_READOUT = range(1, 9)
 READY_HIGH, READY_RANDOM, READY_LONG_LOW = 0, 1, 2
+STOP_HELD, STOP_STREAMING, STOP_LAST_HELD = 0, 1, 2
 
 APPLY, ARM_BIT, READ, CLEAR = 1, 2, 8, 32
 TRIGGER, DECIMATION, PRE, POST = 0x08, 0x09, 0x0A, 0x0B
@@ -42,6 +44,7 @@ class Case:
         self.trigger_schedule = [(0, model.TriggerConfig())]
         self.map_schedule = [(0, list(model.DEFAULT_SLICE_MAP))]
         self.reset_points = []
+        self.apply_points = []
         self.signatures = []
         self.encodings = []
         self.slice_map = list(model.DEFAULT_SLICE_MAP)
@@ -56,15 +59,18 @@ class Case:
         self.segments.append((self.position, length, NOISE, seed, low, high, None))
         self.position += length
 
-    def words(self, sample_words):
+    def words(self, sample_words, length=None):
+        """Explicit sample words, repeated over length words when it is given"""
         lane_words = []
         for samples in sample_words:
             input_bytes = [0] * 32
             for p, sample in enumerate(samples):
                 input_bytes[self.slice_map[p]] = sample
             lane_words.append(input_bytes)
-        self.segments.append((self.position, len(lane_words), EXPLICIT, 0, 0, 0, lane_words))
-        self.position += len(lane_words)
+        period = 0 if length is None else len(lane_words)
+        length = len(lane_words) if length is None else length
+        self.segments.append((self.position, length, EXPLICIT, 0, 0, period, lane_words))
+        self.position += length
 
     def input_bytes(self, index):
         for start, length, kind, a, b, c, data in self.segments:
@@ -73,6 +79,8 @@ class Case:
                     return [a] * 32
                 if kind == NOISE:
                     return [model.noise_byte(a, index, i, b, c) for i in range(32)]
+                if c:
+                    return data[(index - start) % c]
                 return data[index - start] if index < start + length else data[-1]
         raise ValueError(index)
 
@@ -97,8 +105,8 @@ class Case:
                 return value
         raise ValueError("no neutral value")
 
-    def apply(self, trigger=None, slice_map=None, record=None, gap_extra=0):
-        """Write and apply a configuration inside a gap that has no trigger event"""
+    def apply(self, trigger=None, slice_map=None, record=None, gap_extra=0, fill=None):
+        """Write and apply a configuration inside a gap that has no trigger event, or one of fill"""
         old_trigger = self.trigger
         new_trigger = trigger or self.trigger
         start = self.position
@@ -117,7 +125,7 @@ class Case:
             writes += 3
         self.command(APPLY)
         gap = (writes + 4) * FRAME_WORDS + gap_extra
-        self.constant(gap, self.neutral_value([old_trigger, new_trigger]))
+        self.constant(gap, self.neutral_value([old_trigger, new_trigger]) if fill is None else fill)
         switch = start + gap - FRAME_WORDS
         if trigger:
             self.trigger = trigger
@@ -125,6 +133,8 @@ class Case:
         if slice_map:
             self.slice_map = list(slice_map)
             self.map_schedule.append((switch, list(slice_map)))
+        if not (record and record.refused()):
+            self.apply_points.append(switch)
         return gap
 
     def settle(self, low=0x00, high=0x7B, seed=0x5E77):
@@ -155,10 +165,13 @@ class Case:
         self.events = []
         trigger = model.Trigger()
         resets = set(self.reset_points)
+        applies = set(self.apply_points)
         for index in range(self.position):
             if index in resets:
                 assert not trigger.armed, "reset point {} with the trigger armed".format(index)
                 trigger = model.Trigger()
+            if index in applies:
+                trigger.armed = False
             samples = model.apply_slice_map(self.input_bytes(index), self.config_at(self.map_schedule, index))
             fire, fraction = trigger.step(samples, self.config_at(self.trigger_schedule, index))
             self.samples.append(samples)
@@ -223,9 +236,8 @@ class Case:
                 if key not in variant_index:
                     variant_index[key] = len(variants)
                     variants.append(readout)
-                word0, word1 = model.descriptor_registers(descriptor)
-                fire_word = self.fire_word(start, descriptor, config)
-                out += [variant_index[key], word0, word1, fire_word]
+                word0, word1, _, _ = model.descriptor_registers(descriptor)
+                out += [variant_index[key], word0, word1, descriptor["trigger_offset"]]
         out.append(len(variants))
         for readout in variants:
             out += [len(readout)] + readout
@@ -245,16 +257,16 @@ class Case:
         print("wrote {} ({} words, {} events, {} actions, {} records, {} variants)".format(
             path, len(out), len(self.events), len(self.actions), len(self.records), len(variants)))
 
-    def fire_word(self, start, descriptor, config):
-        """Input word since the arm that holds the accepted trigger"""
-        shift = config.shift if config.mode else 0
-        for offset in range(len(self.fires) - start):
-            fire = self.fires[start + offset]
-            if fire is not None:
-                decimated = (32 * offset + fire) >> shift
-                if (decimated >> 5) == descriptor["trigger_word"]:
-                    return offset
-        return 0xFFFFFFFF
+
+def stop_parameters(config, wait):
+    """Words to wait between arm and stop, with the record's decimation"""
+    return wait | (config.mode << 16) | (config.shift << 20)
+
+
+def sine_words(period, words, phase):
+    """Rising through 0x80 once a period, repeating after the given words"""
+    return [[int(round(128 + 100 * math.sin(2 * math.pi * (32 * w + p - phase) / period))) for p in range(32)]
+            for w in range(words)]
 
 
 def edge_word(low, high, position, ramp=0):
@@ -354,6 +366,31 @@ def make_trigger():
     case.words([[0x90] * 32, [0x10] * 32, [0x90] * 32])
     case.noise(300, 0x56, 0x00, 0xFF)
     case.skip(100)
+    # Take the first crossing after a long prefill of a periodic signal, then with decimation
+    sine = sine_words(280, 35, 11.6)
+    for config in (model.RecordConfig(400, 100), model.RecordConfig(24, 8, 2, 4)):
+        ratio = 1 << config.shift if config.mode else 1
+        case.apply(record=config)
+        case.settle(high=0x77)
+        target = case.position + 120
+        case.words(sine, length=target + WINDOW + (config.pre + config.post + 2) * ratio + 80 - case.position)
+        record = case.arm(config, target)
+        case.readout(record, READY_HIGH)
+        case.settle()
+    case.skip(100)
+    # Check that an apply disarms a trigger that the old settings left armed
+    case.apply(trigger=model.TriggerConfig(100, 10, False, False))
+    case.apply(trigger=model.TriggerConfig(100, 10))
+    case.constant(40, 80)
+    config = model.RecordConfig(0, 8)
+    case.apply(trigger=model.TriggerConfig(60, 10), record=config, fill=80)
+    target = case.position + 80
+    record = case.arm(config, target)
+    case.constant(target + WINDOW + 150 - case.position, 80)
+    case.words([[80] * 8 + [30] * 8 + [40, 44, 48, 52, 56, 59, 63, 70] + [80] * 8])
+    case.constant(40, 80)
+    case.readout(record, READY_HIGH)
+    case.constant(case.last_deadline - case.position + 100, 80)
     case.params[18] = case.position
     return case
 
@@ -409,6 +446,12 @@ def make_record_limits():
     case.noise(260, 0x73, 0x00, 0x7B)
     case.readout(record, READY_HIGH, budget=9000)
     case.noise(5000, 0x74, 0x00, 0x7B)
+    # Stop early in a long prefill, right after the clamped record filled every address
+    early_stop = model.RecordConfig(400, 100, 1, 2)
+    case.apply(record=early_stop)
+    case.noise(40, 0x7D, 0x00, 0x7B)
+    case.action(STOP_FORCED, early_stop.pre, early_stop.post, stop_parameters(early_stop, 0), budget=5000)
+    case.settle()
     # Check a trigger before pre words are written
     early = model.RecordConfig(100, 3)
     case.apply(record=early)
@@ -461,13 +504,15 @@ def make_stop():
         case.apply(record=config)
         case.noise(40, 0x82 + pre, 0x00, 0x7B)
         start = case.position
-        case.action(STOP_FORCED, pre, post, budget=int(2.75 * 8 * (pre + post + 1)) + 12 * FRAME_WORDS)
+        case.action(STOP_FORCED, pre, post, stop_parameters(config, 60),
+                    budget=int(2.75 * 8 * (pre + post + 1)) + 12 * FRAME_WORDS)
         case.settle()
         # Stop in state done has no effect
         case.action(STOP_IDLE, budget=14 * FRAME_WORDS)
         case.settle()
     # Stop a stalled readout, refuse arm and read where they do not apply
     config = model.RecordConfig(20, 40)
+    case.params[25:27] = [config.pre, config.post]
     case.apply(record=config)
     case.settle(high=0x7B)
     target = case.position + 80
@@ -480,10 +525,16 @@ def make_stop():
     case.noise(160, 0x8A, 0x00, 0x7B)
     case.command(CLEAR)
     case.noise(3 * FRAME_WORDS, 0x8B, 0x00, 0x7B)
-    case.action(STOP_READOUT, record, budget=12 * FRAME_WORDS)
+    # Stop a readout while it streams, read the record again, then stop with the last word on offer
+    case.action(STOP_READOUT, record, STOP_STREAMING, budget=12 * FRAME_WORDS)
     case.settle()
     case.readout(record, READY_HIGH, budget=1500)
     case.noise(700, 0x8D, 0x00, 0x7B)
+    case.action(STOP_READOUT, record, STOP_LAST_HELD, budget=16 * FRAME_WORDS + 1000)
+    case.settle()
+    # Stop a stalled readout with a full FIFO, arm while only the end word is left, and force that record
+    case.action(STOP_READOUT, record, STOP_HELD, budget=30 * FRAME_WORDS + 2000)
+    case.settle()
     # Change the configuration while recording
     config = model.RecordConfig(4, 60)
     case.apply(record=config)
@@ -559,9 +610,18 @@ def make_core_reset():
     config = model.RecordConfig(40, 40)
     case.apply(record=config)
     case.command(ARM_BIT)
-    case.skip(3 * FRAME_WORDS)
+    # Load a slice map that only an apply withdrawn by the core reset carries
+    withdrawn = [(3 * p + 5) % 32 for p in range(32)]
+    for q, value in enumerate(slice_map_registers(withdrawn)):
+        case.write(SLICE_MAP + q, value)
+    case.skip(case.last_deadline - case.position + FRAME_WORDS)
     case.params[20] = case.position
     case.reset_points.append(case.position + 20)
+    # The bench writes this map while the core is in reset, and the automatic apply takes it
+    reset_map = [(11 * p + 7) % 32 for p in range(32)]
+    case.params[40:48] = slice_map_registers(reset_map)
+    case.map_schedule.append((case.position + 20, reset_map))
+    case.slice_map = reset_map
     changed = model.TriggerConfig(0x82, 0x06)
     case.constant(1500, case.neutral_value([case.trigger, changed]))
     case.trigger = changed

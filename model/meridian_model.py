@@ -240,7 +240,7 @@ def decimate(words, fires, mode, shift):
     for index, fire in enumerate(fires):
         if fire is not None:
             decimated = (32 * index + fire) >> shift_used
-            tags.setdefault(decimated >> 5, decimated & 31)
+            tags.setdefault(decimated >> 5, (decimated & 31, index, fire))
     output = 0
     while (output + 1) * ratio <= len(words):
         flat = [sample for word in words[output * ratio:(output + 1) * ratio] for sample in word]
@@ -259,18 +259,21 @@ def rotate(previous, current, position):
 def record(words, fires, config, start_word, forced_word=None):
     """Record from the arm; returns (descriptor, readout words) or None if it never ends"""
     memory = [None] * 512
+    ratio = 1 if config.mode == 0 else 1 << config.shift
     trigger_address = None
     position = 0
+    input_word = 0
+    input_position = 0
     previous = None
     for address, (samples, tag) in enumerate(decimate(words, fires, config.mode, config.shift)):
         if trigger_address is None:
             memory[address % 512] = samples
             if forced_word is not None and address == forced_word:
                 trigger_address = address
-                position = 0
+                input_word = address * ratio
             elif tag is not None and address >= config.pre:
                 trigger_address = address
-                position = tag
+                position, input_word, input_position = tag
         else:
             memory[address % 512] = rotate(previous, samples, position)
             if address == trigger_address + config.post:
@@ -294,13 +297,18 @@ def record(words, fires, config, start_word, forced_word=None):
         "shift": config.shift,
         "forced": forced_word is not None,
         "start_word": start_word,
-        "trigger_word": trigger_address,
+        "trigger_offset": input_word,
+        "trigger_input_position": input_position,
     }
     return descriptor, readout
 
 
 def descriptor_registers(descriptor):
+    """DESCRIPTOR0 to DESCRIPTOR3 of a record whose word 0 has the ts_word index start_word"""
     word0 = (descriptor["trigger_address"] | (descriptor["trigger_position"] << 9) | (descriptor["shift"] << 14)
-             | (descriptor["mode"] << 18) | (int(descriptor["forced"]) << 20) | (1 << 21))
+             | (descriptor["mode"] << 18) | (int(descriptor["forced"]) << 20) | (1 << 21)
+             | (descriptor["trigger_input_position"] << 22))
     word1 = descriptor["pre_words"] | (descriptor["post_words"] << 16)
-    return word0, word1
+    word2 = descriptor["start_word"]
+    word3 = (descriptor["start_word"] + descriptor["trigger_offset"]) & 0xFFFFFFFF
+    return word0, word1, word2, word3

@@ -17,10 +17,11 @@ module meridian_acq_tb;
 
   localparam int WRITE = 1, READ_CHECK = 2, COMMAND = 3, ARM = 4, READOUT = 5;
   localparam int STOP_FORCED = 6, STOP_IDLE = 7, STOP_READOUT = 8;
-  localparam int READY_HIGH = 0, READY_RANDOM = 1, READY_LONG_LOW = 2, READY_LOW = 3;
+  localparam int READY_HIGH = 0, READY_RANDOM = 1, READY_LONG_LOW = 2, READY_LOW = 3, READY_UNTIL = 4;
+  localparam int STOP_HELD = 0, STOP_STREAMING = 1, STOP_LAST_HELD = 2;
   localparam logic [31:0] APPLY = 1, ARM_BIT = 2, STOP = 4, READ = 8, REALIGN = 16, CLEAR = 32;
   localparam logic [6:0] ID = 7'h00, COMMAND_REGISTER = 7'h01, STATUS = 7'h02, LANE_STATUS = 7'h03;
-  localparam logic [6:0] DESCRIPTOR0 = 7'h04, DESCRIPTOR1 = 7'h05, DESCRIPTOR2 = 7'h06;
+  localparam logic [6:0] DESCRIPTOR0 = 7'h04, DESCRIPTOR1 = 7'h05, DESCRIPTOR2 = 7'h06, DESCRIPTOR3 = 7'h07;
   localparam logic [6:0] TRIGGER = 7'h08, DECIMATION = 7'h09, PRE = 7'h0A, POST = 7'h0B, TRAINING = 7'h0C;
   localparam logic [6:0] SLICE_MAP = 7'h10;
 
@@ -160,7 +161,7 @@ module meridian_acq_tb;
       segment_c.push_back(take());
       segment_data.push_back(case_pointer);
       if (segment_kind[i] == 2)
-        case_pointer += 8 * segment_length[i];
+        case_pointer += 8 * (segment_c[i] != 0 ? segment_c[i] : segment_length[i]);
     end
     event_count = take();
     for (int i = 0; i < event_count; i++) begin
@@ -230,7 +231,9 @@ module meridian_acq_tb;
            word[8*i +: 8] = noise_byte(segment_a[segment], index, i, segment_b[segment], segment_c[segment]);
       default: begin
         int row = index - segment_start[segment];
-        if (row >= segment_length[segment])
+        if (segment_c[segment] != 0)
+          row = row % segment_c[segment];
+        else if (row >= segment_length[segment])
           row = segment_length[segment] - 1;
         for (int k = 0; k < 8; k++)
           word[32*k +: 32] = case_memory[segment_data[segment] + 8 * row + k];
@@ -390,6 +393,7 @@ module meridian_acq_tb;
   int worst_latency = 0;
   logic classify = 0;
   int observed_word [$], observed_position [$], observed_fraction [$];
+  int timestamp_seen [int];
   int pending_cycle [$], pending_event [$], pending_position [$];
   logic core_in_reset = 1;
 
@@ -462,6 +466,7 @@ module meridian_acq_tb;
           if (ts_fraction !== 8'(event_fraction[number]))
             fail($sformatf("timestamp fraction %0d for word %0d, expected %0d", ts_fraction, event_index[number],
                            event_fraction[number]));
+          timestamp_seen[int'(ts_word)] = ts_position;
         end
       end
     end
@@ -470,10 +475,15 @@ module meridian_acq_tb;
   end
 
   // Readout monitor
+  // After a stop the readout may end early with one end word (rd_data 0, rd_last 1), which is counted
+  // apart from the record words.
   int read_expected [$];
   int read_mode = READY_HIGH;
+  int ready_limit = 0;
+  int ready_pulses = 0;
   logic reading = 0;
-  logic abandon_allowed = 0;
+  logic stop_sent = 0;
+  logic end_seen = 0;
   int read_received = 0;
   int read_first_cycle = 0;
   int read_last_cycle = 0;
@@ -487,20 +497,31 @@ module meridian_acq_tb;
     return random_state[16];
   endfunction
 
+  function automatic logic end_word(input logic [31:0] data, input logic last);
+    if (!stop_sent || data !== 32'h0 || last !== 1'b1)
+      return 1'b0;
+    return read_received != read_expected.size() - 1 || read_expected[read_received] != 0;
+  endfunction
+
   always @(negedge core_clk) begin
     logic ready;
     if (held && !core_in_reset) begin
-      if (rd_valid !== 1'b1 && !abandon_allowed)
+      if (rd_valid !== 1'b1)
         fail("rd_valid fell without a transfer");
-      else if (rd_valid === 1'b1 && {rd_last, rd_data} !== held_value)
+      else if ({rd_last, rd_data} !== held_value)
         fail("rd_data or rd_last changed without a transfer");
     end
     case (read_mode)
       READY_HIGH: ready = 1'b1;
       READY_RANDOM: ready = random_bit();
       READY_LONG_LOW: ready = low_cycles > 400 ? random_bit() | random_bit() : 1'b0;
+      READY_UNTIL: ready = read_received < ready_limit;
       default: ready = 1'b0;
     endcase
+    if (ready_pulses > 0) begin
+      ready = 1'b1;
+      ready_pulses--;
+    end
     if (core_in_reset)
       ready = 1'b1;
     low_cycles++;
@@ -513,13 +534,22 @@ module meridian_acq_tb;
         if (read_received == 0)
           read_first_cycle = core_cycle;
         read_last_cycle = core_cycle;
-        if (read_received >= read_expected.size())
-          fail("more readout words than the record holds");
-        else if (rd_data !== read_expected[read_received])
-          fail($sformatf("readout word %0d is %08h, expected %08h", read_received, rd_data, read_expected[read_received]));
-        if (rd_last !== (read_received == read_expected.size() - 1))
-          fail($sformatf("rd_last is %0b at readout word %0d of %0d", rd_last, read_received, read_expected.size()));
-        read_received++;
+        if (end_seen) begin
+          fail("readout word after the end word");
+        end else if (end_word(rd_data, rd_last)) begin
+          end_seen = 1;
+          $display("%t end word after %0d of %0d readout words", $realtime, read_received, read_expected.size());
+        end else begin
+          if (read_received >= read_expected.size())
+            fail("more readout words than the record holds");
+          else if (rd_data !== read_expected[read_received])
+            fail($sformatf("readout word %0d is %08h, expected %08h", read_received, rd_data,
+                           read_expected[read_received]));
+          if (rd_last !== (read_received == read_expected.size() - 1))
+            fail($sformatf("rd_last is %0b at readout word %0d of %0d", rd_last, read_received,
+                           read_expected.size()));
+          read_received++;
+        end
       end else begin
         held = 1;
         held_value = {rd_last, rd_data};
@@ -646,19 +676,20 @@ module meridian_acq_tb;
       fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
   endtask
 
-  // Commands wait until the handshake is idle again
+  logic [31:0] status_seen = '0;
+
+  // Commands wait until the handshake is idle again, and leave the status that shows their effect
   task automatic command(input logic [31:0] bits);
     logic [31:0] value;
     ring_write(COMMAND_REGISTER, bits);
     for (int i = 0; i < 20; i++) begin
       ring_read(STATUS, value);
+      status_seen = value;
       if (!value[1])
         return;
     end
     fail("command_busy stayed high");
   endtask
-
-  logic [31:0] status_seen = '0;
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input int tries, input string what);
     logic [31:0] value;
@@ -743,19 +774,17 @@ module meridian_acq_tb;
       fail($sformatf("arm returned status %02h", back[55:48]));
   endtask
 
-  task automatic descriptor(output logic [31:0] word0, output logic [31:0] word1, output logic [31:0] word2);
-    ring_read(DESCRIPTOR0, word0);
-    ring_read(DESCRIPTOR1, word1);
-    ring_read(DESCRIPTOR2, word2);
+  task automatic descriptor(output logic [31:0] words [4]);
+    ring_read(DESCRIPTOR0, words[0]);
+    ring_read(DESCRIPTOR1, words[1]);
+    ring_read(DESCRIPTOR2, words[2]);
+    ring_read(DESCRIPTOR3, words[3]);
   endtask
 
   // Every caller has just read STATUS, so an accepted read must leave read_refused as it found it
   task automatic run_readout(input int mode);
     logic refused_before = status_seen[18];
-    read_received = 0;
-    read_mode = mode;
-    low_cycles = 0;
-    reading = 1;
+    start_reading(mode);
     ring_write(COMMAND_REGISTER, READ);
     for (int i = 0; i < 400 && read_received < read_expected.size(); i++)
       core_cycles(50);
@@ -769,20 +798,30 @@ module meridian_acq_tb;
       fail("read_refused set by a read command that was accepted");
   endtask
 
+  task automatic start_reading(input int mode, input int limit = 0);
+    read_received = 0;
+    read_mode = mode;
+    ready_limit = limit;
+    low_cycles = 0;
+    stop_sent = 0;
+    end_seen = 0;
+    reading = 1;
+  endtask
+
   // The arm crosses into the core domain, so record word 0 is found from DESCRIPTOR2. The case file holds
   // the model's descriptor and readout for every start word in a window around the planned one.
-  task automatic check_record(input int number, input int mode);
-    logic [31:0] word0, word1, word2;
-    int start;
+  task automatic expect_record(input int number, output logic [31:0] words [4], output int start);
     int entry;
     int variant;
+    int offset;
+    read_expected = {};
     wait_status(32'h170, 32'h140, 400, "record done");
-    descriptor(word0, word1, word2);
+    descriptor(words);
     if (!base_known) begin
       fail("record finished before any trigger set the word count");
       return;
     end
-    start = int'(longint'(word2) - base);
+    start = int'(longint'(words[2]) - base);
     arm_latency = start - arm_issue;
     entry = start - record_low[number];
     $display("%t record %0d starts at stream word %0d (arm latency %0d words)", $realtime, number, start, arm_latency);
@@ -795,24 +834,41 @@ module meridian_acq_tb;
       fail($sformatf("record %0d from word %0d never ends in the model", number, start));
       return;
     end
-    if (word0 !== case_memory[record_table[number] + 4 * entry + 1])
-      fail($sformatf("DESCRIPTOR0 %08h, expected %08h", word0, case_memory[record_table[number] + 4 * entry + 1]));
-    if (word1 !== case_memory[record_table[number] + 4 * entry + 2])
-      fail($sformatf("DESCRIPTOR1 %08h, expected %08h", word1, case_memory[record_table[number] + 4 * entry + 2]));
+    if (words[0] !== case_memory[record_table[number] + 4 * entry + 1])
+      fail($sformatf("DESCRIPTOR0 %08h, expected %08h", words[0], case_memory[record_table[number] + 4 * entry + 1]));
+    if (words[1] !== case_memory[record_table[number] + 4 * entry + 2])
+      fail($sformatf("DESCRIPTOR1 %08h, expected %08h", words[1], case_memory[record_table[number] + 4 * entry + 2]));
+
+    // Name the crossing that the record took by its timestamp
+    offset = case_memory[record_table[number] + 4 * entry + 3];
+    if (words[3] !== words[2] + 32'(offset))
+      fail($sformatf("DESCRIPTOR3 %08h, expected %08h (input word %0d of the record)", words[3], words[2] + 32'(offset),
+                     offset));
+    if (!timestamp_seen.exists(int'(words[3])))
+      fail($sformatf("no timestamp for the trigger word %08h of record %0d", words[3], number));
+    else if (timestamp_seen[int'(words[3])] != int'(words[0][26:22]))
+      fail($sformatf("trigger input position %0d, timestamp position %0d", words[0][26:22],
+                     timestamp_seen[int'(words[3])]));
     if (record_mode[number] != 0) begin
       int group = 2 * (record_mode[number] - 1) + (record_shift[number] == 8);
-      int fire_word = case_memory[record_table[number] + 4 * entry + 3];
-      parity_seen[group][fire_word % 2]++;
+      parity_seen[group][offset % 2]++;
       $display("%t record %0d: mode %0d, ratio %0d, trigger in input word %0d since the arm", $realtime, number,
-               record_mode[number], 1 << record_shift[number], fire_word);
+               record_mode[number], 1 << record_shift[number], offset);
     end
-    read_expected = {};
     for (int i = 0; i < variant_length[variant]; i++)
       read_expected.push_back(case_memory[variant_offset[variant] + i]);
+  endtask
+
+  task automatic check_record(input int number, input int mode);
+    logic [31:0] words [4];
+    int start;
+    expect_record(number, words, start);
+    if (read_expected.size() == 0)
+      return;
     run_readout(mode);
     record_words_checked += read_received;
     if (test_name == "workload")
-      report_rates(start, word0, word1);
+      report_rates(start, words[0], words[1]);
   endtask
 
   task automatic report_rates(input int start, input logic [31:0] word0, input logic [31:0] word1);
@@ -827,63 +883,166 @@ module meridian_acq_tb;
     $display("FIGURE trigger_latency_cycles %0d", worst_latency);
   endtask
 
-  // Pass-mode record with a forced trigger, from the stream itself
-  task automatic forced_record(input int pre, input int post, input int stop_index);
-    logic [31:0] word0, word1, word2;
+  // Output sample of a record under the reset slice map, from the stream itself
+  function automatic logic [7:0] record_sample(input int start, input int address, input int position,
+                                              input int mode, input int shift);
+    int ratio = mode == 0 ? 1 : 1 << shift;
+    int first = (32 * address + position) * ratio;
+    int sum = 0;
+    for (int j = 0; j < (mode == 2 ? ratio : 1); j++)
+      sum += default_sample(stream_word(start + (first + j) / 32), (first + j) % 32);
+    return 8'(sum / (mode == 2 ? ratio : 1));
+  endfunction
+
+  // Record with a forced trigger, from the stream itself
+  // The stop crosses into the core as the arm did, so its word is expected near the stop frame plus the
+  // arm latency just measured.
+  task automatic forced_record(input int pre, input int post, input int stop_index, input int mode, input int shift);
+    logic [31:0] words [4];
     int start;
+    int ratio = mode == 0 ? 1 : 1 << shift;
     int trigger_address;
     int pre_words;
+    int expected_word;
+    int trigger_word;
     wait_status(32'h170, 32'h140, 400, "forced record done");
-    descriptor(word0, word1, word2);
+    descriptor(words);
     if (!base_known)
       fail("forced record finished before any trigger set the word count");
-    start = int'(longint'(word2) - base);
-    trigger_address = (int'(word0[8:0]) + 511) % 512;
+    start = int'(longint'(words[2]) - base);
+    trigger_address = (int'(words[0][8:0]) + 511) % 512;
+    expected_word = stop_index + start - arm_issue;
+    while (start + (trigger_address + 256) * ratio < expected_word)
+      trigger_address += 512;
     pre_words = pre < trigger_address ? pre : trigger_address;
-    $display("%t forced record starts at word %0d, trigger at address %0d", $realtime, start, trigger_address);
-    if (word0[21:9] !== 13'b1_1_00_0000_00000)
-      fail($sformatf("forced DESCRIPTOR0 %08h", word0));
-    if (word1 !== {7'b0, 9'(post), 7'b0, 9'(pre_words)})
-      fail($sformatf("forced DESCRIPTOR1 %08h", word1));
-    if (start + trigger_address < stop_index)
+    trigger_word = start + trigger_address * ratio;
+    $display("%t forced record starts at word %0d, trigger at address %0d (input word %0d, stop sent at %0d)",
+             $realtime, start, trigger_address, trigger_word, stop_index);
+    $display("%t forced record holds %0d pre-trigger words", $realtime, pre_words);
+    if (words[0][31:9] !== {5'b0, 5'b0, 2'b11, 2'(mode), 4'(shift), 5'b0})
+      fail($sformatf("forced DESCRIPTOR0 %08h", words[0]));
+    if (words[1] !== {7'b0, 9'(post), 7'b0, 9'(pre_words)})
+      fail($sformatf("forced DESCRIPTOR1 %08h", words[1]));
+    if (words[3] !== words[2] + 32'(trigger_address * ratio))
+      fail($sformatf("forced DESCRIPTOR3 %08h, expected %08h", words[3], words[2] + 32'(trigger_address * ratio)));
+    if (trigger_word + ratio <= stop_index)
       fail("forced trigger before the stop command");
+    if (trigger_word > expected_word + ratio + 6)
+      fail($sformatf("forced trigger at input word %0d, %0d words after the stop command at %0d", trigger_word,
+                     trigger_word - stop_index, stop_index));
     read_expected = {};
-    for (int address = trigger_address - pre_words; address <= trigger_address + post; address++) begin
-      logic [255:0] word = stream_word(start + (address <= trigger_address ? address : address - 1));
-      for (int bank = 0; bank < 8; bank++)
-        read_expected.push_back({default_sample(word, 4 * bank + 3), default_sample(word, 4 * bank + 2),
-                                 default_sample(word, 4 * bank + 1), default_sample(word, 4 * bank)});
-    end
+    for (int address = trigger_address - pre_words; address <= trigger_address + post; address++)
+      for (int bank = 0; bank < 8; bank++) begin
+        logic [31:0] value;
+        for (int j = 0; j < 4; j++)
+          value[8*j +: 8] = record_sample(start, address <= trigger_address ? address : address - 1, 4 * bank + j,
+                                          mode, shift);
+        read_expected.push_back(value);
+      end
     run_readout(READY_RANDOM);
   endtask
 
-  task automatic stop_readout(input int number);
-    logic [31:0] value;
-    int cycles = 0;
-    wait_status(32'h170, 32'h140, 400, "record done");
-    read_expected = {};
-    read_received = 0;
-    read_mode = READY_LOW;
-    reading = 1;
-    ring_write(COMMAND_REGISTER, READ);
-    while (rd_valid !== 1'b1 && cycles < 200) begin
-      core_cycles(1);
-      cycles++;
-    end
-    if (rd_valid !== 1'b1)
-      fail("readout did not start");
-    command(ARM_BIT);
-    wait_status(32'h0002_0080, 32'h0002_0080, 6, "arm_refused during the readout");
-    abandon_allowed = 1;
-    ring_write(COMMAND_REGISTER, STOP);
+  // Stop a readout in one of three ways and check what the port delivers
+  task automatic stop_readout(input int number, input int variant);
+    logic [31:0] words [4];
+    int start;
+    int received;
+    int stop_index;
+    expect_record(number, words, start);
+    case (variant)
+      STOP_STREAMING: begin
+        $display("%t stop while the readout streams", $realtime);
+        start_reading(READY_HIGH);
+        ring_write(COMMAND_REGISTER, READ);
+        stop_sent = 1;
+        ring_write(COMMAND_REGISTER, STOP);
+        core_cycles(40);
+        if (!end_seen || read_received >= read_expected.size())
+          fail($sformatf("stop during the readout gave %0d of %0d words and %0s end word", read_received,
+                         read_expected.size(), end_seen ? "an" : "no"));
+      end
+      STOP_LAST_HELD: begin
+        $display("%t stop with the last word on offer", $realtime);
+        start_reading(READY_UNTIL, read_expected.size() - 1);
+        ring_write(COMMAND_REGISTER, READ);
+        for (int i = 0; i < 40 && read_received < read_expected.size() - 1; i++)
+          core_cycles(50);
+        core_cycles(4);
+        if (read_received != read_expected.size() - 1 || rd_valid !== 1'b1 || rd_last !== 1'b1)
+          fail($sformatf("last word not on offer: %0d of %0d words, rd_valid %0b, rd_last %0b", read_received,
+                         read_expected.size(), rd_valid, rd_last));
+        stop_sent = 1;
+        command(STOP);
+        if ((status_seen & 32'h0020_0080) !== 32'h0020_0080 || rd_valid !== 1'b1)
+          fail($sformatf("STATUS %08h, rd_valid %0b after the stop with the last word on offer", status_seen,
+                         rd_valid));
+        ready_pulses = 1;
+        core_cycles(40);
+        if (read_received != read_expected.size() || end_seen)
+          fail($sformatf("stop with the last word on offer gave %0d of %0d words and %0s end word", read_received,
+                         read_expected.size(), end_seen ? "an" : "no"));
+      end
+      default: begin
+        $display("%t stop with the FIFO full and the port stalled", $realtime);
+        start_reading(READY_UNTIL, 24);
+        ring_write(COMMAND_REGISTER, READ);
+        for (int i = 0; i < 200 && read_received < 24; i++)
+          core_cycles(1);
+        core_cycles(40);
+        if (rd_valid !== 1'b1 || read_received != 24)
+          fail($sformatf("readout stalled after %0d words with rd_valid %0b", read_received, rd_valid));
+        command(ARM_BIT);
+        wait_status(32'h0002_0080, 32'h0002_0080, 6, "arm_refused during the readout");
+        command(CLEAR);
+        received = read_received;
+        stop_sent = 1;
+        command(STOP);
+        if ((status_seen & 32'h0026_00F0) !== 32'h0020_00C0)
+          fail($sformatf("STATUS %08h after the stop with a word on offer", status_seen));
+        if (rd_valid !== 1'b1)
+          fail("word on offer withdrawn by the stop");
+
+        // Take the word on offer, and leave the end word waiting
+        ready_pulses = 1;
+        core_cycles(4);
+        if (read_received != received + 1 || end_seen)
+          fail($sformatf("word on offer at the stop did not transfer alone (%0d words after it)",
+                         read_received - received));
+        if (rd_valid !== 1'b1 || rd_data !== 32'h0 || rd_last !== 1'b1)
+          fail($sformatf("no end word after the word on offer: rd_valid %0b, rd_data %08h, rd_last %0b", rd_valid,
+                         rd_data, rd_last));
+        command(READ);
+        if ((status_seen & 32'h0006_00F0) !== 32'h0004_00C0)
+          fail($sformatf("STATUS %08h after a read with the end word left", status_seen));
+        arm_issue = tx_index;
+        command(ARM_BIT);
+        if (status_seen[17] || !(status_seen[6:4] inside {3'd1, 3'd2}) || !status_seen[7])
+          fail($sformatf("STATUS %08h after an arm with the end word left", status_seen));
+        ready_pulses = 1;
+        core_cycles(4);
+        if (!end_seen)
+          fail("end word did not transfer");
+        if (read_received != received + 1)
+          fail($sformatf("%0d words transferred after the stop, expected the word on offer alone",
+                         read_received - received));
+      end
+    endcase
+
+    // Nothing may follow the end of the readout
     core_cycles(40);
     if (rd_valid !== 1'b0)
-      fail("rd_valid still high after the stop");
-    abandon_allowed = 0;
+      fail("rd_valid high after the readout ended");
     reading = 0;
     read_mode = READY_HIGH;
-    read_check(STATUS, 32'h0020_0080, 32'h0020_0000);
+    wait_status(32'h80, 32'h0, 10, "readout_active to clear");
+    read_check(STATUS, 32'h0020_0000, 32'h0020_0000);
     command(CLEAR);
+    if (variant == STOP_HELD) begin
+      stop_index = tx_index;
+      ring_write(COMMAND_REGISTER, STOP);
+      forced_record(params[25], params[26], stop_index, 0, 0);
+      record_words_checked += read_received;
+    end
   endtask
 
   task automatic run_actions();
@@ -900,21 +1059,22 @@ module meridian_acq_tb;
           int stop_index;
           arm_issue = tx_index;
           ring_write(COMMAND_REGISTER, ARM_BIT);
-          wait_index(tx_index + 60);
+          wait_index(tx_index + (action_c[i] & 16'hFFFF));
           stop_index = tx_index;
           ring_write(COMMAND_REGISTER, STOP);
-          forced_record(action_a[i], action_b[i], stop_index);
+          forced_record(action_a[i], action_b[i], stop_index, (action_c[i] >> 16) & 3, (action_c[i] >> 20) & 15);
+          record_words_checked += read_received;
         end
         STOP_IDLE: begin
-          logic [31:0] earlier [3], later [3];
-          descriptor(earlier[0], earlier[1], earlier[2]);
+          logic [31:0] earlier [4], later [4];
+          descriptor(earlier);
           command(STOP);
-          descriptor(later[0], later[1], later[2]);
+          descriptor(later);
           if (earlier != later)
             fail("stop in state done changed the descriptor");
           read_check(STATUS, 32'h170, 32'h140);
         end
-        STOP_READOUT: stop_readout(action_a[i]);
+        STOP_READOUT: stop_readout(action_a[i], action_b[i]);
         default: fail($sformatf("unknown action %0d", action_op[i]));
       endcase
       if (action_op[i] != ARM && tx_index > action_deadline[i])
@@ -1000,15 +1160,12 @@ module meridian_acq_tb;
         wait_index(params[21] + 20);
         wait (reading == 1'b0);
         read_expected = {};
-        read_mode = READY_LOW;
-        reading = 1;
+        start_reading(READY_LOW);
         ring_write(COMMAND_REGISTER, READ);
         core_cycles(60);
         if (rd_valid !== 1'b1)
           fail("readout did not start before the core reset");
-        abandon_allowed = 1;
         core_reset_pulse(0);
-        abandon_allowed = 0;
         reading = 0;
         read_mode = READY_HIGH;
         read_check(STATUS, 32'h0000_0180, 32'h0);
@@ -1028,26 +1185,64 @@ module meridian_acq_tb;
     endcase
   endtask
 
-  task automatic core_reset_pulse(input logic write_during_reset);
+  // The first reset lands under an apply frame: the node takes the frame before it sees the core in reset,
+  // so the apply is in transfer through the reset and must be withdrawn, not executed.
+  task automatic core_reset_pulse(input logic first);
     logic [31:0] value;
-    @(negedge core_clk);
-    #(1.3);
-    core_rst_n = 0;
-    core_in_reset = 1;
+    if (first) begin
+      logic [63:0] bytes = {8'h00, APPLY, 1'b1, COMMAND_REGISTER, 8'h00};
+      logic [63:0] back;
+      int start;
+      while (ring_busy)
+        @(negedge ring_clk);
+      ring_busy = 1;
+      @(negedge ring_clk);
+      start = ring_cycle;
+      for (int i = 0; i < 7; i++) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= bytes[8*i +: 8];
+        @(negedge ring_clk);
+      end
+      ring_in_valid <= 1'b0;
+      ring_in_data <= 8'h00;
+      #(5.0);
+      core_rst_n = 0;
+      core_in_reset = 1;
+      receive_frame(start, 7, back);
+      ring_busy = 0;
+      if (back[55:48] !== 8'h01)
+        fail($sformatf("apply frame at the core reset returned status %02h", back[55:48]));
+    end else begin
+      @(negedge core_clk);
+      #(1.3);
+      core_rst_n = 0;
+      core_in_reset = 1;
+    end
     $display("%t core reset asserted", $realtime);
     wait_status(32'h1, 32'h1, 10, "core_in_reset");
     read_check(STATUS, 32'h0000_03FD, 32'h0000_0001 & 32'h0000_03FD);
     read_check(DESCRIPTOR0, 32'hFFFF_FFFF, 32'h0);
+    read_check(DESCRIPTOR3, 32'hFFFF_FFFF, 32'h0);
     read_check(ID, 32'hFFFF_FFFF, 32'h4D41_0001);
-    if (write_during_reset)
+    if (first) begin
+      ring_write(COMMAND_REGISTER, CLEAR, 1'b1);
       ring_write(TRIGGER, 32'h0002_0682);
+      for (int q = 0; q < 8; q++)
+        ring_write(7'(SLICE_MAP + q), params[40 + q]);
+    end
     @(negedge core_clk);
     #(2.9);
     core_rst_n = 1;
     repeat (2) @(posedge core_clk);
     core_in_reset = 0;
     base_known = 0;
+    timestamp_seen.delete();
     wait_status(32'h201, 32'h200, 40, "the automatic apply after the core reset");
+    if (first) begin
+      read_check(STATUS, 32'h0008_0000, 32'h0008_0000);
+      command(CLEAR);
+      read_check(STATUS, 32'h0008_0000, 32'h0);
+    end
     wait_status(32'h0C, 32'h0C, 60, "relock after the core reset");
     $display("%t core running again", $realtime);
   endtask
@@ -1125,6 +1320,8 @@ module meridian_acq_tb;
     read_check(LANE_STATUS, 32'hFFFF_FFFF, 32'h0000_00FF);
     read_check(DESCRIPTOR0, 32'hFFFF_FFFF, 32'h0);
     read_check(DESCRIPTOR1, 32'hFFFF_FFFF, 32'h0);
+    read_check(DESCRIPTOR2, 32'hFFFF_FFFF, 32'h0);
+    read_check(DESCRIPTOR3, 32'hFFFF_FFFF, 32'h0);
     for (int r = 0; r < 13; r++)
       read_check(addresses[r], 32'hFFFF_FFFF, resets[r]);
     $display("%t register writes", $realtime);
@@ -1136,13 +1333,14 @@ module meridian_acq_tb;
       read_check(addresses[r], 32'hFFFF_FFFF, pattern & masks[r]);
       ring_write(addresses[r], resets[r]);
     end
-    for (int address = 0; address < 7; address++)
+    for (int address = 0; address < 8; address++)
       if (address != 1)
         ring_write(7'(address), 32'h1234_5678, 1'b1);
     read_check(ID, 32'hFFFF_FFFF, 32'h4D41_0001);
+    read_check(DESCRIPTOR3, 32'hFFFF_FFFF, 32'h0);
     foreach (addresses[r])
       read_check(addresses[r], 32'hFFFF_FFFF, resets[r]);
-    for (int address = 7; address < 128; address += 9)
+    for (int address = 16; address < 128; address += 9)
       if (address != 8 && !(address >= 9 && address <= 12) && !(address >= 16 && address <= 23)) begin
         ring_read(7'(address), value, 1'b1);
         ring_write(7'(address), 32'hFFFF_FFFF, 1'b1);
