@@ -16,12 +16,12 @@ The plan was reviewed before design work against the requirements alone, by revi
      - With decimation by 2^k the decimated word leaves 1 to 2^k cycles after the trigger decision. A trigger in word 100, sample 10, at a ratio of 2 was paired with the wrong decimated word or with none.
      - high
      - The trigger decision joins its word inside the decimator as a tag, and the packer carries it to the output word. The write unit acts on the tag alone.
-     - Bench run ``test=decimate``: triggers in even and odd input words at ratios 2 and 256, every mode, checked against the model
+     - Bench run ``test=decimation``: triggers in even and odd input words at ratios 2 and 256, every mode, checked against the model
    * - R2
      - A ring write or ring reset during an apply let the core load a mix of old, new and reset values (for example a slice map of all zeros).
      - high
      - An apply image in the ring domain, not reset and held while the request is high. The core loads a shadow set and commits it only if the request still stands two core cycles later.
-     - Bench run ``test=apply``: a ring reset at each core cycle of an apply, and ring writes during an apply
+     - Bench run ``test=apply_reset``: a ring reset at each core cycle of an apply, and ring writes during an apply
    * - R3
      - After a ring reset the first bytes of a frame were lost in the release, and the node took a later byte as the header.
      - high
@@ -31,7 +31,7 @@ The plan was reviewed before design work against the requirements alone, by revi
      - pre = 256 with an early trigger recorded old data as pre-trigger words. pre = 512 with post = 0 left T unwritten, and pre + post = 512 overwrote the oldest word.
      - high
      - Triggers are ignored until ``pre`` words are written. An apply needs post >= 1 and pre + post <= 511, else it is refused and flagged.
-     - Bench run ``test=record``: the 511-word clamp, an early trigger and refused counts
+     - Bench run ``test=record_limits``: the 511-word clamp, an early trigger and refused counts
    * - R5
      - A chained clock trunk reached the end taps about 1.1 ns after the middle ones, against sign-off's 300 ps limit at port registers.
      - high
@@ -62,3 +62,43 @@ The plan was reviewed before design work against the requirements alone, by revi
      - medium
      - The estimate is stated as 42,000. The depth is set from the first synthesis, and if the size is still off at a limit of the depth, the planned size is corrected.
      - Synthesis at depths 4 and 12, run 001: 40,840 and 44,821 cells, so the depth is 4 and the planned size is corrected to about 41,000 cells
+
+Second review
+-------------
+
+A second review read the plan and the requirements again, after the RTL was built, and worked the cases below through them. R11, R12, R14 and R15 held for the design as it stood and are fixed in the specification, the RTL and the model (run 013). R13 was already handled, and the specification now states the rule. Each directed test below fails on the RTL from before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A 10 MHz sine fires every 8.75 words. With pre = 400 and post = 100 about 57 fires reach the timestamp port during one record, and the descriptor (T, p, counts, decimation) cannot tell which one the record took. The position repeats every fourth fire and is a decimated position under decimation.
+     - high
+     - The tag carries the fire's ``ts_word`` and input position to the descriptor (DESCRIPTOR3 and DESCRIPTOR0 bits 26:22). A forced trigger gives the first input word of its output word. ``ts_valid`` reports every fire.
+     - Bench run ``test=trigger``: a sine of 280 samples period fires 46 times during a 400-word prefill, in pass mode and averaged by 16. DESCRIPTOR3 and the input position must match the model's trigger and a timestamp seen at the port
+   * - R12
+     - With level 100, hysteresis 10 and the input constant at 80, the trigger is armed. An apply of level 60 left it armed, so the next word fired without any crossing, and the interpolator divided 0 by 0.
+     - high
+     - An apply that takes effect disarms the trigger. Level and slope travel with each word, so every word is compared, fired and interpolated under one set of settings.
+     - Bench run ``test=trigger``: level 100 and hysteresis 10 with the input at 80, then an apply of level 60 and an arm. No ``trig_valid`` may come until the input has dropped below 50 and risen again
+   * - R13
+     - A STOP 10 words after an ARM with pre = 400 either waited for 400 words or read 390 words of the previous record as pre-trigger data.
+     - medium
+     - Already so in the RTL and model: STOP does not wait for ``pre``, and ``pre_words`` counts only the words written, so readout starts at A - ``pre_words``. The specification now says it plainly.
+     - Bench run ``test=record_limits``: after a record that filled all 512 addresses, an arm with pre = 400 and a STOP 11 words later. ``pre_words`` must be 11 and the readout exactly 112 record words, all of the new record
+   * - R14
+     - A STOP while ``rd_ready`` was low emptied the FIFO and dropped ``rd_valid`` without a transfer, which breaks the valid/ready rule and leaves the host waiting for ``rd_last``.
+     - high
+     - The offered word stays until it transfers, the words behind it are dropped, and an end word with ``rd_last`` and zero data follows. Readout abandoned is set. The banks are free for an ARM meanwhile.
+     - Bench run ``test=stop``: STOP with the FIFO full and ``rd_ready`` low, while streaming, and with the last word on offer. The valid/ready monitor runs with no exemption, and an ARM is accepted and a READ refused before the end word transfers
+   * - R15
+     - An apply that was in transfer when ``core_rst_n`` was asserted executed after the reset with its old image, although the registers had been written during the reset. The core then ordered samples by the old slice map while the registers showed the new one.
+     - high
+     - The core leaves reset asking for its configuration. The ring side withdraws any unacknowledged request, copies the registers again and answers with a fresh apply, and the core takes only that answer. Commands are refused until it has executed.
+     - Bench run ``test=core_reset``: ``core_rst_n`` falls 5 ns after an APPLY frame with slice map M0 is accepted, and M1 is written during the reset. Every later trigger, timestamp and readout is checked against the model under M1

@@ -195,7 +195,7 @@ A READ command reads the complete record in time order: the ``pre_words`` words 
 
 A word transfers at a rising edge of ``core_clk`` when ``rd_valid`` and ``rd_ready`` are both high. Once ``rd_valid`` is high, ``rd_valid``, ``rd_data`` and ``rd_last`` hold until the transfer, and every readout ends with a transfer that has ``rd_last`` high. With ``rd_ready`` held high, one word transfers every cycle. A record can be read again, until the next ARM.
 
-A STOP command abandons a readout. No further bank reads are issued, and the words already read are dropped once they have landed, except a word that the port is already offering. That word stays until it transfers. Unless it carries ``rd_last``, one end word follows it with ``rd_data`` = 0 and ``rd_last`` high, so the host always sees the record end. If the port offers nothing when the reads have landed, the end word comes at once. Readout abandoned is set, and the readout stays active until the end word has transferred. While only the end word is left, an ARM is accepted, since the banks are no longer read, but a READ is refused.
+A STOP command abandons a readout. No further bank reads are issued. Words keep leaving the port in record order until the reads in flight have landed, which takes a few cycles. The words then left in the FIFO are dropped, except the word that the port is offering. That word stays until it transfers. Unless it carries ``rd_last``, one end word follows it with ``rd_data`` = 0 and ``rd_last`` high, so the host always sees the record end. Readout abandoned is set, and the readout stays active until the end word has transferred. Once the reads have landed the banks are free, so an ARM is accepted while the port still holds its last words, but a READ is refused until the end word has transferred.
 
 Ring
 ----
@@ -335,13 +335,13 @@ Where requests meet
    * - Case
      - Outcome
    * - ARM while a readout is active
-     - Refused, arm refused set. The readout goes on. Once a STOP has ended the bank reads and only the end word is left, an ARM is accepted
+     - Refused, arm refused set. The readout goes on. Once a STOP has ended the bank reads and the reads in flight have landed, an ARM is accepted
    * - READ while recording (record state 1 to 3), or with no complete record
      - Refused, read refused set
    * - STOP while waiting for the trigger or in prefill
      - Forced trigger at the next output word, position 0, forced flag set. ``pre_words`` is the number of words written before it, at most ``pre``
    * - STOP during a readout
-     - No further reads. The word on offer stays until it transfers, the words behind it are dropped, and an end word with ``rd_last`` follows unless the word on offer was the last. Readout abandoned is set
+     - No further reads. Once the reads in flight have landed, the word on offer stays until it transfers, the words behind it are dropped, and an end word with ``rd_last`` follows unless the word on offer was the last. Readout abandoned is set
    * - STOP when idle or complete, without a readout
      - No effect
    * - ARM and READ in one command

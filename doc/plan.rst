@@ -187,7 +187,7 @@ Memories
 
 Bank *b* holds samples 4b to 4b+3 of each record word, so one address of all eight banks is one 32-sample word. Every bank is written in the same cycle at one address. Recording and readout never overlap, so a read never targets the address being written. The readout reads one bank per cycle through port 1 and sustains one 32-bit word per cycle.
 
-A STOP during a readout ends the bank reads at once. Once the reads in flight have landed, the FIFO is emptied, but the port keeps the word that it offers until the host takes it, and then sends an end word (zero data, ``rd_last`` high) unless that word was the last. The banks are free from that point, so an ARM is accepted while the end word waits, and a host that never takes it cannot block recording.
+A STOP during a readout ends the bank reads at once. Once the reads in flight have landed, the FIFO is emptied, but the port keeps the word that it offers until the host takes it, and then sends an end word (zero data, ``rd_last`` high) unless that word was the last. The banks are free from that point, so an ARM is accepted while the port still holds its words, and a host that never takes them cannot block recording.
 
 Floorplan
 ---------
