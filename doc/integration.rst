@@ -137,6 +137,8 @@ Reset
 
 Each clock domain has its own reset pin, active low, asserted asynchronously and released through a two-stage synchronizer, so the core domain leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises and the ring domain at the second ``ring_clk`` edge after ``ring_rst_n`` rises. Both clocks must run for a release to take effect. You can reset one domain alone. What each reset clears, and what the other domain keeps, is given in the interface specification (*Meridian-ACQ interface*, section "Resets").
 
+After a core reset the block applies the RW registers as they stand by itself, and refuses COMMAND writes until that apply has executed. Host software should therefore wait for STATUS bit 1 to fall and bit 9 to rise before it sends the next command. A command that was in transfer when the core reset began is withdrawn and must be sent again.
+
 Scan and test modes
 -------------------
 
