@@ -3,7 +3,7 @@ Meridian-ACQ integration notes
 
 Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains about 58,600 placed cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in the interface specification (*Meridian-ACQ interface*, section "Ports").
 
-The figures below come from the records in ``runs/``, each named by its run. The views are written by ``make handoff`` from the layout that ``make finish`` builds. The whole sign-off passed on that layout in run 012, from a clean checkout. The block is still not signed off as a whole, because the project's RC correlation misses its capacitance bound (runs 006 and 009). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so figures that involve the macros are estimates.
+The figures below come from the records in ``runs/``, each named by its run. The views are written by ``make handoff`` from the layout that ``make finish`` builds. The whole sign-off passed on that layout in run 013, from a clean checkout. The block is still not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009 and 013). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so figures that involve the macros are estimates.
 
 Views
 -----
@@ -76,7 +76,7 @@ Power
 
 The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs (``vccd1`` and ``vssd1``). The grid has met1 rails, 1.6 um met4 straps running north and south and 1.6 um met5 straps running east and west, both every 55.2 um, with met5 straps across every macro joined to its ring. The block must be fed at the ends of its straps on all four edges: the met4 strap ends on the south and north edges and the met5 strap ends on the west and east edges, which the LEF gives as ``VPWR`` and ``VGND`` pin shapes of 1.6 x 1.6 um.
 
-The static drop inside the block was measured by sign-off in run 012, with the supply applied at those feed points, the testbench workload and an assumed 10 mW per SRAM macro. It was 0.81% on ``VPWR`` and 0.76% on ``VGND``.
+The static drop inside the block was measured by sign-off in run 013, with the supply applied at those feed points, the testbench workload and an assumed 10 mW per SRAM macro. It was 0.81% on ``VPWR`` and 0.77% on ``VGND``.
 
 The limit of 3% per rail applies to the sum of the drops at all levels, because the block's own drop adds to the drop of your grid up to its feed points. Your grid must therefore keep its drop at the feed points within 2.19% on ``VPWR`` and 2.24% on ``VGND``, or less if you keep a margin. If the SRAMs draw more than 10 mW each, the block's share rises and must be measured again.
 
@@ -130,7 +130,7 @@ Port delays count from the mean clock arrival at the block's registers. Each inp
      - none
      - 11.428 ns from the pin to the reset synchronizer, no hold check
 
-In shift mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns. In run 012 sign-off found +42.1 ns of setup slack at ss and +0.040 ns of hold slack at ff in shift mode, and +0.173 ns of hold slack at ff in functional mode, with +1.236 ns of setup slack overall.
+In shift mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns. In run 013 sign-off found +21.8 ns of setup slack at ss and +0.068 ns of hold slack at ff in shift mode, and +0.068 ns of hold slack at ff in functional mode, with +1.649 ns of setup slack overall.
 
 Reset
 -----

@@ -29,3 +29,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 011,route,+1.177,0,+0.076,1,0,2888803,"port register step at 0.15 ns, measured with each corner on its own RC set: 1 clock buffer; port registers -0.269 to +0.134 ns at ss; not adopted"
 011,route,+1.265,0,+0.067,2,0,2890009,"step at 0.10 ns with one RC set while measuring: 30 clkbuf_4 before 153 port registers; port registers -0.164 to +0.252 ns at ss, -0.054 to +0.107 at ff; 3 slew violations on test_mode; not adopted"
 012,signoff,+1.236,0,+0.040,0,0,2888829,"make signoff from a clean checkout of fb01ae7: SIGNOFF PASS, 28 checks; own checks pass but the RC correlation"
+013,signoff,+1.649,0,+0.068,0,0,2902516,"make signoff from a clean checkout of ecda3dd after the second review's RTL change: SIGNOFF PASS, 29 checks; own checks pass but the RC correlation (253 of 500 nets, 2 of 100 paths)"
