@@ -23,7 +23,7 @@ The figures come from run 013, `make signoff` from a clean checkout of commit `e
 | Outline | 3:1 strip | core 4,254.1 x 1,417.1 um (3.00:1) | 008 |
 | Size | about 40,000 cells (planned) | 40,860 synthesized cells, depth 4 | 001, 013 |
 | Static IR drop, 10 mW per SRAM | 3% per rail | 0.81% VPWR, 0.77% VGND | 013 |
-| Clock taps, port registers | taps within 0.15 ns, port registers within 300 ps of the mean | taps 0.057 ns and port registers -0.243 to +0.083 ns at ss by the flow's extraction, sign-off's clocks check passed | 013 |
+| Clock taps, port registers | taps within 0.15 ns; port registers within 300 ps of the mean (sign-off allows 500 ps in a block with macros) | taps 0.057 ns and port registers -0.243 to +0.083 ns at ss by the flow's extraction; sign-off found 0.408 ns at ss (lane 0 input register early) and passed | 013 |
 | Pre-route RC against OpenRCX | 500 longest nets within 10% in capacitance, 100 worst paths within 5% in delay | paths missed (2 of 100 outside, median +1.2%, worst +6.7%), nets missed (253 of 500 outside) | 013 |
 | DRC, LVS, antennas | clean | clean (KLayout deck, Magic and Netgen, router's antenna check) | 013 |
 
