@@ -59,6 +59,6 @@ Open:
 
 - RC correlation (`rc_correlation` in `signoff/pending`): 2 of the 100 worst setup paths fall outside 5% of OpenRCX in delay (worst +6.7%, estimate above extraction), and 253 of the 500 longest nets fall outside 10% in capacitance (run 013). The paths met the bound before the RTL change of run 013 (worst +4.9% in run 012). Three attempts (runs 006 and 009) showed that coupling to neighbours, which only the detailed router decides, makes up 21 to 61% of a net's capacitance, so no layer set-up of the estimate meets the bound.
 - The correctable lane skew is 2 words, because `DESKEW_DEPTH` is at its lower limit of 4 to come nearest the planned size (run 001).
-- The lane units are not held under their pins: the placer draws them towards the middle, and placement regions made wire length and congestion worse (run 007).
+- The lane units are not held under their pins: the placer draws them towards the middle, and placement regions made wire length and congestion worse (run 007). Sign-off measures the earliest lane input register 0.408 ns before the mean clock arrival at ss, inside its 500 ps limit for a block with macros but outside the plan's own 300 ps, while the flow's extraction gives 0.243 ns (run 013).
 - The SRAM timing and power rest on the macro's typical-only view and an assumed 10 mW per macro, so those figures are estimates.
 - Capture mode (`test_mode` = 1, `scan_en` = 0) has no constraints of its own.
