@@ -89,4 +89,4 @@ Sign-off ran every check, and the lock check passed because the clone stood besi
 
 The project's own checks on this layout: scan shift through all nine chains, the four-state reset check on RTL, synthesized and routed netlists, the floorplan and scan check, and the stage margins passed. The RC correlation failed: 253 of the 500 longest nets outside 10% in capacitance (median -2.8%), as before, and now also 2 of the 100 worst setup paths outside 5% in delay (median +1.2%, worst +6.7%). The worst runs from the readout's active flag through the ARM lock-out to a bank clock gate of the write unit, across the strip (5.50 ns estimated, 5.16 ns extracted), and the second from a bank's rotation register to its write data (+5.2%). Both estimates lie above the extraction. Why these paths moved past 5% with the RTL change was not analysed further. The item stays in ``signoff/pending`` with these figures.
 
-CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed 8 of 8 steps in 25 minutes, while the sign-off run shared the machine. Its mutant step took 15 minutes of that, up from the previous landing because the trigger, stop and record_limits runs are longer.
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``) passed 8 of 8 steps in 25 minutes at ``ecda3dd``, while the sign-off run shared the machine, and in 18 minutes at ``3d06156`` with the machine nearly idle. The mutant step takes most of it (10 to 15 minutes), more than before because the trigger, stop and record_limits runs are longer.
