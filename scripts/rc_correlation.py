@@ -18,6 +18,7 @@ from pathlib import Path
 import numpy
 
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
+RC_SET = {"slow": "max", "fast": "min"}
 CAP_LIMIT = 0.10
 DELAY_LIMIT = 0.05
 MISMATCH_LIMIT = 100
@@ -32,20 +33,43 @@ def fail(text):
     sys.exit(1)
 
 
-# Routed length of every net on each layer, in um
-def routed_lengths(def_file):
+# Size of the SRAM macro in um
+def macro_size(lef):
+    match = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", Path(lef).read_text(), re.M)
+    if not match:
+        fail(f"no SIZE in {lef}")
+    return float(match.group(1)), float(match.group(2))
+
+
+# Length of an axis-parallel segment inside a box
+def inside(start, end, box):
+    (x0, y0), (x1, y1) = start, end
+    left, bottom, right, top = box
+    if x0 == x1:
+        if not left <= x0 <= right:
+            return 0.0
+        return max(0.0, min(max(y0, y1), top) - max(min(y0, y1), bottom))
+    if not bottom <= y0 <= top:
+        return 0.0
+    return max(0.0, min(max(x0, x1), right) - max(min(x0, x1), left))
+
+
+# Routed length of every net on each layer, and on met5 over an SRAM, in um
+def routed_lengths(def_file, sram_size):
     lengths = {}
     classes = {}
-    macros = set()
+    macros = {}
     scale = None
     in_components = False
     in_nets = False
     name = None
     statement = []
+    component = []
 
-    def finish(statement):
+    def finish(statement, boxes):
         text = " ".join(statement)
         per_layer = dict.fromkeys(LAYERS, 0.0)
+        over_sram = 0.0
         for segment in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\s+", text)[1:]:
             tokens = segment.split()
             layer = tokens[0]
@@ -56,8 +80,10 @@ def routed_lengths(def_file):
                 y = last[1] if y == "*" else float(y)
                 if last is not None and layer in per_layer:
                     per_layer[layer] += abs(x - last[0]) + abs(y - last[1])
+                    if layer == "met5":
+                        over_sram += sum(inside(last, (x, y), box) for box in boxes)
                 last = (x, y)
-        return per_layer
+        return per_layer, over_sram
 
     with open(def_file) as stream:
         for line in stream:
@@ -68,12 +94,21 @@ def routed_lengths(def_file):
                 continue
             if line.startswith("COMPONENTS "):
                 in_components = True
+                continue
             elif line.startswith("END COMPONENTS"):
                 in_components = False
             if in_components:
-                match = re.match(r"\s*-\s+(\S+)\s+sky130_sram_", line)
-                if match:
-                    macros.add(match.group(1))
+                component.append(line.strip())
+                if line.strip().endswith(";"):
+                    text = " ".join(component)
+                    component = []
+                    match = re.match(r"-\s+(\S+)\s+sky130_sram_\S+.*?\(\s*(\S+)\s+(\S+)\s*\)\s*(\S+)", text)
+                    if match:
+                        x, y = float(match.group(2)), float(match.group(3))
+                        width, height = sram_size
+                        if match.group(4) in ("E", "W", "FE", "FW"):
+                            width, height = height, width
+                        macros[match.group(1)] = (x, y, x + width * scale, y + height * scale)
                 continue
             if not in_nets:
                 in_nets = line.startswith("NETS ")
@@ -89,21 +124,25 @@ def routed_lengths(def_file):
             if name is not None and stripped.endswith(";"):
                 text = " ".join(statement)
                 if not re.search(r"\+ USE (POWER|GROUND)", text):
-                    lengths[name] = {layer: value / scale for layer, value in finish(statement).items()}
+                    per_layer, over_sram = finish(statement, macros.values())
+                    lengths[name] = {layer: value / scale for layer, value in per_layer.items()}
                     instances = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", text.split("+")[0])
                     classes[name] = {"clock": bool(re.search(r"\+ USE CLOCK", text)),
-                                     "sram": any(instance in macros for instance in instances)}
+                                     "sram": any(instance in macros for instance in instances),
+                                     "met5_over_sram": over_sram / scale}
                 name = None
     if scale is None or not lengths:
         fail(f"no routed nets read from {def_file}")
+    if not macros:
+        fail(f"no SRAM macros read from {def_file}")
     return lengths, classes
 
 
-def layer_rc(path):
+def layer_rc(path, rc_set):
     text = Path(path).read_text()
-    block = re.search(r"^\s*max \{(.*?)\}\s*$", text.split("set via_rc_values")[0], re.M)
+    block = re.search(rf"^\s*{rc_set} \{{(.*?)\}}\s*$", text.split("set via_rc_values")[0], re.M)
     if not block:
-        fail(f"no max set in {path}")
+        fail(f"no {rc_set} set in {path}")
     values = dict(re.findall(r"(met\d) \{(\S+) \S+\}", block.group(1)))
     return {layer: float(values[layer]) * 1e3 for layer in LAYERS}
 
@@ -148,7 +187,8 @@ def session(args, work):
                        RC_LAYER_RC=str(Path(args.layer_rc).resolve()),
                        RC_SRAM_LEF=str(Path(args.sram_lef).resolve()), RC_SRAM_LIB=str(Path(args.sram_lib).resolve()),
                        RC_RULES=str(Path(args.rules).resolve()), RC_NETS=str(work / "longest_nets.txt"),
-                       RC_PATHS=str(args.paths), RC_OUT=str(work))
+                       RC_PATHS=str(args.paths), RC_OUT=str(work), RC_CORNER=args.corner,
+                       RC_LIBERTY=str(Path(args.liberty).resolve()))
     scripts = Path(__file__).resolve().parent
 
     # Estimate with the tool that routed the block
@@ -187,6 +227,8 @@ def main():
     parser.add_argument("--estimate-db", required=True, help="database of the global route stage")
     parser.add_argument("--estimate-tool", required=True, help="the tool that wrote that database")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--corner", choices=sorted(RC_SET), default="slow", help="timing corner of the comparison")
+    parser.add_argument("--liberty", required=True, help="cell library of that corner")
     parser.add_argument("--layer-rc", required=True)
     parser.add_argument("--sram-lef", required=True)
     parser.add_argument("--sram-lib", required=True)
@@ -201,8 +243,8 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="judge the last session's results again")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.estimate_db, args.sdc, args.layer_rc, args.sram_lef, args.sram_lib, args.rules,
-                 args.tech_lef]:
+    for path in [args.def_file, args.estimate_db, args.sdc, args.liberty, args.layer_rc, args.sram_lef, args.sram_lib,
+                 args.rules, args.tech_lef]:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:
             fail(f"{path} is missing or empty")
     for tool in [args.openroad, args.estimate_tool]:
@@ -212,8 +254,9 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # Pick the longest nets of the routed block
+    say(f"{args.corner} corner, {RC_SET[args.corner]} RC set, rules {Path(args.rules).name}")
     say(f"reading routed wires from {args.def_file}")
-    lengths, classes = routed_lengths(args.def_file)
+    lengths, classes = routed_lengths(args.def_file, macro_size(args.sram_lef))
     longest = sorted(lengths, key=lambda name: -sum(lengths[name].values()))[:args.nets]
     if len(longest) < args.nets:
         fail(f"only {len(longest)} routed nets, {args.nets} wanted")
@@ -266,7 +309,7 @@ def main():
     estimated_wire = numpy.array([float(net["estimated_wire"]) for net in nets])
     pins = extracted - extracted_wire
     fitted = numpy.linalg.lstsq(matrix, extracted_wire, rcond=None)[0]
-    setting = layer_rc(args.layer_rc)
+    setting = layer_rc(args.layer_rc, RC_SET[args.corner])
     print()
     print("Wire capacitance per layer, fitted to the extraction over routed lengths (fF/um)")
     print(f"  {'layer':<6} {'set-up':>8} {'fitted':>8} {'difference':>10}")
@@ -291,8 +334,13 @@ def main():
     groups.append(("clock", numpy.array([classes[net["net"]]["clock"] for net in nets])))
     groups.append(("SRAM pins", numpy.array([classes[net["net"]]["sram"] for net in nets])))
     groups.append(("pins 20% or more", pins / extracted >= 0.2))
+    over_sram = numpy.array([classes[net["net"]]["met5_over_sram"] for net in nets]) / matrix.sum(axis=1)
+    groups.append(("half on met5 over SRAM", over_sram >= 0.5))
+    groups.append(("others", ~(over_sram >= 0.5)))
     for label, chosen in groups:
-        if chosen.any():
+        if not chosen.any():
+            print(f"  {label:<24} {0:>5}")
+        else:
             print(f"  {label:<24} {int(chosen.sum()):>5} {int(numpy.sum(numpy.abs(cap_errors[chosen]) > CAP_LIMIT)):>8}"
                   f" {numpy.median(cap_errors[chosen]):>+13.1%} {numpy.median(ratios[chosen]):>+20.1%}")
 

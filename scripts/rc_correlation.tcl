@@ -4,14 +4,15 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set out $::env(RC_OUT)
 set path_count $::env(RC_PATHS)
 
-# Read the routed block at the slow corner
+# Read the routed block at the corner under comparison
 # The technology LEF is the kit's for the rules' corner. OpenRCX takes via resistance from the cut
 # layers of the LEF alone, and the flow's technology LEF has none.
-puts "rc_correlation: reading $::env(RC_DEF)"
+puts "rc_correlation: reading $::env(RC_DEF) at the $::env(RC_CORNER) corner"
+define_corners $::env(RC_CORNER)
 read_lef $::env(RC_TECH_LEF)
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(RC_SRAM_LEF)
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(RC_LIBERTY)
 read_liberty $::env(RC_SRAM_LIB)
 read_def $::env(RC_DEF)
 set ::clock_tree_built 1
@@ -62,7 +63,7 @@ proc pin_or_port {name} {
 }
 
 # Extract the routed wires with the kit's rules
-define_process_corner -ext_model_index 0 slow
+define_process_corner -ext_model_index 0 $::env(RC_CORNER)
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $out/extracted.spef
 puts "rc_correlation: extracted with [file tail $::env(RC_RULES)]"

@@ -2,9 +2,11 @@
 
 set out $::env(RC_OUT)
 
-# Read the global route stage at the slow corner
-puts "rc_estimate: reading $::env(RC_DB)"
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# Read the global route stage at the corner under comparison
+# The corner's name picks its RC set in the layer RC file.
+puts "rc_estimate: reading $::env(RC_DB) at the $::env(RC_CORNER) corner"
+define_corners $::env(RC_CORNER)
+read_liberty $::env(RC_LIBERTY)
 read_liberty $::env(RC_SRAM_LIB)
 read_db $::env(RC_DB)
 set ::clock_tree_built 1

@@ -13,7 +13,7 @@ PLACED_NETLIST = $(PLACED_CHECK_DIR)/$(TOP).v
 OPENROAD ?= openroad
 
 # The project's own sign-off scripts, as make targets
-SIGNOFF_SCRIPTS = synth-timing check-floorplan scan-shift reset-check stage-margins rc-correlation
+SIGNOFF_SCRIPTS = synth-timing check-floorplan scan-shift reset-check stage-margins rc-correlation rc-correlation-min
 
 .PHONY: signoff signoff-early signoff-bench signoff-quick signoff-ci placed-check check-floorplan \
   equivalence-placed ci
