@@ -89,3 +89,13 @@ load_ff = 10
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 32.0
+
+# Outline fixed at RTL freeze: 45% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 6150000.0
+
+# Trigger flag and coarse position at the north edge, in core cycles after the latest lane's word
+[[goal]]
+figure = "bench_trigger_latency_cycles"
+max = 12.0
