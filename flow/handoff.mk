@@ -28,16 +28,31 @@ handoff_rules = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(H
 handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib \
   $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
+# Modes, and the mode and corner of a name such as func_ss_100C_1v60
+HANDOFF_MODES = func shift
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
+HANDOFF_SCENES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
 HANDOFF_BASE = $(HANDOFF_DIR)/$(HANDOFF_TOP)
 HANDOFF_NETLIST = $(HANDOFF_BASE).v
 HANDOFF_LEF = $(HANDOFF_BASE).lef
 HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/model/func.sdc
+HANDOFF_PORTS = $(HANDOFF_DIR)/ports
+HANDOFF_WRITE = python3 $(FLOW_SOURCE)/handoff_write.py
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib $(HANDOFF_BASE)_$(corner).spef) \
-  $(HANDOFF_BASE)_func.sdc $(HANDOFF_BASE)_shift.sdc
+  $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_BASE)_$(scene).sdc)
+
+# Time the ports at a corner (corner, constraints, report, log)
+handoff_ports = HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(call handoff_liberty,$(1))" \
+  HANDOFF_SPEF=$(abspath $(HANDOFF_BASE)_$(1).spef) HANDOFF_SDC=$(abspath $(2)) HANDOFF_REPORT=$(abspath $(3)) \
+  $(HANDOFF_RUN) $(FLOW_SOURCE)/handoff_ports.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
 .PHONY: handoff handoff-check FORCE
-.PRECIOUS: $(HANDOFF_STAMPS)/spef_%.sha $(HANDOFF_STAMPS)/model_%.sha $(HANDOFF_STAMPS)/sdc_%.sha
+.PRECIOUS: $(HANDOFF_STAMPS)/spef_%.sha $(HANDOFF_STAMPS)/model_%.sha $(HANDOFF_STAMPS)/ports_source_%.sha \
+  $(HANDOFF_STAMPS)/ports_model_%.sha $(HANDOFF_PORTS)/source_%.txt $(HANDOFF_PORTS)/model_%.txt
+.SECONDEXPANSION:
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views in $(HANDOFF_DIR)"
@@ -60,8 +75,14 @@ $(HANDOFF_STAMPS)/spef_%.sha: FORCE $(HANDOFF_DB)
 $(HANDOFF_STAMPS)/constraints_model.sha: FORCE
 	@$(HANDOFF_STAMP) $@ constraints/func.sdc
 
-$(HANDOFF_STAMPS)/sdc_%.sha: FORCE
-	@$(HANDOFF_STAMP) $@ constraints/$*.sdc
+$(HANDOFF_STAMPS)/ports_source_%.sha: FORCE $(HANDOFF_DB) $(HANDOFF_BASE)_$$(call handoff_corner,$$*).spef
+	@$(HANDOFF_STAMP) $@ --text "$*" $(HANDOFF_DB) $(HANDOFF_BASE)_$(call handoff_corner,$*).spef \
+	  constraints/$(call handoff_mode,$*).sdc $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_ports.tcl \
+	  $(call handoff_liberty,$(call handoff_corner,$*))
+
+$(HANDOFF_STAMPS)/ports_model_%.sha: FORCE $(HANDOFF_DB) $(HANDOFF_BASE)_%.spef $(HANDOFF_MODEL_SDC)
+	@$(HANDOFF_STAMP) $@ --text "$*" $(HANDOFF_DB) $(HANDOFF_BASE)_$*.spef $(HANDOFF_MODEL_SDC) \
+	  $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_ports.tcl $(call handoff_liberty,$*)
 
 # Copy the final GDS, whose pins already stand on the drawing datatype too
 # The LEF and netlist are only read by the checks, so they are ordered ahead without causing a rebuild.
@@ -110,23 +131,49 @@ $(HANDOFF_MODEL_SDC): $(HANDOFF_STAMPS)/constraints_model.sha
 # The layout flow's scan_en stays free, so that scan_in and scan_en get arcs in the model.
 $(HANDOFF_STAMPS)/model_%.sha: FORCE $(HANDOFF_DB) $(HANDOFF_BASE)_%.spef $(HANDOFF_MODEL_SDC)
 	@$(HANDOFF_STAMP) $@ --text "$*" $(HANDOFF_DB) $(HANDOFF_BASE)_$*.spef $(HANDOFF_MODEL_SDC) \
-	  $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_timing.tcl $(call handoff_liberty,$*)
+	  $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_timing.tcl $(FLOW_SOURCE)/handoff_write.py \
+	  $(call handoff_liberty,$*)
 
-$(HANDOFF_BASE)_%.lib: $(HANDOFF_STAMPS)/model_%.sha | $(HANDOFF_NETLIST)
+# Measure the mean clock arrival under the model's own constraints, which have no port drivers
+$(HANDOFF_PORTS)/model_%.txt: $(HANDOFF_STAMPS)/ports_model_%.sha
+	@echo "handoff: port timing at $* with the model's constraints"
+	@mkdir -p $(@D)
+	FLOW_SCAN_FREE=1 $(call handoff_ports,$*,$(HANDOFF_MODEL_SDC),$@.new,$(HANDOFF_PORTS)/model_$*.log)
+	@grep -h "^handoff_ports: .* mean" $(HANDOFF_PORTS)/model_$*.log
+	@mv $@.new $@
+
+# Mark the model as an estimate, and hold its port arcs to the budgets from that mean arrival
+$(HANDOFF_BASE)_%.lib: $(HANDOFF_STAMPS)/model_%.sha $(HANDOFF_PORTS)/model_%.txt | $(HANDOFF_NETLIST)
 	@echo "handoff: timing model at $*"
 	FLOW_SCAN_FREE=1 HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(call handoff_liberty,$*)" \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF_BASE)_$*.spef) HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
+	  HANDOFF_SRAM_PORTS=$(abspath $(HANDOFF_DIR)/model_$*_sram.txt) \
 	  HANDOFF_MODEL=$(abspath $@.new) $(HANDOFF_RUN) $(FLOW_SOURCE)/handoff_timing.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
 	@grep -h "^handoff_timing:\|WARNING" $(HANDOFF_DIR)/model_$*.log
-	$(HANDOFF_CHECK) liberty $@.new --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_MODEL_SDC)
+	$(HANDOFF_WRITE) note $@.new $(HANDOFF_DIR)/model_$*_sram.txt
+	$(HANDOFF_CHECK) liberty $@.new --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_MODEL_SDC) \
+	  --budget constraints/func.sdc --report $(HANDOFF_PORTS)/model_$*.txt
 	@mv $@.new $@
 
-# Copy the constraints of each mode as delivered
-$(HANDOFF_BASE)_%.sdc: $(HANDOFF_STAMPS)/sdc_%.sha
-	@echo "handoff: $* constraints"
-	cp constraints/$*.sdc $@.new
-	$(HANDOFF_CHECK) sdc $@.new --source constraints/$*.sdc
+# Time the ports with the constraints as the layout flow reads them, which give the mean clock arrival
+$(HANDOFF_PORTS)/source_%.txt: $(HANDOFF_STAMPS)/ports_source_%.sha
+	@echo "handoff: port timing at $(call handoff_corner,$*) with constraints/$(call handoff_mode,$*).sdc"
+	@mkdir -p $(@D)
+	$(call handoff_ports,$(call handoff_corner,$*),constraints/$(call handoff_mode,$*).sdc,$@.new,$(HANDOFF_PORTS)/source_$*.log)
+	@grep -h "^handoff_ports: .* mean" $(HANDOFF_PORTS)/source_$*.log
+	@mv $@.new $@
+
+# Write the constraints of each mode and corner with that arrival folded into the port delays
+# The copy then sources nothing. It must time every port group as the source does, give or take
+# the derates and common-path credit that the source takes at its reference register.
+$(HANDOFF_BASE)_%.sdc: $(HANDOFF_PORTS)/source_%.txt constraints/$$(call handoff_mode,$$*).sdc \
+  $(FLOW_SOURCE)/handoff_write.py | $(HANDOFF_NETLIST)
+	@echo "handoff: $(call handoff_mode,$*) constraints at $(call handoff_corner,$*)"
+	$(HANDOFF_WRITE) sdc constraints/$(call handoff_mode,$*).sdc $< $@.new
+	$(HANDOFF_CHECK) sdc $@.new --netlist $(HANDOFF_NETLIST) --source constraints/$(call handoff_mode,$*).sdc --report $<
+	$(call handoff_ports,$(call handoff_corner,$*),$@.new,$(HANDOFF_PORTS)/delivered_$*.txt,$(HANDOFF_PORTS)/delivered_$*.log)
+	$(HANDOFF_CHECK) ports $(HANDOFF_PORTS)/delivered_$*.txt --report $<
 	@mv $@.new $@
 
 # Check the views as they stand
@@ -136,9 +183,14 @@ handoff-check:
 	$(HANDOFF_CHECK) gds $(HANDOFF_BASE).gds --netlist $(HANDOFF_NETLIST) --lef $(HANDOFF_LEF)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_CHECK) spef $(HANDOFF_BASE)_$$corner.spef --netlist $(HANDOFF_NETLIST) || exit 1; \
-	  $(HANDOFF_CHECK) liberty $(HANDOFF_BASE)_$$corner.lib --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_MODEL_SDC) || exit 1; \
+	  $(HANDOFF_CHECK) liberty $(HANDOFF_BASE)_$$corner.lib --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_MODEL_SDC) \
+	    --budget constraints/func.sdc --report $(HANDOFF_PORTS)/model_$$corner.txt || exit 1; \
 	done
-	$(HANDOFF_CHECK) sdc $(HANDOFF_BASE)_func.sdc --source constraints/func.sdc
-	$(HANDOFF_CHECK) sdc $(HANDOFF_BASE)_shift.sdc --source constraints/shift.sdc
+	@for scene in $(HANDOFF_SCENES); do \
+	  mode=$${scene%%_*}; \
+	  $(HANDOFF_CHECK) sdc $(HANDOFF_BASE)_$$scene.sdc --netlist $(HANDOFF_NETLIST) --source constraints/$$mode.sdc \
+	    --report $(HANDOFF_PORTS)/source_$$scene.txt || exit 1; \
+	  $(HANDOFF_CHECK) ports $(HANDOFF_PORTS)/delivered_$$scene.txt --report $(HANDOFF_PORTS)/source_$$scene.txt || exit 1; \
+	done
 
 FORCE:
