@@ -1,87 +1,111 @@
 Meridian-ACQ integration notes
 ==============================
 
-Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains about 58,600 placed cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in the interface specification (*Meridian-ACQ interface*, section "Ports").
+Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 57,742 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-The figures below come from the records in ``runs/``, each named by its run. The views are written by ``make handoff`` from the layout that ``make finish`` builds. The whole sign-off passed on that layout in run 013, from a clean checkout. The block is still not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009 and 013). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so figures that involve the macros are estimates.
+Unless a run is named, the figures below come from ``make handoff`` at commit ``41a7c73``, built in a folder of its own. Its layout is the layout of run 013, because no input of the flow has changed since commit ``ecda3dd``. The routing settings are still changing, so the views and these figures will be written again from the release run. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009 and 013). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff/`` from the final database and GDS that ``make finish`` leaves in ``build/flow/``. Each view is rebuilt only when the content of its inputs changes, and each is checked as it is written (``make handoff-check`` repeats the checks).
+``make handoff`` builds the views into ``build/handoff/`` from the final database and GDS that ``make finish`` leaves in ``build/flow/``. Each view is rebuilt only when the content of its inputs changes and is checked as it is written. ``make handoff-check`` repeats every check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 34 66
 
    * - File
      - Content
    * - ``meridian_acq.gds``
      - Final layout with metal fill and the SRAM layouts merged. Pin shapes stand on the pin datatype (16) and on the drawing datatype (20), with labels on datatype 5
    * - ``meridian_acq.lef``
-     - Abstract with every signal pin, the ``VPWR`` and ``VGND`` feed points, antenna gate or diffusion areas on every signal pin, and obstructions on li1 and met1 to met5 over the whole outline
-   * - ``meridian_acq_ss_100C_1v60.lib``, ``meridian_acq_tt_025C_1v80.lib``, ``meridian_acq_ff_n40C_1v95.lib``
-     - Timing models, one corner each, on that corner's extracted parasitics
+     - Abstract with every signal pin, the ``VPWR`` and ``VGND`` feed points, antenna areas on every signal pin, and obstructions on li1 and met1 to met5 over the whole outline
+   * - ``meridian_acq_CORNER.lib``
+     - Timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, on that corner's extracted parasitics. Its header and its ``comment`` attribute mark it as an estimate
    * - ``meridian_acq.v``
      - Routed netlist without fill, tap and decap cells. It keeps the antenna diodes, which the layout contains, and has no supply pins
-   * - ``meridian_acq_ss_100C_1v60.spef``, ``meridian_acq_tt_025C_1v80.spef``, ``meridian_acq_ff_n40C_1v95.spef``
-     - Parasitics with coupling, extracted with the PDK's OpenRCX rules at max, nominal and min RC respectively
-   * - ``meridian_acq_func.sdc``, ``meridian_acq_shift.sdc``
-     - The block's constraints for functional and scan shift mode, as delivered. They source the sign-off helper ``/opt/signoff/sdc.tcl`` for the port budgets
+   * - ``meridian_acq_CORNER.spef``
+     - Parasitics with coupling, extracted with the PDK's OpenRCX rules at max, nominal and min RC for ss, tt and ff
+   * - ``meridian_acq_MODE_CORNER.sdc``
+     - The block's constraints for functional (``func``) or scan shift (``shift``) mode at one corner, with the port delays resolved against that corner's clock arrival. They source nothing
 
-Each timing model is written in a session that loads only its own corner, because with several corners loaded every model takes the slow corner's clock-to-output. The constraints for the models are the functional ones without the ``set_driving_cell`` line, so that the port driver's delay is not counted into the arcs and again at the top. ``scan_en`` is left free, so that ``scan_en`` and ``scan_in`` have arcs. ``test_mode`` is held at 0 and is the only port without an arc. The models include the clock insertion delay of each clock port and the block's own derates (5% on cells and wires, 10% on the SRAMs). A derate that you apply to the block's cell at the top therefore counts on top of these.
+Each timing model is written in a session that loads only its own corner, because with several corners loaded every model takes the slow corner's clock-to-output. The constraints for the models are the functional ones without ``set_driving_cell``, so that the port driver's delay is not counted into the arcs and again at the top. ``scan_en`` is left free, so that ``scan_en`` and ``scan_in`` have arcs. ``test_mode`` is held at 0 and is the only port without an arc. The models include the clock insertion delay of each clock port and the block's own derates (5% on cells and wires, 10% on the SRAMs). A derate that you apply to the block's cell at the top therefore counts on top of these.
+
+No port arc of the models passes through an SRAM, because every port meets a register inside the block. The minimum period and pulse width of ``core_clk`` in the models include the macros' paths, and are estimates like every timing figure of the macros.
 
 Outline and pins
 ----------------
 
-The die is 4,274.57 x 1,438.05 um with its origin at the lower left corner, and the core is inset by about 10 um. Signal pins are 2 um deep on the die edge, on met2 on the south and north edges and on met3 on the west edge. The east edge carries supply feed points only.
+The die is 4,274.57 x 1,438.05 um with its origin at the lower left corner, and the core is inset by about 10 um. Signal pins are 2 um deep on the die edge, on met2 on the south and north edges and on met3 on the west edge. The east edge carries supply feed points only. The table gives each edge's pins in order, west to east on the south and north edges and south to north on the west edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 8 52
+   :widths: 10 8 46 36
 
-   * - Pins
-     - Edge
+   * - Edge
      - Layer
+     - Pins in order
      - Position (um)
-   * - ``lane_data[40k+39:40k]`` of lane *k*
-     - south
+   * - South
      - met2
-     - Lane order from west to east, each lane in its own eighth of the edge (lane 0 at x = 68.8 to 465.8, lane 7 at x = 3,809.0 to 4,206.0), about 10.2 um apart
-   * - ``scan_in[k]``, ``scan_out[k]``, *k* = 0 to 7
-     - south
+     - Lanes 0 to 3, each as ``scan_in[k]``, ``lane_data[40k]`` to ``lane_data[40k+39]``, ``scan_out[k]``
+     - Lane *k*'s data in its own eighth of the edge, 10.12 apart (lane 0 at x = 68.8 to 465.8, lane 3 at x = 1,671.9 to 2,068.4), with the scan pins 10.12 outside them
+   * - South
      - met2
-     - Just west and just east of lane *k*'s pins
-   * - ``test_mode``, ``core_rst_n``, ``core_clk``, ``scan_en``
-     - south
+     - ``test_mode``, ``core_rst_n``, ``core_clk``, ``scan_en``
+     - x = 2,126.8, 2,133.7, 2,140.6 and 2,147.5
+   * - South
      - met2
-     - Middle of the edge, at x = 2,126.8, 2,133.7, 2,140.6 and 2,147.5
-   * - ``trig_*``, ``ts_*``
-     - north
+     - Lanes 4 to 7, as lanes 0 to 3
+     - Lane 4 at x = 2,205.9 to 2,602.9, lane 7 at x = 3,809.0 to 4,206.0
+   * - North
      - met2
-     - Middle of the edge, x = 1,840.7 to 2,192.6, 6.9 um apart
-   * - ``rd_last``, ``rd_ready``, ``rd_valid``, ``rd_data``
-     - north
-     - met2
-     - East of the trigger pins, x = 2,199.5 to 2,434.1
-   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``scan_in[8]``, ``scan_out[8]``
-     - west
+     - ``trig_position[0:4]``, ``trig_valid``, ``ts_fraction[0:7]``, ``ts_position[0:4]``, ``ts_valid``, ``ts_word[0:31]``, ``rd_last``, ``rd_ready``, ``rd_valid``, ``rd_data[0:31]``
+     - x = 1,840.7 to 2,434.1, 6.9 apart
+   * - West
      - met3
-     - y = 179.2 to 322.0 in that order, 6.8 um apart
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0:7]``, ``ring_in_valid``, ``ring_out_data[0:7]``, ``ring_out_valid``, ``scan_in[8]``, ``scan_out[8]``
+     - y = 179.2 to 322.0, 6.8 apart
 
-The block routes signals on met1 to met5 and uses met4 and met5 for its power straps, so you cannot route over it. Reach every pin from outside the outline. The lane pins are placed in lane order so that the receivers' wires do not cross, and the core clock enters between lanes 3 and 4.
+That is 340 pins on the south edge, 87 on the north edge and 22 on the west edge. The hand-off check compares the edge, layer and place in order of every LEF pin with this table, which follows ``flow/floorplan.tcl``. The lane pins are placed in lane order so that the receivers' wires do not cross, and the core clock enters between lanes 3 and 4.
+
+Routing and keep-outs
+---------------------
+
+The block routes signals on met1 to met5 and uses met4 and met5 for its power straps. The LEF obstructs li1 and met1 to met5 over the whole outline, so you cannot route over the block on any layer, and every pin must be reached from outside the outline. A wire or strap of your grid that must cross the strip has to go around it.
 
 Power
 -----
 
-The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs (``vccd1`` and ``vssd1``). The grid has met1 rails, 1.6 um met4 straps running north and south and 1.6 um met5 straps running east and west, both every 55.2 um, with met5 straps across every macro joined to its ring. The block must be fed at the ends of its straps on all four edges: the met4 strap ends on the south and north edges and the met5 strap ends on the west and east edges, which the LEF gives as ``VPWR`` and ``VGND`` pin shapes of 1.6 x 1.6 um.
+The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs (``vccd1`` and ``vssd1``). The grid has met1 rails, 1.6 um met4 straps running north and south and 1.6 um met5 straps running east and west, both every 55.2 um, with met5 straps across every macro joined to its ring. You must feed the block at the ends of its straps on all four edges. The LEF gives each strap end as a ``VPWR`` or ``VGND`` pin shape of 1.6 x 1.6 um, and the flow writes the same points to ``build/flow/power_sources.toml``, from which sign-off's IR analysis feeds the block.
 
-The static drop inside the block was measured by sign-off in run 013, with the supply applied at those feed points, the testbench workload and an assumed 10 mW per SRAM macro. It was 0.81% on ``VPWR`` and 0.77% on ``VGND``.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
 
-The limit of 3% per rail applies to the sum of the drops at all levels, because the block's own drop adds to the drop of your grid up to its feed points. Your grid must therefore keep its drop at the feed points within 2.19% on ``VPWR`` and 2.24% on ``VGND``, or less if you keep a margin. If the SRAMs draw more than 10 mW each, the block's share rises and must be measured again.
+   * - Rail
+     - South (met4)
+     - North (met4)
+     - West (met5)
+     - East (met5)
+     - Feed points
+   * - ``VPWR``
+     - 77
+     - 77
+     - 25
+     - 25
+     - 204
+   * - ``VGND``
+     - 77
+     - 77
+     - 26
+     - 26
+     - 206
 
-Clocks and port budgets
------------------------
+The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` in run 013, with the supply applied at the feed points, the testbench workload and an assumed 10 mW per SRAM macro. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.81% on ``VPWR`` and less 0.77% on ``VGND``. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
+
+Clocks and clock latency
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +124,45 @@ Clocks and port budgets
      - 50 ns
      - 1.5 ns, 0.05 ns
 
-``core_clk`` drives a balanced trunk of eight taps, and its latency to the registers is about 5.7 ns at ss, of which 2.8 ns is the trunk (run 002). In run 008 the port registers were clocked between -0.247 and +0.130 ns of the mean arrival at ss, and sign-off's clocks check passed in runs 010 and 012. The two clocks never meet on a path that needs a phase relation, so you can supply them from unrelated sources.
+``core_clk`` drives a balanced trunk of eight taps with a tree below each tap, and ``ring_clk`` has its own small tree at the west end. The two clocks never meet on a path that needs a phase relation, so you can supply them from unrelated sources.
 
-Port delays count from the mean clock arrival at the block's registers. Each input is assumed to be driven by ``sky130_fd_sc_hd__buf_4``, and each output to carry 10 fF. The table gives the share of the cycle outside the block, which your logic must meet. Every minimum delay is 0.
+The latency of a register is the arrival of the rising clock edge at its clock pin, midway between the early and the late arrival under the block's 5% derates. The mean is taken over the registers that the port budgets count from, which leaves out the SRAMs and the clock gates. The table gives two means. The first counts from an ideal edge behind the ``sky130_fd_sc_hd__buf_4`` that the constraints assume on every input, clock ports included, and is the arrival that the delivered constraints hold. The second counts from an ideal edge at the clock pin, as the timing models do. The difference is the assumed driver's delay into the clock pin and its slower edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 16 16 16
+
+   * - Corner
+     - ``core_clk`` mean, driven
+     - ``core_clk`` registers, driven
+     - ``core_clk`` mean at the pin
+     - ``ring_clk`` mean, driven
+     - ``ring_clk`` mean at the pin
+   * - ss_100C_1v60
+     - 5.813 ns
+     - 5.568 to 6.025 ns
+     - 5.329 ns
+     - 2.562 ns
+     - 2.296 ns
+   * - tt_025C_1v80
+     - 3.116 ns
+     - 2.968 to 3.242 ns
+     - 2.879 ns
+     - 1.406 ns
+     - 1.269 ns
+   * - ff_n40C_1v95
+     - 2.030 ns
+     - 1.928 to 2.117 ns
+     - 1.883 ns
+     - 0.928 ns
+     - 0.842 ns
+
+The registers on the port paths are clocked close to the mean. At ss the ``core_clk`` port registers lie between -0.243 and +0.113 ns of the mean, at tt between -0.122 and +0.060 ns and at ff between -0.078 and +0.045 ns. The ``ring_clk`` port registers lie within 0.014 ns of their mean at every corner. On its own extraction, sign-off measured the earliest, a lane 0 input register, 0.408 ns before the mean at ss in run 013. That is inside its limit of 500 ps for a block with macros, but outside the plan's 300 ps.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the block's registers. Each input is assumed to be driven by ``sky130_fd_sc_hd__buf_4``, and each output to carry 10 fF. The table gives the share of the cycle outside the block, which your logic must meet. Every minimum delay is 0, so an input must not change before the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -130,19 +190,58 @@ Port delays count from the mean clock arrival at the block's registers. Each inp
      - none
      - 11.428 ns from the pin to the reset synchronizer, no hold check
 
-In shift mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns. In run 013 sign-off found +21.8 ns of setup slack at ss and +0.068 ns of hold slack at ff in shift mode, and +0.068 ns of hold slack at ff in functional mode, with +1.649 ns of setup slack overall.
+In shift mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns.
 
-Reset
------
+The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 5.813 = 10.413 ns and the ``trig_*`` maximum output delay 5.7 - 5.813 = -0.113 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 5.813 ns at ss to 2.030 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
 
-Each clock domain has its own reset pin, active low, asserted asynchronously and released through a two-stage synchronizer, so the core domain leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises and the ring domain at the second ``ring_clk`` edge after ``ring_rst_n`` rises. Both clocks must run for a release to take effect. You can reset one domain alone. What each reset clears, and what the other domain keeps, is given in the interface specification (*Meridian-ACQ interface*, section "Resets").
+The hand-off timed the block with every delivered file. Every port group kept positive slack in both modes, with worst setup slacks of +1.943 ns (``rd_ready``) at ss, +3.911 ns at tt and +4.618 ns at ff, and worst hold slacks of +0.577 ns at ss, +0.277 ns at tt and +0.145 ns at ff (functional mode). Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (0.291 ns at ss, 0.156 ns at tt and 0.102 ns at ff). On the outputs they differ by at most 0.195 ns, in either direction.
 
-After a core reset the block applies the RW registers as they stand by itself, and refuses COMMAND writes until that apply has executed. Host software should therefore wait for STATUS bit 1 to fall and bit 9 to rise before it sends the next command. A command that was in transfer when the core reset began is withdrawn and must be sent again.
+Timing models against the budgets
+---------------------------------
 
-Scan and test modes
--------------------
+The hand-off holds each model's port arcs to the budgets, counted from the mean at the pin of that corner. For an input, the setup arc plus the maximum input delay must fit in the period less the setup uncertainty, and the minimum input delay must cover the hold arc plus the hold uncertainty. For an output, the clock-to-output plus the maximum output delay must fit in the period less the setup uncertainty, and the early clock-to-output plus the minimum output delay must cover the hold uncertainty. The arcs are read at an ideal clock edge, at the worst data transition up to the pins' limit of 0.75 ns, and with 10 fF on outputs. The table gives the margin of the worst port in each group, setup and hold, at ss, tt and ff.
 
-Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location. Chains 0 to 7 hold the core domain's flops, sorted from west to east and cut into eight equal counts, and chain *k* enters at ``scan_in[k]`` and leaves at ``scan_out[k]`` beside lane *k*. Chain 8 holds the ring domain and uses the west-edge pins. No chain holds flops of both clocks. The flow writes the length and order of every chain to ``build/flow/scan_chains.txt``.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Group
+     - Setup margin, ss / tt / ff (ns)
+     - Hold margin, ss / tt / ff (ns)
+   * - Lanes (inputs)
+     - 3.397 / 4.877 / 5.423
+     - 0.512 / 0.230 / 0.107
+   * - Trigger and timestamp (outputs)
+     - 3.998 / 4.709 / 4.964
+     - 0.975 / 0.450 / 0.259
+   * - Readout, ``rd_ready``
+     - 1.749 / 3.709 / 4.584
+     - 1.127 / 0.502 / 0.286
+   * - Readout, outputs
+     - 4.217 / 5.098 / 5.425
+     - 1.394 / 0.698 / 0.423
+   * - Ring, inputs
+     - 21.579 / 24.841 / 26.103
+     - 0.983 / 0.485 / 0.297
+   * - Ring, outputs
+     - 25.949 / 27.161 / 27.653
+     - 1.890 / 0.959 / 0.587
+   * - Scan, inputs
+     - 3.652 / 4.973 / 5.488
+     - 0.328 / 0.132 / 0.069
+   * - Scan, outputs
+     - 3.624 / 4.422 / 4.759
+     - 0.876 / 0.417 / 0.245
+
+The thinnest margins are hold at ff on ``scan_in[2]`` (0.069 ns) and on the lanes (0.107 ns). The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+
+Resets
+------
+
+Each clock domain has its own reset pin, active low, asserted asynchronously and released through a two-stage synchronizer. The core domain leaves reset at the second ``core_clk`` edge after ``core_rst_n`` rises, and the ring domain at the second ``ring_clk`` edge after ``ring_rst_n`` rises. You can reset one domain alone. A core reset clears the core, while the ring keeps forwarding frames and the RW registers keep their values and take writes. When it ends, the core applies the RW registers as they stand by itself. A ring reset clears the ring node, the RW registers and any command in transfer, while the core keeps its applied configuration and goes on recording and reading out. The full rules are in *Meridian-ACQ interface*, section "Resets", and the reload handshake in *Meridian-ACQ specification*, section "Clocks, modes and resets".
+
+Modes and scan
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -161,4 +260,48 @@ Every flop is a scan flop, and the clock gates take ``scan_en`` on their test en
      - 1
      - Each reset pin clears its domain directly, every clock gate is open, and both clocks come from the tester at up to 20 MHz
 
-The constraints cover these two modes only. Capture (``test_mode`` at 1 with ``scan_en`` at 0) has no constraints of its own. Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.
+The constraints cover these two modes only. Capture mode (``test_mode`` at 1 with ``scan_en`` at 0) has no constraints of its own and is not timed, neither by sign-off nor by the hand-off. Its data paths are those of functional mode and its reset paths those of shift mode, but no analysis covers the two together. Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.
+
+Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location, and no chain holds flops of both clocks. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Pins
+   * - 0 to 7
+     - ``core_clk``
+     - 1,086 or 1,087
+     - ``scan_in[k]`` and ``scan_out[k]`` beside lane *k* on the south edge. The core flops are sorted from west to east and cut into eight equal counts
+   * - 8
+     - ``ring_clk``
+     - 666
+     - ``scan_in[8]`` and ``scan_out[8]`` on the west edge
+
+Register ring
+-------------
+
+The block is one node of the daisy-chained register ring. Connect the previous node's ``ring_out_valid`` and ``ring_out_data`` to ``ring_in_valid`` and ``ring_in_data``, and this block's ``ring_out_*`` to the next node's inputs. The ring ports are timed against ``ring_clk``, so the nodes on either side must run on the same clock. A frame that the block takes leaves it two ``ring_clk`` cycles later, byte for byte. The host addresses the block by the hop count in byte 0, which every node before it decrements, so the hop count of this block is the number of nodes between the host and the block. The frame format and the rules for frames of the wrong length are given in *Meridian-ACQ interface*, section "Ring".
+
+The ring outputs come straight from registers. The wire from one node to the next, with the sending node's own clock-to-output, must fit in the 20 ns that each side leaves outside the block. After ``ring_rst_n`` rises, the earliest frame that the block takes has its first byte at the fourth ``ring_clk`` edge, and ``ring_in_valid`` must be low at the edge before it.
+
+Host steps
+----------
+
+To apply a new configuration:
+
+1. Write the RW registers (TRIGGER, DECIMATION, PRE, POST, TRAINING and SLICE_MAP0 to 7).
+2. Write COMMAND with bit 0 (APPLY) set. Other command bits can go with it, and the block executes APPLY first.
+3. If the frame returns its error bit, the write was refused because a command was busy or the core was in reset or waiting for its configuration. Send it again later.
+4. Read STATUS until bit 1 (command busy) is low. STATUS then shows the effect of the command. Bit 16 (apply refused) shows that the old configuration stays, because ``post`` was 0, ``pre`` + ``post`` exceeded 511, the mode was 3 or the shift exceeded 8. The bit is sticky, so clear it with a CLEAR command (bit 5) before an apply whose outcome you read from it.
+
+After a core reset:
+
+1. Leave the RW registers as the block must start, because the block applies them as they stand. Writes during the reset land in them.
+2. Read STATUS until bit 0 (core in reset) and bit 1 are low and bit 9 (core configured) is high. COMMAND writes before then are refused and set bit 19 (command overrun).
+3. Send again any command that was in transfer when the reset began, because it was withdrawn. Lane lock, deskew, the record and the readout are lost, so arm a new record.
+
+After a ring reset the RW registers hold their reset values, while the core keeps its configuration. Write the RW registers again before the next APPLY, and before any core reset, which would apply them as they stand.

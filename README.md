@@ -53,7 +53,7 @@ Closed:
 - Synthesis, equivalence of the synthesized and routed netlists with the RTL, and CI's equivalence of the placed netlist.
 - Floorplan, scan (nine chains, eight equal core chains), clock trunk, placement, routing, fill and GDS, with every stage meeting its setup margin and sign-off passing timing in both modes at ss, tt and ff, electrical limits, clocks, crossings, IR drop, DRC and LVS (runs 010, 012 and 013).
 - The project's own checks: scan shift through every chain, the four-state reset check on RTL, synthesized and routed netlists, stage margins, floorplan and scan targets, clock taps.
-- Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and SDCs (`make handoff`).
+- Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, and SDCs for each mode and corner that stand without the sign-off installation (`make handoff`).
 
 Open:
 
