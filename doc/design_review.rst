@@ -101,4 +101,4 @@ A second review read the plan and the requirements again, after the RTL was buil
      - An apply that was in transfer when ``core_rst_n`` was asserted executed after the reset with its old image, although the registers had been written during the reset. The core then ordered samples by the old slice map while the registers showed the new one.
      - high
      - The core leaves reset asking for its configuration. The ring side withdraws any unacknowledged request, copies the registers again and answers with a fresh apply, and the core takes only that answer. Commands are refused until it has executed.
-     - Bench run ``test=core_reset``: ``core_rst_n`` falls 5 ns after an APPLY frame with slice map M0 is accepted, and M1 is written during the reset. Every later trigger, timestamp and readout is checked against the model under M1
+     - Bench run ``test=core_reset``: ``core_rst_n`` falls 5 ns after an APPLY frame with slice map M0 is accepted, and M1 is written during the reset with ``core_clk`` stopped. The reset is released with the clock still stopped, and the core then runs at 397.3 ns, about an eighth of the ring clock's rate, until the automatic APPLY and a CLEAR have completed. Every later trigger, timestamp and readout is checked against the model under M1

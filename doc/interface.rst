@@ -303,7 +303,7 @@ Commands
 
 A write to COMMAND starts one command transfer to the core. The RW registers are copied into an apply image first, and the core uses the image only when APPLY is set. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy, while the core is in reset, or while the core waits for its configuration after a reset, is refused: it has no effect, the frame returns the error bit and command overrun is set. A COMMAND write with no command bit set is accepted and does nothing.
 
-STATUS bit 1 also stays high after a command until a status snapshot taken after the command has reached the ring side, so a STATUS read after bit 1 falls shows the command's effect. The snapshot repeats every 6 to 8 ``ring_clk`` cycles. Until the first snapshot after a reset has arrived, STATUS bit 0 reads 1 and the core fields read 0.
+STATUS bit 1 also stays high after a command until a status snapshot taken after the command has reached the ring side, so a STATUS read after bit 1 falls shows the command's effect. With ``core_clk`` at 87.5 MHz the snapshot repeats every 6 to 8 ``ring_clk`` cycles, and with a slower core clock it repeats less often. Until the first snapshot after a reset has arrived, STATUS bit 0 reads 1 and the core fields read 0.
 
 An APPLY with ``post`` = 0, ``pre`` + ``post`` > 511, mode 3 or shift > 8 is refused: the old configuration stays and apply refused is set. The trigger settings and the slice map take effect at once. The decimation and the pre and post counts take effect at the next ARM.
 
@@ -324,6 +324,15 @@ Resets
 After ``ring_rst_n`` rises, the reset synchronizer releases at the second ``ring_clk`` rising edge, and the node first samples its input at the third. It takes a frame only if it sampled ``ring_in_valid`` low at the edge before the frame's first byte, so the earliest frame that it takes has its first byte at the fourth edge. A frame that a reset cuts, or that was under way when the node came out of reset, is neither executed nor forwarded in full.
 
 After ``core_rst_n`` rises, the core synchronizer releases at the second ``core_clk`` rising edge. The first command that the core can execute is the automatic APPLY.
+
+Core clock and core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You must hold ``core_rst_n`` low for at least four rising edges of ``ring_clk``, so that the ring side sees the reset before the core asks for its configuration again. A shorter reset during the automatic APPLY can leave the core with the registers as they stood before it.
+
+The reset takes effect without a ``core_clk`` edge, so you can stop ``core_clk`` while ``core_rst_n`` is low, and the ring can meanwhile read status and write the RW registers. ``core_rst_n`` can also rise while ``core_clk`` is stopped. The core then stays in reset, and STATUS bit 0 stays set, until the second ``core_clk`` rising edge. No number of ``core_clk`` edges is needed before or at the release. Stop ``core_clk`` only while ``core_rst_n`` is low.
+
+``core_clk`` can run at any rate up to 87.5 MHz, with no lower limit, for example from a slow reference clock at bring-up. It can change its rate from one cycle to the next, as long as neither phase of a cycle is shorter than 5.714 ns. The automatic APPLY, every later command and the status snapshot complete at any such rate. Figures that are counted in core cycles stay as given, and the lanes carry one word per ``core_clk`` cycle at every rate.
 
 Where requests meet
 -------------------

@@ -182,6 +182,10 @@ The apply handshake carries the configuration. A COMMAND write copies the ring-s
 
 A request can stand across a core reset, and its image was taken before the registers that the ring wrote during the reset. The core therefore leaves reset in a reload state and raises a level that asks for its configuration. The ring side withdraws any request that the core has not acknowledged, copies the registers again, and raises a fresh apply request together with an answer level. The core takes a request only while it sees the answer, and only once it has seen the answer low after its reset, so every answer that it takes was raised after the reset. COMMAND writes are refused until the reload has executed, so no accepted command is ever withdrawn.
 
+The answer synchronizer in the core is cleared by the reset, so the core counts the answer as low from its first cycle. The ring side drops the answer at the third ``ring_clk`` edge after the core reset begins, and only a core reset that lasts longer than that is sure to be answered afresh. A shorter one that lands between the ring side's copy and the core's load lets the core take the copy made before it. The minimum length of a core reset in *Meridian-ACQ interface*, section "Resets", covers this.
+
+Each handshake waits for the other side at every step, so the block does not depend on the ratio of the two clocks. ``core_clk`` can run far below ``ring_clk`` at bring-up and can stop during a core reset, within the limits of *Meridian-ACQ interface*, section "Resets". With a slow core clock the ring side takes several steps between two core edges. The answer level also keeps the ring side from withdrawing its own fresh request. Without it the request would fall one ring cycle after it rose, and a core clock of 40 MHz or less could not see it at the load and again two cycles later, so the automatic APPLY would never execute and every command would stay refused.
+
 Memories
 --------
 

@@ -15,6 +15,9 @@ module meridian_acq_tb;
   localparam real RING_PERIOD = 50.0;
   localparam real RING_OFFSET = 7.3;
 
+  // Core clock period for bring-up, about an eighth of the ring clock's rate and not locked to it
+  localparam real SLOW_CORE_PERIOD = 397.3;
+
   localparam int WRITE = 1, READ_CHECK = 2, COMMAND = 3, ARM = 4, READOUT = 5;
   localparam int STOP_FORCED = 6, STOP_IDLE = 7, STOP_READOUT = 8;
   localparam int READY_HIGH = 0, READY_RANDOM = 1, READY_LONG_LOW = 2, READY_LOW = 3, READY_UNTIL = 4;
@@ -51,12 +54,18 @@ module meridian_acq_tb;
   logic [8:0]   scan_out;
 
   real core_period = 11.428;
+  logic core_clock_stopped = 0;
   string test_name = "workload";
 
+  // Stop the core clock low, and take a new period from the next cycle on
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("test=%s", test_name));
-    forever #(core_period / 2) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2) core_clk = 1'b1;
+      #(core_period / 2) core_clk = 1'b0;
+      wait (!core_clock_stopped);
+    end
   end
 
   initial begin
@@ -1187,8 +1196,12 @@ module meridian_acq_tb;
 
   // The first reset lands under an apply frame: the node takes the frame before it sees the core in reset,
   // so the apply is in transfer through the reset and must be withdrawn, not executed.
+  // The first reset also stops the core clock while the ring writes, and is released with the clock stopped. The
+  // clock restarts at the bring-up period until the automatic apply and a CLEAR have completed, so the ring side
+  // takes several steps between two core edges.
   task automatic core_reset_pulse(input logic first);
     logic [31:0] value;
+    real specified_period = core_period;
     if (first) begin
       logic [63:0] bytes = {8'h00, APPLY, 1'b1, COMMAND_REGISTER, 8'h00};
       logic [63:0] back;
@@ -1208,6 +1221,7 @@ module meridian_acq_tb;
       #(5.0);
       core_rst_n = 0;
       core_in_reset = 1;
+      core_clock_stopped = 1;
       receive_frame(start, 7, back);
       ring_busy = 0;
       if (back[55:48] !== 8'h01)
@@ -1218,7 +1232,7 @@ module meridian_acq_tb;
       core_rst_n = 0;
       core_in_reset = 1;
     end
-    $display("%t core reset asserted", $realtime);
+    $display("%t core reset asserted%s", $realtime, first ? ", core clock stopped" : "");
     wait_status(32'h1, 32'h1, 10, "core_in_reset");
     read_check(STATUS, 32'h0000_03FD, 32'h0000_0001 & 32'h0000_03FD);
     read_check(DESCRIPTOR0, 32'hFFFF_FFFF, 32'h0);
@@ -1230,9 +1244,20 @@ module meridian_acq_tb;
       for (int q = 0; q < 8; q++)
         ring_write(7'(SLICE_MAP + q), params[40 + q]);
     end
-    @(negedge core_clk);
-    #(2.9);
-    core_rst_n = 1;
+
+    // Release the reset, with the core clock stopped for the first
+    if (first) begin
+      core_rst_n = 1;
+      $display("%t core reset released with the core clock stopped", $realtime);
+      read_check(STATUS, 32'h0000_0001, 32'h0000_0001);
+      core_period = SLOW_CORE_PERIOD;
+      core_clock_stopped = 0;
+      $display("%t core clock restarted at %0.1f ns", $realtime, core_period);
+    end else begin
+      @(negedge core_clk);
+      #(2.9);
+      core_rst_n = 1;
+    end
     repeat (2) @(posedge core_clk);
     core_in_reset = 0;
     base_known = 0;
@@ -1242,6 +1267,8 @@ module meridian_acq_tb;
       read_check(STATUS, 32'h0008_0000, 32'h0008_0000);
       command(CLEAR);
       read_check(STATUS, 32'h0008_0000, 32'h0);
+      core_period = specified_period;
+      $display("%t core clock back at %0.3f ns", $realtime, core_period);
     end
     wait_status(32'h0C, 32'h0C, 60, "relock after the core reset");
     $display("%t core running again", $realtime);
