@@ -11,7 +11,7 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 foreach corner {slow fast} {
   set spef ""
   foreach candidate [list [expr {[info exists ::env(ECO_SPEF_DIR)] ? "$::env(ECO_SPEF_DIR)/$corner.spef" : ""}] \
-    $::env(RESULTS_DIR)/6_final_$corner.spef] {
+    $::env(EXTRACT_DIR)/final_$corner.spef] {
     if {$candidate ne "" && [file exists $candidate]} {
       set spef $candidate
       break

@@ -152,20 +152,35 @@ $(FLOW_FINAL) &: $(FLOW_BUILD)/route.odb $(FLOW_FILL_TECH) $(FLOW_STAMPS)/finish
 	klayout -zz -r $(FLOW_SOURCE)/gds_final.py -rd gds=$(FLOW_RESULTS)/6_final.gds
 	for view in odb def v sdc gds; do cp $(FLOW_RESULTS)/6_final.$$view $(FLOW_BUILD)/final.$$view; done
 
+# Extract the routed design as sign-off does, one SPEF a corner
+EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+FLOW_SPEF = $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef
+
+$(FLOW_SPEF) &: $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/extract.tcl
+	@echo "flow: extraction of the routed design"
+	EXTRACT_TECH_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  EXTRACT_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  EXTRACT_MACRO_LEFS="$(abspath $(wildcard $(dir $(FLOW_TECH))*.lef))" EXTRACT_DEF=$(abspath $<) \
+	  EXTRACT_CORNERS="slow $(EXTRACT_RULES).max.calibre fast $(EXTRACT_RULES).min.calibre" \
+	  EXTRACT_DIR=$(abspath $(FLOW_BUILD)) $(OPENROAD) -threads $(FLOW_CORES) -no_init -exit $(FLOW_SOURCE)/extract.tcl \
+	  > $(FLOW_BUILD)/extract.log 2>&1 || { tail -20 $(FLOW_BUILD)/extract.log; exit 1; }
+	@grep "^extract:" $(FLOW_BUILD)/extract.log
+
 # Time both corners on extracted wires, and count violations
 route-report: $(FLOW_BUILD)/route_report.txt
 
-$(FLOW_BUILD)/route_report.txt: $(FLOW_BUILD)/final.odb $(FLOW_SOURCE)/route_report.tcl
+$(FLOW_BUILD)/route_report.txt: $(FLOW_BUILD)/final.odb $(FLOW_SPEF) $(FLOW_SOURCE)/route_report.tcl
 	@echo "flow: routed design report"
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/route_report.tcl) RUN_LOG_NAME_STEM=6_route_report
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/route_report.tcl) RUN_LOG_NAME_STEM=6_route_report \
+	  EXTRACT_DIR=$(abspath $(FLOW_BUILD))
 	cp $(FLOW_WORK)/reports/sky130hd/meridian_acq/base/6_route_report.txt $@
 
 # Check the clock of the routed design on its extracted wires
-$(FLOW_BUILD)/final_clock.txt: $(FLOW_BUILD)/route_report.txt $(CLOCK_REPORT)
+$(FLOW_BUILD)/final_clock.txt: $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(CLOCK_REPORT)
 	@echo "flow: clock report of the routed design"
 	@rm -f $@
-	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,slow,$(FLOW_RESULTS)/6_final_slow.spef)
-	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,fast,$(FLOW_RESULTS)/6_final_fast.spef)
+	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,slow,$(abspath $(FLOW_BUILD))/final_slow.spef)
+	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,fast,$(abspath $(FLOW_BUILD))/final_fast.spef)
 	@cat $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/6_final_clock_{slow,fast}.log | grep "^clock_report:" > $@
 
 route-report: $(FLOW_BUILD)/final_clock.txt
@@ -185,9 +200,9 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/routed_picture.
 ECO_SPEF_DIR ?=
 eco: $(FLOW_BUILD)/eco.odb
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(FLOW_SOURCE)/eco.tcl
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(FLOW_SOURCE)/eco.tcl
 	@echo "flow: ECO round"
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/eco.tcl) RUN_LOG_NAME_STEM=7_eco EXTRACT_DIR=$(abspath $(FLOW_BUILD)) \
 	  $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
 	@grep -h "^eco:" $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/7_eco.log
 	cp $(FLOW_RESULTS)/7_eco.odb $@

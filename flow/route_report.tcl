@@ -39,17 +39,10 @@ set antenna_count 0
 regexp {(\d+) net violations} $antennas -> antenna_count
 puts $report "router violations $drc_count, antenna violations $antenna_count"
 
-# Extract each corner with the kit's rules
-# The SPEF files serve the ECO step; the hand-off writes its own from the kit's rules.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner rc_set} {slow max fast min} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rules.$rc_set.calibre
-  write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
-  puts "route_report: extracted $corner with the $rc_set rules"
-}
+# Read the extraction of each corner
+# Sign-off extracts with OpenRCX, so the flow's figures come from the same extractor.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+  read_spef -corner $corner $::env(EXTRACT_DIR)/final_$corner.spef
 }
 
 # Time setup at slow and hold at fast
