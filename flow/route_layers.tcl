@@ -10,3 +10,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3-$::env(MAX_ROUTING_LAYER) 0.0
+
+# Keep signal wires off met5 over the SRAMs
+# Extraction sees no metal under met5 over a macro, so the wires that crossed a bank there came out
+# at about two thirds of the estimate's capacitance. The power straps over the macros stay.
+set block [ord::get_db_block]
+set top_layer [[ord::get_db_tech] findLayer met5]
+set keep_outs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr keep_outs
+  }
+}
+puts "route_layers: met5 kept clear of signal wires over $keep_outs macros"
