@@ -68,8 +68,8 @@ $(HANDOFF_STAMPS)/lef.sha: FORCE $(HANDOFF_DB)
 $(HANDOFF_STAMPS)/netlist.sha: FORCE $(HANDOFF_DB)
 	@$(HANDOFF_STAMP) $@ $(HANDOFF_DB) $(FLOW_SOURCE)/handoff_netlist.tcl
 
-$(HANDOFF_STAMPS)/spef_%.sha: FORCE $(HANDOFF_DB)
-	@$(HANDOFF_STAMP) $@ --text "$* $(HANDOFF_RC_$*)" $(HANDOFF_DB) $(FLOW_SOURCE)/handoff_spef.tcl \
+$(HANDOFF_STAMPS)/spef_%.sha: FORCE $(FLOW_BUILD)/final.def
+	@$(HANDOFF_STAMP) $@ --text "$* $(HANDOFF_RC_$*)" $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/extract.tcl \
 	  $(call handoff_rules,$*)
 
 $(HANDOFF_STAMPS)/constraints_model.sha: FORCE
@@ -110,13 +110,18 @@ $(HANDOFF_NETLIST): $(HANDOFF_STAMPS)/netlist.sha
 	$(HANDOFF_CHECK) netlist $@.new
 	@mv $@.new $@
 
-# Extract each corner in a session of its own
+# Extract each corner in a session of its own, with OpenRCX as sign-off does
 $(HANDOFF_BASE)_%.spef: $(HANDOFF_STAMPS)/spef_%.sha | $(HANDOFF_NETLIST)
 	@echo "handoff: parasitics at $* with the $(HANDOFF_RC_$*) rules"
-	HANDOFF_CORNER=$* HANDOFF_RULES=$(call handoff_rules,$*) HANDOFF_SPEF=$(abspath $@.new) \
-	  $(HANDOFF_RUN) $(FLOW_SOURCE)/handoff_spef.tcl > $(HANDOFF_DIR)/spef_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
-	@grep -h "^handoff_spef:" $(HANDOFF_DIR)/spef_$*.log
+	@mkdir -p $(HANDOFF_DIR)/spef_$*
+	EXTRACT_TECH_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  EXTRACT_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  EXTRACT_MACRO_LEFS="$(abspath $(wildcard $(TECH_DIR)/*.lef))" EXTRACT_DEF=$(abspath $(FLOW_BUILD)/final.def) \
+	  EXTRACT_CORNERS="$* $(call handoff_rules,$*)" EXTRACT_DIR=$(abspath $(HANDOFF_DIR)/spef_$*) \
+	  $(or $(OPENROAD),openroad) -threads $(HANDOFF_THREADS) -no_init -exit $(FLOW_SOURCE)/extract.tcl \
+	  > $(HANDOFF_DIR)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
+	@grep -h "^extract:" $(HANDOFF_DIR)/spef_$*.log
+	mv $(HANDOFF_DIR)/spef_$*/final_$*.spef $@.new
 	$(HANDOFF_CHECK) spef $@.new --netlist $(HANDOFF_NETLIST)
 	@mv $@.new $@
 
