@@ -30,3 +30,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 011,route,+1.265,0,+0.067,2,0,2890009,"step at 0.10 ns with one RC set while measuring: 30 clkbuf_4 before 153 port registers; port registers -0.164 to +0.252 ns at ss, -0.054 to +0.107 at ff; 3 slew violations on test_mode; not adopted"
 012,signoff,+1.236,0,+0.040,0,0,2888829,"make signoff from a clean checkout of fb01ae7: SIGNOFF PASS, 28 checks; own checks pass but the RC correlation"
 013,signoff,+1.649,0,+0.068,0,0,2902516,"make signoff from a clean checkout of ecda3dd after the second review's RTL change: SIGNOFF PASS, 29 checks; own checks pass but the RC correlation (253 of 500 nets, 2 of 100 paths)"
+015,rc,,,,1,0,,"run 013 layout: 253 of 500 nets (median -2.8%) and 2 of 100 paths (+6.7%) at max; 320 nets (median -10.8%) and 52 paths at min; 57 nets half on met5 over an SRAM, all outside"
+015,route,+1.619,0,+0.092,16,0,2901987,"A, met5 kept clear over the SRAMs: 229 nets, 1 path (+9.4%) at max; 323 nets, 56 paths at min"
+015,route,+0.816,0,+0.075,21,0,,"B, A and twice the spacing on 1,194 nets of 400 um or more: 261 nets, 2 paths (+9.0%); 4 limit violations; not adopted"
+015,route,+1.605,0,+0.093,2166,0,,"C, A and global-route adjustments 0.5 on met1 and met2: 210 nets, 14 paths; not adopted"
+015,route,+1.615,0,+0.092,152,0,,"D, A and adjustments 0.35: 223 nets, 6 paths; not adopted"
+015,route,+1.144,0,+0.067,1,0,,"E, A and the over-the-layer-below rule with 1.4 neighbours for every set: 212 nets, 1 path (+5.7%) at max; 182 nets at min; placement +1.090 misses its margin; not adopted"
+015,route,+1.292,0,+0.068,16,0,2898148,"F, A and that rule for the min set alone, timed on OpenRCX: 226 nets, 2 paths (+5.2%) at max; 179 nets (median -4.4%), 42 paths at min; adopted"
