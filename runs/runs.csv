@@ -37,3 +37,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 015,route,+1.615,0,+0.092,152,0,,"D, A and adjustments 0.35: 223 nets, 6 paths; not adopted"
 015,route,+1.144,0,+0.067,1,0,,"E, A and the over-the-layer-below rule with 1.4 neighbours for every set: 212 nets, 1 path (+5.7%) at max; 182 nets at min; placement +1.090 misses its margin; not adopted"
 015,route,+1.292,0,+0.068,16,0,2898148,"F, A and that rule for the min set alone, timed on OpenRCX: 226 nets, 2 paths (+5.2%) at max; 179 nets (median -4.4%), 42 paths at min; adopted"
+016,route,+1.647,0,+0.068,1,0,2902516,"run 013 layout timed on OpenRCX in place of the router's extraction: lane 0 input register -0.408 ns at ss, as sign-off; 78 port registers beyond 300 ps"
