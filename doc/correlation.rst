@@ -147,12 +147,12 @@ The flow's own reports after routing (``route-report`` and the routed clock repo
 block on OpenRCX's extraction, with the cut resistance of the kit's nominal LEF, as sign-off does.
 The router's own extraction gave 8% more capacitance from the same rules (812 against 750 pF in
 total on the layout of run 013), and put the lane 0 input registers 0.165 ns closer to the mean
-clock arrival than sign-off found (run 015 and the commit that changed the reports).
+clock arrival than sign-off found (run 016).
 
 Results on the signed-off run
 -----------------------------
 
-Run 016, ``make signoff`` from a clean checkout of the release commit:
+Run 017, ``make signoff`` from a clean checkout of the release commit:
 
 .. list-table::
    :header-rows: 1
