@@ -30,16 +30,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
-# On-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# SRAM macros
-# The macro's view is typical only, so its delays carry 10% of derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# On-chip variation and SRAM derates of the flow kit
+# The path is taken from the project's root, where every tool reads this file.
+source flow_kit/derates.tcl
 
 # Transition limit
 # The address and mask pins of the SRAM lose their 0.04 ns limit in the run-time view, which no cell can meet. Hold them, with every other net, to 0.75 ns.
