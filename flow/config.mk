@@ -10,19 +10,14 @@ export SYNTH_NETLIST_FILES ?= $(MERIDIAN_ROOT)/build/synth/meridian_acq.v
 export SDC_FILE ?= $(MERIDIAN_ROOT)/constraints/func.sdc
 
 ## Technology
-PDK_ROOT ?= /opt/pdk
-CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+# The flow passes the folder of the technology set-up, and a run by hand takes the build folder's.
+FLOW_TECH_DIR ?= $(MERIDIAN_ROOT)/build/tech
+include $(MERIDIAN_ROOT)/flow_kit/corners.mk
+
+# SRAM banks
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-include $(MERIDIAN_ROOT)/build/tech/tech.mk
-export DONT_USE_CELLS
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
-export LAYER_PARASITICS_FILE
-
-# Slow corner for setup, fast for hold; the SRAM has a typical view only
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
-export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 ## Floorplan
@@ -59,7 +54,6 @@ export PRE_DETAIL_PLACE_TCL = $(MERIDIAN_FLOW)/tie_padding.tcl
 # The hook builds the core clock trunk, and the tree step builds the trees below its taps.
 # Repair waits for the constraints to be read again with the tree built, so that the port
 # budgets count from the mean clock arrival.
-export CTS_BUF_LIST
 export PRE_CTS_TCL = $(MERIDIAN_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MERIDIAN_FLOW)/cts_repair.tcl
