@@ -1,37 +1,40 @@
-# Floorplan and placement
+# Floorplan to final views
 
+FLOW_KIT ?= flow_kit
 FLOW_SOURCE ?= flow
+FLOW_CONFIG ?= $(FLOW_SOURCE)/config.mk
 FLOW_BUILD ?= $(or $(BUILD),build)/flow
-FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/meridian_acq.v)
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/$(TOP).v)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_TECH ?= $(or $(TECH_DIR),build/tech)/tech.mk
 FLOW_CORES ?= 4
 OPENROAD ?= openroad
 
-ifndef PNR_EXE
-include tools/tools.mk
-endif
-
 FLOW_WORK := $(abspath $(FLOW_BUILD))
-FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/meridian_acq/base
+FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/$(TOP)/base
+FLOW_LOGS := $(FLOW_WORK)/logs/sky130hd/$(TOP)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/$(TOP)/base
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 FLOW_ORFS = FLOW_SCAN_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath $(FLOW_SOURCE)/config.mk) WORK_HOME=$(FLOW_WORK) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) FLOW_TECH_DIR=$(abspath $(dir $(FLOW_TECH))) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
 
-# Settings of one stage: its section of config.mk
-flow_settings = awk '/^\#\# /{on = ($$2 == "$(1)")} on' $(FLOW_SOURCE)/config.mk
+# Settings of one stage: its section of the block's configuration
+flow_settings = awk '/^\#\# /{on = ($$2 == "$(1)")} on' $(FLOW_CONFIG)
 
 # Stamp a stage's inputs, touching the stamp only when their content changes
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); $(2); } > $@.new
+	@{ md5sum $(1) < /dev/null; $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
+# Copy the files that a stage's hooks leave beside the results
+flow_copy = $(foreach file,$(1),cp $(FLOW_RESULTS)/$(file) $(FLOW_BUILD)/$(file);)
+
 .PHONY: floorplan place placed-def placed-picture place-report cts clock-report grt route finish \
-  routed-picture route-report eco flow-clean FORCE
+  routed-picture route-report flow-clean FORCE
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/placed.odb
@@ -40,25 +43,25 @@ placed-picture: $(FLOW_BUILD)/placed.png
 place-report: $(FLOW_BUILD)/place_report.txt
 
 $(FLOW_STAMPS)/netlist.md5: FORCE $(FLOW_NETLIST) $(FLOW_TECH)
-	$(call flow_stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(wildcard $(addprefix $(dir $(FLOW_TECH)),*.mk *.txt *.tcl *.lef *.lib)),$(call flow_settings,Design); $(call flow_settings,Technology))
+	$(call flow_stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_KIT)/corners.mk $(FLOW_KIT)/derates.tcl $(wildcard $(addprefix $(dir $(FLOW_TECH)),*.mk *.txt *.tcl *.lef *.lib)),$(call flow_settings,Design); $(call flow_settings,Technology))
 
 $(FLOW_STAMPS)/floorplan.md5: FORCE
-	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl feed_points.tcl),$(call flow_settings,Floorplan))
+	$(call flow_stamp,$(FLOW_FLOORPLAN_FILES),$(call flow_settings,Floorplan))
 
 $(FLOW_STAMPS)/place.md5: FORCE
-	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,scan_stitch.tcl tie_padding.tcl),$(call flow_settings,Place))
+	$(call flow_stamp,$(FLOW_PLACE_FILES),$(call flow_settings,Place))
 
 $(FLOW_STAMPS)/cts.md5: FORCE
-	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl tie_padding.tcl),$(call flow_settings,Clock))
+	$(call flow_stamp,$(FLOW_CTS_FILES),$(call flow_settings,Clock))
 
 $(FLOW_STAMPS)/route.md5: FORCE
-	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,route_layers.tcl route_repair.tcl clock_balance.tcl tie_padding.tcl),$(call flow_settings,Route))
+	$(call flow_stamp,$(FLOW_ROUTE_FILES),$(call flow_settings,Route))
 
 $(FLOW_STAMPS)/finish.md5: FORCE
-	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,fill_layers.py gds_final.py),$(call flow_settings,Finish))
+	$(call flow_stamp,$(addprefix $(FLOW_KIT)/,fill_layers.py gds_final.py),$(call flow_settings,Finish))
 
 $(FLOW_STAMPS)/report.md5: FORCE
-	$(call flow_stamp,$(addprefix $(FLOW_SOURCE)/,place_report.tcl route_layers.tcl picture.tcl),true)
+	$(call flow_stamp,$(FLOW_PLACE_REPORT) $(FLOW_PLACE_REPORT_FILES) $(FLOW_KIT)/picture.tcl,true)
 
 # Read the netlist into a database
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/netlist.md5
@@ -68,54 +71,56 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/netlist.md5
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_ORFS) do-1_synth
 
-# Floorplan, scan swap, taps and power grid
+# Floorplan, taps and power grid
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.md5
 	@echo "flow: floorplan"
 	$(FLOW_ORFS) do-floorplan
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@
-	cp $(FLOW_RESULTS)/power_sources.toml $(FLOW_BUILD)/power_sources.toml
+	$(call flow_copy,$(FLOW_FLOORPLAN_OUTPUTS))
 
-# Global placement, scan stitch, repair and detailed placement
+# Global placement, repair and detailed placement
 $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb $(FLOW_STAMPS)/place.md5
 	@echo "flow: placement"
 	$(FLOW_ORFS) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
-	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_BUILD)/scan_chains.txt
+	$(call flow_copy,$(FLOW_PLACE_OUTPUTS))
 
 # Hand over the placed design as DEF, with timing and congestion reports
 $(FLOW_BUILD)/placed.def $(FLOW_BUILD)/place_report.txt &: $(FLOW_BUILD)/placed.odb $(FLOW_STAMPS)/report.md5
 	@echo "flow: placed DEF and reports"
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/place_report.tcl) RUN_LOG_NAME_STEM=3_place_report
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_PLACE_REPORT)) RUN_LOG_NAME_STEM=3_place_report
 	cp $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/placed.def
-	cp $(FLOW_WORK)/reports/sky130hd/meridian_acq/base/3_place_report.txt $(FLOW_BUILD)/place_report.txt
+	cp $(FLOW_REPORTS)/3_place_report.txt $(FLOW_BUILD)/place_report.txt
 
 # Draw the placed design
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/placed.def $(FLOW_STAMPS)/report.md5
 	@echo "flow: picture"
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
-	  RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/picture.tcl) RUN_LOG_NAME_STEM=3_place_picture
+	  RUN_SCRIPT=$(abspath $(FLOW_KIT)/picture.tcl) RUN_LOG_NAME_STEM=3_place_picture
 	cp $(FLOW_RESULTS)/3_place.png $@
 
-# Clock trunk, trees, and repair with the port budgets of the built tree
+# Clock tree, and repair with the port budgets of the built tree
 cts: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_clock.txt
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(FLOW_STAMPS)/cts.md5
 	@echo "flow: clock tree"
 	$(FLOW_ORFS) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
-	@grep -h "^clock_trunk:\|^clock_balance: [^r]\|^cts_repair:" $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/4_1_cts.log
+	$(if $(FLOW_CTS_MESSAGES),@grep -h "$(FLOW_CTS_MESSAGES)" $(FLOW_LOGS)/4_1_cts.log)
 
 # Check the tap spread and the port registers' skew, one session a corner
-CLOCK_REPORT = scripts/clock_report.tcl
+CLOCK_REPORT = $(FLOW_KIT)/scripts/clock_report.tcl
 clock_report_run = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(CLOCK_REPORT)) RUN_LOG_NAME_STEM=$(2)_clock_$(3) \
-  CLOCK_REPORT_DB=$(abspath $(1)) CLOCK_REPORT_CORNER=$(3) CLOCK_REPORT_PARASITICS=$(4)
+  CLOCK_REPORT_DB=$(abspath $(1)) CLOCK_REPORT_CORNER=$(3) CLOCK_REPORT_PARASITICS=$(4) \
+  CLOCK_REPORT_SDC=$(abspath $(FLOW_SDC)) CLOCK_REPORT_CLOCK=$(FLOW_CLOCK) CLOCK_REPORT_TAPS='$(CLOCK_REPORT_TAPS)' \
+  CLOCK_REPORT_INPUTS='$(CLOCK_REPORT_INPUTS)' CLOCK_REPORT_OUTPUTS='$(CLOCK_REPORT_OUTPUTS)'
 
 $(FLOW_BUILD)/cts_clock.txt: $(FLOW_BUILD)/cts.odb $(CLOCK_REPORT)
 	@echo "flow: clock report after the tree"
 	@rm -f $@
 	$(call clock_report_run,$<,4_cts,slow,placement)
 	$(call clock_report_run,$<,4_cts,fast,placement)
-	@cat $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/4_cts_clock_{slow,fast}.log | grep "^clock_report:" > $@
+	@cat $(FLOW_LOGS)/4_cts_clock_{slow,fast}.log | grep "^clock_report:" > $@
 
 clock-report: $(FLOW_BUILD)/cts_clock.txt
 
@@ -136,20 +141,19 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # Metal fill and the final database
-# The GDS takes a KLayout technology whose layer map names the kit's fill layers. The views for
-# integration, SPEF and Liberty among them, are made by flow/handoff.mk.
+# The GDS takes a KLayout technology whose layer map names the kit's fill layers.
 FLOW_FILL_TECH = $(FLOW_BUILD)/klayout_fill.lyt
 FLOW_FINAL = $(addprefix $(FLOW_BUILD)/final.,odb def v sdc gds)
 finish: $(FLOW_FINAL)
 
-$(FLOW_FILL_TECH): $(FLOW_SOURCE)/fill_layers.py $(FLOW_STAMPS)/finish.md5
+$(FLOW_FILL_TECH): $(FLOW_KIT)/fill_layers.py $(FLOW_STAMPS)/finish.md5
 	python3 $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
 
 $(FLOW_FINAL) &: $(FLOW_BUILD)/route.odb $(FLOW_FILL_TECH) $(FLOW_STAMPS)/finish.md5
 	@echo "flow: fill and final views"
 	$(FLOW_ORFS) KLAYOUT_TECH_FILE=$(abspath $(FLOW_FILL_TECH)) RCX_RULES= \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	klayout -zz -r $(FLOW_SOURCE)/gds_final.py -rd gds=$(FLOW_RESULTS)/6_final.gds
+	klayout -zz -r $(FLOW_KIT)/gds_final.py -rd gds=$(FLOW_RESULTS)/6_final.gds
 	for view in odb def v sdc gds; do cp $(FLOW_RESULTS)/6_final.$$view $(FLOW_BUILD)/final.$$view; done
 
 # Extract the routed design as sign-off does, one SPEF a corner
@@ -169,11 +173,11 @@ $(FLOW_SPEF) &: $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/extract.tcl
 # Time both corners on extracted wires, and count violations
 route-report: $(FLOW_BUILD)/route_report.txt
 
-$(FLOW_BUILD)/route_report.txt: $(FLOW_BUILD)/final.odb $(FLOW_SPEF) $(FLOW_SOURCE)/route_report.tcl
+$(FLOW_BUILD)/route_report.txt: $(FLOW_BUILD)/final.odb $(FLOW_SPEF) $(FLOW_KIT)/route_report.tcl
 	@echo "flow: routed design report"
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/route_report.tcl) RUN_LOG_NAME_STEM=6_route_report \
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_KIT)/route_report.tcl) RUN_LOG_NAME_STEM=6_route_report \
 	  EXTRACT_DIR=$(abspath $(FLOW_BUILD))
-	cp $(FLOW_WORK)/reports/sky130hd/meridian_acq/base/6_route_report.txt $@
+	cp $(FLOW_REPORTS)/6_route_report.txt $@
 
 # Check the clock of the routed design on its extracted wires
 $(FLOW_BUILD)/final_clock.txt: $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(CLOCK_REPORT)
@@ -181,34 +185,19 @@ $(FLOW_BUILD)/final_clock.txt: $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(CLO
 	@rm -f $@
 	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,slow,$(abspath $(FLOW_BUILD))/final_slow.spef)
 	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,fast,$(abspath $(FLOW_BUILD))/final_fast.spef)
-	@cat $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/6_final_clock_{slow,fast}.log | grep "^clock_report:" > $@
+	@cat $(FLOW_LOGS)/6_final_clock_{slow,fast}.log | grep "^clock_report:" > $@
 
 route-report: $(FLOW_BUILD)/final_clock.txt
 
 # Draw the routed design
 routed-picture: $(FLOW_BUILD)/routed.png
 
-$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/routed_picture.tcl
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.def $(FLOW_KIT)/routed_picture.tcl
 	@echo "flow: routed picture"
 	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
-	  RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/routed_picture.tcl) RUN_LOG_NAME_STEM=6_routed_picture
+	  RUN_SCRIPT=$(abspath $(FLOW_KIT)/routed_picture.tcl) RUN_LOG_NAME_STEM=6_routed_picture
 	cp $(FLOW_RESULTS)/6_final.png $@
 	cp $(FLOW_RESULTS)/6_final_small.png $(FLOW_BUILD)/routed_small.png
 
-# Repair the routed design in one scripted round, on request
-# ECO_SPEF_DIR names sign-off's parasitics folder (CORNER.spef); the flow's extraction serves otherwise.
-ECO_SPEF_DIR ?=
-eco: $(FLOW_BUILD)/eco.odb
-
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(FLOW_SOURCE)/eco.tcl
-	@echo "flow: ECO round"
-	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/eco.tcl) RUN_LOG_NAME_STEM=7_eco EXTRACT_DIR=$(abspath $(FLOW_BUILD)) \
-	  $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
-	@grep -h "^eco:" $(FLOW_WORK)/logs/sky130hd/meridian_acq/base/7_eco.log
-	cp $(FLOW_RESULTS)/7_eco.odb $@
-
 flow-clean:
 	rm -rf $(FLOW_BUILD)
-
-# Hand-off views
--include $(FLOW_SOURCE)/handoff.mk

@@ -4,7 +4,9 @@
 set report_corner $::env(CLOCK_REPORT_CORNER)
 set database $::env(CLOCK_REPORT_DB)
 set parasitics [expr {[info exists ::env(CLOCK_REPORT_PARASITICS)] ? $::env(CLOCK_REPORT_PARASITICS) : "placement"}]
-set sdc_file [expr {[info exists ::env(CLOCK_REPORT_SDC)] ? $::env(CLOCK_REPORT_SDC) : $::env(MERIDIAN_SDC)}]
+set sdc_file $::env(CLOCK_REPORT_SDC)
+set report_clock $::env(CLOCK_REPORT_CLOCK)
+set tap_pattern [expr {[info exists ::env(CLOCK_REPORT_TAPS)] ? $::env(CLOCK_REPORT_TAPS) : ""}]
 set tap_limit 0.150
 set flop_limit 0.300
 set macro_limit 0.500
@@ -48,13 +50,17 @@ set failures 0
 
 # Measure the tap arrivals
 set tap_times {}
-foreach pin [get_pins clock_trunk_tap_*/X] {
+set tap_pins {}
+if {$tap_pattern ne ""} {
+  set tap_pins [get_pins $tap_pattern]
+}
+foreach pin $tap_pins {
   set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
   if {![llength $loads]} {
     puts "clock_report: tap [get_full_name $pin] drives no registers, left out"
     continue
   }
-  set time [arrival $pin core_clk]
+  set time [arrival $pin $report_clock]
   if {$time eq ""} {
     puts "clock_report: FAIL, no clock arrival at [get_full_name $pin]"
     incr failures
@@ -62,7 +68,9 @@ foreach pin [get_pins clock_trunk_tap_*/X] {
   }
   dict set tap_times [get_full_name $pin] $time
 }
-if {[dict size $tap_times] < 2} {
+if {$tap_pattern eq ""} {
+  puts "clock_report: no trunk taps named, tap spread not measured"
+} elseif {[dict size $tap_times] < 2} {
   puts "clock_report: FAIL, found [dict size $tap_times] timed taps"
   incr failures
 }
@@ -81,8 +89,8 @@ if {[dict size $tap_times]} {
 }
 
 # Find the registers on the port paths
-set inputs [get_ports {lane_data* rd_ready}]
-set outputs [get_ports {trig_* ts_* rd_valid rd_data* rd_last}]
+set inputs [get_ports $::env(CLOCK_REPORT_INPUTS)]
+set outputs [get_ports $::env(CLOCK_REPORT_OUTPUTS)]
 set registers {}
 set path_limit 100000
 foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count $path_limit -endpoint_path_count 1] {
@@ -97,7 +105,7 @@ foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_cou
 puts "clock_report: [dict size $registers] port registers"
 
 # Compare their clock arrival with the mean over all registers
-set mean [mean_clock_arrival core_clk]
+set mean [mean_clock_arrival $report_clock]
 puts [format "clock_report: mean clock arrival %.3f ns at %s" $mean $report_corner]
 set clock_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -112,7 +120,7 @@ dict for {name side} $registers {
     incr missing
     continue
   }
-  set time [arrival [dict get $clock_pins $name] core_clk]
+  set time [arrival [dict get $clock_pins $name] $report_clock]
   if {$time eq ""} {
     incr missing
     continue
@@ -122,7 +130,7 @@ dict for {name side} $registers {
   lappend offsets [list $offset $name $side $limit]
 }
 if {$missing} {
-  puts "clock_report: FAIL, $missing port registers without a core_clk arrival"
+  puts "clock_report: FAIL, $missing port registers without a $report_clock arrival"
   incr failures
 }
 set offsets [lsort -real -index 0 $offsets]

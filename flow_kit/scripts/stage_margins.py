@@ -7,31 +7,30 @@ import sys
 from pathlib import Path
 
 MARGINS = {"synthesis": 0.15, "placement": 0.10, "clock tree": 0.05, "routing": 0.0}
-CLOCK = "core_clk"
 
 
 def say(text):
     print(f"stage_margins: {text}", flush=True)
 
 
-def read_period(sdc):
+def read_period(sdc, clock):
     if not Path(sdc).is_file():
         return None, f"constraints {sdc} missing"
-    match = re.search(rf"create_clock\s+-name\s+{CLOCK}\s+-period\s+([\d.]+)", Path(sdc).read_text())
+    match = re.search(rf"create_clock\s+-name\s+{clock}\s+-period\s+([\d.]+)", Path(sdc).read_text())
     if not match:
-        return None, f"no {CLOCK} period in {sdc}"
+        return None, f"no {clock} period in {sdc}"
     return float(match.group(1)), None
 
 
 # Synthesis: one summary line a clock
-def synthesis_slack(text):
-    match = re.search(rf"^{CLOCK}\s+worst setup slack\s+(-?[\d.]+) ns", text, re.M)
+def synthesis_slack(text, clock):
+    match = re.search(rf"^{clock}\s+worst setup slack\s+(-?[\d.]+) ns", text, re.M)
     return float(match.group(1)) if match else None
 
 
 # Placement and clock tree: endpoint tables of each path group, worst first
-def group_table_slack(text):
-    match = re.search(rf"^max_delay/setup group {CLOCK}\n\n.*?\n-+\n(.*?)(?:\n\n|\Z)", text, re.M | re.S)
+def group_table_slack(text, clock):
+    match = re.search(rf"^max_delay/setup group {clock}\n\n.*?\n-+\n(.*?)(?:\n\n|\Z)", text, re.M | re.S)
     if not match:
         return None
     slacks = [float(value) for value in re.findall(r"\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)$", match.group(1), re.M)]
@@ -39,18 +38,18 @@ def group_table_slack(text):
 
 
 # Clock tree: the table that follows the repair's own summary
-def clock_tree_slack(text):
+def clock_tree_slack(text, clock):
     position = text.rfind("cts_repair: setup WNS")
     if position < 0:
         return None
-    return group_table_slack(text[position:])
+    return group_table_slack(text[position:], clock)
 
 
 # Routing: full path reports
-def routing_slack(text):
+def routing_slack(text, clock):
     slacks = []
     for block in re.split(r"^Startpoint: ", text, flags=re.M)[1:]:
-        if re.search(rf"^Path Group: {CLOCK}$", block, re.M) and re.search(r"^Path Type: max$", block, re.M):
+        if re.search(rf"^Path Group: {clock}$", block, re.M) and re.search(r"^Path Type: max$", block, re.M):
             slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", block, re.M)
             if slack:
                 slacks.append(float(slack.group(1)))
@@ -58,19 +57,20 @@ def routing_slack(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the worst core_clk setup slack of each stage against its margin")
-    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser = argparse.ArgumentParser(description="Check the worst setup slack of each stage against its margin")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--clock", required=True, help="clock whose period sets the margins")
     parser.add_argument("--synthesis", nargs=2, metavar=("REPORT", "NETLIST"), required=True)
     parser.add_argument("--placement", nargs=2, metavar=("REPORT", "DATABASE"), required=True)
     parser.add_argument("--clock-tree", nargs=2, metavar=("LOG", "DATABASE"), required=True)
     parser.add_argument("--routing", nargs=2, metavar=("REPORT", "DATABASE"), required=True)
     args = parser.parse_args()
 
-    period, problem = read_period(args.sdc)
+    period, problem = read_period(args.sdc, args.clock)
     if problem:
         say(f"FAIL, {problem}")
         return 1
-    say(f"{CLOCK} period {period:.3f} ns from {args.sdc}")
+    say(f"{args.clock} period {period:.3f} ns from {args.sdc}")
 
     stages = [("synthesis", args.synthesis, synthesis_slack), ("placement", args.placement, group_table_slack),
               ("clock tree", args.clock_tree, clock_tree_slack), ("routing", args.routing, routing_slack)]
@@ -82,9 +82,9 @@ def main():
         if not Path(report).is_file():
             verdict = "FAIL, report missing"
         else:
-            slack = reader(Path(report).read_text(errors="replace"))
+            slack = reader(Path(report).read_text(errors="replace"), args.clock)
             if slack is None:
-                verdict = f"FAIL, no {CLOCK} setup slack found"
+                verdict = f"FAIL, no {args.clock} setup slack found"
             elif not Path(database).is_file():
                 verdict = f"FAIL, {Path(database).name} missing"
             elif Path(report).stat().st_mtime < Path(database).stat().st_mtime - 60:

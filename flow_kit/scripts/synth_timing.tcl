@@ -8,16 +8,18 @@ set margin_share [expr {[info exists ::env(TIMING_MARGIN)] ? $::env(TIMING_MARGI
 # Netlist and constraints at the slow corner
 puts "synth timing: $netlist at ss_100C_1v60"
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $::env(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+foreach library [lsort [glob -nocomplain $::env(TECH_DIR)/*.lib]] {
+  read_liberty $library
+}
 read_verilog $netlist
 link_design $::env(TOP)
-read_sdc constraints/func.sdc
+read_sdc $::env(TIMING_SDC)
 
 # Paths of each clock against its margin
 # Reset trees and their recovery paths are left out: synthesis leaves their buffers to the layout.
 set failed 0
 set channel [open $report w]
-foreach clock {core_clk ring_clk} {
+foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] {
   set period [get_property [get_clocks $clock] period]
   set needed [expr {$margin_share * $period}]
   set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 10 -sort_by_slack]
