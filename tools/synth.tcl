@@ -101,7 +101,7 @@ set_thread_count $threads
 
 # Aim at 80% of the period, leaving room for wires and repair
 set_layout_estimate -figures {aim 0.80 derate 0.05}
-read_sdc -read_dir /opt/signoff $sdc
+read_sdc -read_dir /opt/signoff -read_dir [file normalize flow_kit] $sdc
 puts "synth: synthesizing with $threads threads"
 synthesize -effort high -stages $out_dir/stages
 

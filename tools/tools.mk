@@ -12,7 +12,8 @@ DESIGN ?= design.json
 TOP ?= meridian_acq
 BUILD ?= build
 THREADS ?= 4
-STAMP ?= python3 scripts/stamp.py
+FLOW_KIT ?= flow_kit
+STAMP ?= python3 $(FLOW_KIT)/scripts/stamp.py
 TECH_DIR ?= $(BUILD)/tech
 SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
 
@@ -28,7 +29,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE $(TECH_DIR)/tech.mk
 	@$(STAMP) $@ --design $(DESIGN) --text "$(SYNTH_COMMAND)" \
-	  tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC_HELPER) $(TECH_OUTPUTS)
+	  tools/synth.tcl constraints/func.sdc $(FLOW_KIT)/derates.tcl $(SIGNOFF_SDC_HELPER) $(TECH_OUTPUTS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: $(SYNTH_COMMAND)"
