@@ -36,7 +36,7 @@ The plan was reviewed before design work against the requirements alone, by revi
      - A chained clock trunk reached the end taps about 1.1 ns after the middle ones, against sign-off's 300 ps limit at port registers.
      - high
      - A balanced binary trunk of clkbuf_16 from the south middle, with all taps within 0.15 ns at ss.
-     - Clock tree stage and ``scripts/clock_report.tcl`` at ss and ff, runs 002 and 008 (tap spread 0.008 ns after the tree and 0.068 ns routed at ss, port registers -0.247 to +0.130 ns of the mean), then sign-off's clocks check
+     - Clock tree stage and ``flow_kit/scripts/clock_report.tcl`` at ss and ff, runs 002 and 008 (tap spread 0.008 ns after the tree and 0.068 ns routed at ss, port registers -0.247 to +0.130 ns of the mean), then sign-off's clocks check
    * - R6
      - A 4-entry readout FIFO was shorter than the reads in flight when ``rd_ready`` fell, so a word was lost. With credits it ran at 0.8 words per cycle.
      - medium

@@ -1,0 +1,249 @@
+sky130hd flow kit
+=================
+
+The flow kit in ``flow_kit/`` takes a flat sky130hd block from its synthesized netlist to a filled GDS and checks the result against the team's bounds. Meridian-ACQ was the first block through it, and the chip's other blocks use it unchanged, so that their timing and layouts are judged alike and a fix to the method reaches every block. Your block keeps what is its own: the design description, outline and floorplan, pins, power grid and feed points, clock trunk, scan, constraints and sign-off configuration.
+
+The stages run OpenROAD-flow-scripts with the router, and synthesis, equivalence and the simulator come from ``tools/``. The tools and their versions are listed in *Tools*, the README of ``tools/``. Your block needs the same ``tools/`` folder, because the kit takes the router's command and the synthesis targets from ``tools/tools.mk``.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``tech/make_tech.py``
+     - Technology set-up in ``build/tech/``: cells barred from use, clock tree cell families, layer and via RC for the min, nom and max RC sets, and the run-time views of the SRAM macro
+   * - ``technology.mk``
+     - The ``tech`` target and the list of its outputs (``TECH_OUTPUTS``)
+   * - ``corners.mk``
+     - Libraries and corners for the layout, included by the block's ``config.mk``
+   * - ``derates.tcl``
+     - On-chip variation and macro derates, sourced by every SDC
+   * - ``stages.mk``
+     - Stage rules from the netlist to the final views, with their stamps and reports
+   * - ``route_report.tcl``, ``picture.tcl``, ``routed_picture.tcl``
+     - Report of the routed design at both corners on extracted wires, and pictures of the placed and routed design
+   * - ``fill_layers.py``, ``gds_final.py``
+     - Metal fill on the PDK's fill layers, and the pin shapes copied to the drawing datatype in the GDS
+   * - ``checks.mk`` and ``scripts/``
+     - Setup margin at synthesis and at each stage, RC correlation of the pre-route estimate with extraction, clock report, content stamps
+   * - ``signoff.mk``
+     - Sign-off and CI targets
+   * - ``signoff_template.toml``
+     - Pattern of a block's sign-off configuration
+
+What your block provides
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``design.json``
+     - Top module, sources, clocks and testbench, read by synthesis and sign-off
+   * - ``Makefile``
+     - Name of the top and the build settings, and the includes shown below
+   * - ``flow/config.mk``
+     - The flow's design configuration, in the sections below
+   * - ``flow/flow.mk``
+     - Hook scripts of each stage, the main clock and the clock report's ports, then the kit's stage rules
+   * - ``flow/*.tcl``
+     - Floorplan, taps, power grid, feed points, clock trunk, repair after the tree, route hooks and the placement report
+   * - ``constraints/MODE.sdc``
+     - One SDC for each mode, with ``func.sdc`` the mode that the layout is built for
+   * - ``signoff/TOP.toml``
+     - Sign-off configuration made from the template
+   * - ``signoff/TOP.limits.toml``
+     - Limits from the block's specification
+   * - ``signoff/signoff.mk``, ``signoff/own_checks.mk``
+     - Your own checks and CI steps, which include the kit's ``signoff.mk`` and ``checks.mk``
+
+The top ``Makefile`` sets the block's names and includes the parts in this order:
+
+.. code-block:: make
+
+   DESIGN ?= design.json
+   TOP ?= my_block
+   BUILD ?= build
+   THREADS ?= 4
+   PDK_ROOT ?= /opt/pdk
+   export PDK_ROOT
+   FLOW_KIT = flow_kit
+   STAMP = python3 $(FLOW_KIT)/scripts/stamp.py
+   SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
+
+   include $(FLOW_KIT)/technology.mk
+   include tools/tools.mk
+   include tools/simulator.mk
+   -include flow/flow.mk
+   FORCE:
+   -include signoff/signoff.mk
+   -include signoff/own_checks.mk
+
+Make variables
+~~~~~~~~~~~~~~
+
+Set these in ``flow/flow.mk`` and ``signoff/signoff.mk`` before the kit's files are included. File lists are paths from the project's root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Variable
+     - Meaning
+   * - ``FLOW_SDC``
+     - Constraints of the layout and of the checks (default ``constraints/func.sdc``)
+   * - ``FLOW_CLOCK``
+     - Main clock, whose period sets the stage margins and whose tree the clock report measures
+   * - ``FLOW_FLOORPLAN_FILES``, ``FLOW_PLACE_FILES``, ``FLOW_CTS_FILES``, ``FLOW_ROUTE_FILES``
+     - Hook scripts of each stage, which its stamp covers
+   * - ``FLOW_PLACE_REPORT``, ``FLOW_PLACE_REPORT_FILES``
+     - The placement report script and the scripts that it sources
+   * - ``FLOW_FLOORPLAN_OUTPUTS``, ``FLOW_PLACE_OUTPUTS``
+     - Files that the hooks write into the results folder and that are copied to ``build/flow/`` (feed points, scan chains)
+   * - ``FLOW_CTS_MESSAGES``
+     - Pattern of the clock tree hooks' log lines to show after the stage
+   * - ``CLOCK_REPORT_TAPS``
+     - Output pins of the clock trunk's taps, such as ``clock_trunk_tap_*/X``. Leave it empty for a block without a trunk
+   * - ``CLOCK_REPORT_INPUTS``, ``CLOCK_REPORT_OUTPUTS``
+     - Ports whose registers the clock report compares with the mean clock arrival
+   * - ``SIGNOFF_CONFIG``
+     - Sign-off configuration (default ``signoff/TOP.toml``)
+   * - ``SIGNOFF_SCRIPTS``
+     - Own checks that ``make signoff`` runs after the sign-off command
+   * - ``CI_FUNCTION_CHECKS``, ``CI_STEPS``
+     - Sign-off checks of CI's function step, and the make targets that CI runs in order
+
+Flow configuration
+~~~~~~~~~~~~~~~~~~
+
+``flow/config.mk`` is split into sections headed ``## Design``, ``## Technology``, ``## Floorplan``, ``## Place``, ``## Clock tree``, ``## Route`` and ``## Finish``. Each stage's stamp covers its own section, so a change there rebuilds that stage and those after it. The Design section must set ``DESIGN_NICKNAME`` to the top's name, because the stage rules find the results under it, and ``PLATFORM`` to ``sky130hd``. The Technology section takes the kit's libraries and corners, then adds the block's macros:
+
+.. code-block:: make
+
+   ## Technology
+   FLOW_TECH_DIR ?= $(BLOCK_ROOT)/build/tech
+   include $(BLOCK_ROOT)/flow_kit/corners.mk
+   export ADDITIONAL_LEFS = $(SRAM_LEF)
+   export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+   export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+The stage rules pass ``FLOW_TECH_DIR``, so the default only serves a run of the flow by hand. Libraries in ``ADDITIONAL_LIBS`` are read at both corners, which suits macros that have a typical view only.
+
+Hooks
+~~~~~
+
+Two of your hooks report figures that the kit's checks read:
+
+- The repair after the clock tree (``POST_CTS_TCL``) must read the SDC again with ``::clock_tree_built`` set to 1, so that the port budgets count from the built tree, and then repair timing. After the repair it must print a line that starts with ``cts_repair: setup WNS``, followed by ``report_checks -path_delay max -format end`` at the slow corner. The stage margin check takes the clock tree stage's slack from that table.
+- The placement report (``FLOW_PLACE_REPORT``) runs on the placed database. It must write ``3_place.def`` into ``RESULTS_DIR`` and ``3_place_report.txt`` into ``REPORTS_DIR``, with an endpoint table of the main clock's setup paths at the slow corner.
+
+Constraints
+~~~~~~~~~~~
+
+Write one SDC for each mode. After the clocks, case analysis, drive and load, every SDC sources the kit's derates, and then the sign-off helper for the port budgets:
+
+.. code-block:: tcl
+
+   source flow_kit/derates.tcl
+   set_max_transition 0.75 [current_design]
+   source /opt/signoff/sdc.tcl
+   set outside [at_mean_arrival clk]
+
+The derates must come before ``at_mean_arrival``, which measures the clock arrival with them. The path is taken from the project's root, where every tool reads the SDCs, and synthesis is allowed to read in ``flow_kit/``. Propagate the clocks only when ``::clock_tree_built`` is set. The flow sets ``FLOW_SCAN_FREE`` in the environment, so hold the scan enable by case analysis only when that variable is absent, to let the flow buffer the enable and repair hold on shift paths.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Copy ``flow_kit/signoff_template.toml`` to ``signoff/TOP.toml`` and replace every placeholder. Leave out the macro, scan and second mode entries if your block has none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Placeholder
+     - Value
+   * - ``@BLOCK@``, ``@TOP@``
+     - Name of the block, and the top module
+   * - ``@SRAM_MODEL@``, ``@SRAM_INSTANCE@``
+     - Simulation model of the SRAM macro, and a pattern for its instances (such as ``*u_sram``)
+   * - ``@MODE@``
+     - A second mode, such as ``shift``
+   * - ``@SCAN_ENABLE@``, ``@TEST_MODE@``, ``@SCAN_IN@``, ``@SCAN_OUT@``
+     - Scan ports that the layout adds
+   * - ``@WORKLOAD_TEST@``
+     - Testbench run that gives the activity for the power and IR checks
+   * - ``@VPWR_FEED_POINTS@``, ``@VGND_FEED_POINTS@``
+     - Feed points that the floorplan hook writes to ``build/flow/power_sources.toml``
+   * - ``@SCHEME@``, ``@FROM@``, ``@TO@``, ``@REASON@``
+     - One entry for each group of clock domain crossings
+
+Port budgets and clocks come from the limits file, and entries that your SDCs need beyond it go into ``signoff/TOP.toml``. The template does not parse until the feed points are in, so ``signoff validate signoff/TOP.toml`` shows whether any placeholder is left.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Target
+     - Does
+   * - ``tech``
+     - Technology set-up in ``build/tech/``
+   * - ``synth``, ``synth-timing``
+     - Synthesis, and its setup margin at the slow corner without wires
+   * - ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``finish``
+     - Each stage, up to the final database, DEF, netlist, SDC and GDS in ``build/flow/``
+   * - ``placed-def``, ``place-report``, ``placed-picture``
+     - DEF, report and picture of the placed design
+   * - ``clock-report``
+     - Tap spread and port registers after the clock tree, at both corners
+   * - ``route-report``, ``routed-picture``
+     - Timing of the routed design at both corners on extracted wires, with its clock report, and its picture
+   * - ``stage-margins``
+     - Setup margin of every stage against its share of the main clock's period
+   * - ``rc-correlation``
+     - Global-route estimate against extraction on the routed design
+   * - ``signoff``
+     - Synthesis, the flow to GDS, the whole sign-off and every check in ``SIGNOFF_SCRIPTS``
+   * - ``signoff-early``, ``signoff-bench``, ``signoff-quick``, ``signoff-ci``
+     - Sign-off of the constraints on the placed design, of the testbench, of slack and electrical limits, and of CI's function checks
+   * - ``ci``
+     - Every step in ``CI_STEPS``, counting passes and failures
+   * - ``flow-clean``
+     - Removes ``build/flow/``
+
+Every stage rebuilds only when the content of its inputs changes. Set ``FLOW_CORES`` for the router's threads and ``THREADS`` for the other tools. A layout is reproduced exactly only with the same ``FLOW_CORES``.
+
+Fixed and free settings
+-----------------------
+
+The following settings are the same for every block, and you must not change them in your block:
+
+- the technology set-up, that is the cells barred from use, the clock tree cells, the layer and via RC of each RC set, and the SRAM's run-time views
+- the corners (ss_100C_1v60 for setup, ff_n40C_1v95 for hold) and their libraries
+- the derates, 5% early and late on cells and wires and 10% on macros with a typical view only
+- the checks and their bounds
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Bound
+   * - Stage margins
+     - Worst setup slack of the main clock at least 15% of its period after synthesis, 10% after placement, 5% after the clock tree and 0 after routing
+   * - RC correlation
+     - The 500 longest nets within 10% in capacitance, and the 100 worst setup paths within 5% in delay, at the slow corner with the max RC set
+   * - Clock report
+     - Tap spread within 0.150 ns at the slow corner. Port registers are counted beyond 0.300 ns of the mean clock arrival (0.500 ns at macros), which only sign-off's clocks check fails
+
+If one of these must change, the change is made in ``flow_kit/`` for every block, and every block is built and checked again.
+
+Everything else is yours: the sections of ``config.mk`` other than Technology, the hook scripts, the SDCs apart from the derates, the sign-off configuration, your own checks and the CI steps. Note that sign-off's limits come from the block's specification and are locked, so neither the kit nor your block changes them.

@@ -40,7 +40,7 @@ You need the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FL
 | `make handoff` | The views for chip integration in `build/handoff/` |
 | `make signoff` | Rebuilds every stage, runs the whole sign-off and the project's own checks |
 
-`build/` is where everything is made. The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and the integration notes in `doc/integration.rst`.
+`build/` is where everything is made. The specification is in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and the integration notes in `doc/integration.rst`. The flow set-up in `flow_kit/`, which the chip's other blocks adopt unchanged, is described in *sky130hd flow kit*.
 
 ## Closed and open
 
