@@ -24,8 +24,10 @@ Contents
      - On-chip variation and macro derates, sourced by every SDC
    * - ``stages.mk``
      - Stage rules from the netlist to the final views, with their stamps and reports
+   * - ``extract.tcl``
+     - Extraction of the routed design with the PDK's OpenRCX rules, max for the slow corner and min for the fast one, as sign-off extracts
    * - ``route_report.tcl``, ``picture.tcl``, ``routed_picture.tcl``
-     - Report of the routed design at both corners on extracted wires, and pictures of the placed and routed design
+     - Report of the routed design at both corners on the extracted wires, and pictures of the placed and routed design
    * - ``fill_layers.py``, ``gds_final.py``
      - Metal fill on the PDK's fill layers, and the pin shapes copied to the drawing datatype in the GDS
    * - ``checks.mk`` and ``scripts/``

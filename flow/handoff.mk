@@ -15,7 +15,8 @@ HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
 HANDOFF_TOP = meridian_acq
 HANDOFF_THREADS ?= $(or $(THREADS),4)
 HANDOFF_DB = $(FLOW_BUILD)/final.odb
-HANDOFF_STAMP = $(or $(STAMP),python3 scripts/stamp.py)
+HANDOFF_STAMP = $(or $(STAMP),python3 flow_kit/scripts/stamp.py)
+HANDOFF_EXTRACT = $(or $(FLOW_KIT),flow_kit)/extract.tcl
 HANDOFF_CHECK = python3 $(FLOW_SOURCE)/handoff_check.py --top $(HANDOFF_TOP)
 HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR_EXE) -exit
 
@@ -69,7 +70,7 @@ $(HANDOFF_STAMPS)/netlist.sha: FORCE $(HANDOFF_DB)
 	@$(HANDOFF_STAMP) $@ $(HANDOFF_DB) $(FLOW_SOURCE)/handoff_netlist.tcl
 
 $(HANDOFF_STAMPS)/spef_%.sha: FORCE $(FLOW_BUILD)/final.def
-	@$(HANDOFF_STAMP) $@ --text "$* $(HANDOFF_RC_$*)" $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/extract.tcl \
+	@$(HANDOFF_STAMP) $@ --text "$* $(HANDOFF_RC_$*)" $(FLOW_BUILD)/final.def $(HANDOFF_EXTRACT) \
 	  $(call handoff_rules,$*)
 
 $(HANDOFF_STAMPS)/constraints_model.sha: FORCE
@@ -118,7 +119,7 @@ $(HANDOFF_BASE)_%.spef: $(HANDOFF_STAMPS)/spef_%.sha | $(HANDOFF_NETLIST)
 	  EXTRACT_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  EXTRACT_MACRO_LEFS="$(abspath $(wildcard $(TECH_DIR)/*.lef))" EXTRACT_DEF=$(abspath $(FLOW_BUILD)/final.def) \
 	  EXTRACT_CORNERS="$* $(call handoff_rules,$*)" EXTRACT_DIR=$(abspath $(HANDOFF_DIR)/spef_$*) \
-	  $(or $(OPENROAD),openroad) -threads $(HANDOFF_THREADS) -no_init -exit $(FLOW_SOURCE)/extract.tcl \
+	  $(or $(OPENROAD),openroad) -threads $(HANDOFF_THREADS) -no_init -exit $(HANDOFF_EXTRACT) \
 	  > $(HANDOFF_DIR)/spef_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1; }
 	@grep -h "^extract:" $(HANDOFF_DIR)/spef_$*.log
 	mv $(HANDOFF_DIR)/spef_$*/final_$*.spef $@.new

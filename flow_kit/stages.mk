@@ -160,13 +160,13 @@ $(FLOW_FINAL) &: $(FLOW_BUILD)/route.odb $(FLOW_FILL_TECH) $(FLOW_STAMPS)/finish
 EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 FLOW_SPEF = $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef
 
-$(FLOW_SPEF) &: $(FLOW_BUILD)/final.def $(FLOW_SOURCE)/extract.tcl
+$(FLOW_SPEF) &: $(FLOW_BUILD)/final.def $(FLOW_KIT)/extract.tcl
 	@echo "flow: extraction of the routed design"
 	EXTRACT_TECH_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	  EXTRACT_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  EXTRACT_MACRO_LEFS="$(abspath $(wildcard $(dir $(FLOW_TECH))*.lef))" EXTRACT_DEF=$(abspath $<) \
 	  EXTRACT_CORNERS="slow $(EXTRACT_RULES).max.calibre fast $(EXTRACT_RULES).min.calibre" \
-	  EXTRACT_DIR=$(abspath $(FLOW_BUILD)) $(OPENROAD) -threads $(FLOW_CORES) -no_init -exit $(FLOW_SOURCE)/extract.tcl \
+	  EXTRACT_DIR=$(abspath $(FLOW_BUILD)) $(OPENROAD) -threads $(FLOW_CORES) -no_init -exit $(FLOW_KIT)/extract.tcl \
 	  > $(FLOW_BUILD)/extract.log 2>&1 || { tail -20 $(FLOW_BUILD)/extract.log; exit 1; }
 	@grep "^extract:" $(FLOW_BUILD)/extract.log
 
