@@ -17,6 +17,7 @@ HANDOFF_THREADS ?= $(or $(THREADS),4)
 HANDOFF_DB = $(FLOW_BUILD)/final.odb
 HANDOFF_STAMP = $(or $(STAMP),python3 flow_kit/scripts/stamp.py)
 HANDOFF_EXTRACT = $(or $(FLOW_KIT),flow_kit)/extract.tcl
+HANDOFF_DERATES = $(or $(FLOW_KIT),flow_kit)/derates.tcl
 HANDOFF_CHECK = python3 $(FLOW_SOURCE)/handoff_check.py --top $(HANDOFF_TOP)
 HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR_EXE) -exit
 
@@ -74,11 +75,11 @@ $(HANDOFF_STAMPS)/spef_%.sha: FORCE $(FLOW_BUILD)/final.def
 	  $(call handoff_rules,$*)
 
 $(HANDOFF_STAMPS)/constraints_model.sha: FORCE
-	@$(HANDOFF_STAMP) $@ constraints/func.sdc
+	@$(HANDOFF_STAMP) $@ constraints/func.sdc $(HANDOFF_DERATES)
 
 $(HANDOFF_STAMPS)/ports_source_%.sha: FORCE $(HANDOFF_DB) $(HANDOFF_BASE)_$$(call handoff_corner,$$*).spef
 	@$(HANDOFF_STAMP) $@ --text "$*" $(HANDOFF_DB) $(HANDOFF_BASE)_$(call handoff_corner,$*).spef \
-	  constraints/$(call handoff_mode,$*).sdc $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_ports.tcl \
+	  constraints/$(call handoff_mode,$*).sdc $(HANDOFF_DERATES) $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_ports.tcl \
 	  $(call handoff_liberty,$(call handoff_corner,$*))
 
 $(HANDOFF_STAMPS)/ports_model_%.sha: FORCE $(HANDOFF_DB) $(HANDOFF_BASE)_%.spef $(HANDOFF_MODEL_SDC)
@@ -173,7 +174,7 @@ $(HANDOFF_PORTS)/source_%.txt: $(HANDOFF_STAMPS)/ports_source_%.sha
 # Write the constraints of each mode and corner with that arrival folded into the port delays
 # The copy then sources nothing. It must time every port group as the source does, give or take
 # the derates and common-path credit that the source takes at its reference register.
-$(HANDOFF_BASE)_%.sdc: $(HANDOFF_PORTS)/source_%.txt constraints/$$(call handoff_mode,$$*).sdc \
+$(HANDOFF_BASE)_%.sdc: $(HANDOFF_PORTS)/source_%.txt constraints/$$(call handoff_mode,$$*).sdc $(HANDOFF_DERATES) \
   $(FLOW_SOURCE)/handoff_write.py | $(HANDOFF_NETLIST)
 	@echo "handoff: $(call handoff_mode,$*) constraints at $(call handoff_corner,$*)"
 	$(HANDOFF_WRITE) sdc constraints/$(call handoff_mode,$*).sdc $< $@.new

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 SOURCE_LINE = re.compile(r"^\s*source\s+\S*sdc\.tcl\s*$")
+KIT_LINE = re.compile(r"^\s*source\s+(flow_kit/\S+)\s*$")
 BUDGET_CLOCK = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 CONDITION = re.compile(r"^\s*if\s+\{(.*)\}\s+\{\s*$")
 SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -62,6 +63,22 @@ def resolve_delay(line, budget_clocks, means):
 def write_sdc(args):
     corner, means = read_report(args.report)
     lines = args.source.read_text().splitlines()
+
+    # Take in the flow kit's files that the constraints source, read from the project's root
+    # The comment above a source line goes with it, and the file's own labels stand in its place.
+    expanded = []
+    for line in lines:
+        kit = KIT_LINE.match(line)
+        if not kit:
+            expanded.append(line)
+            continue
+        path = Path(kit.group(1))
+        if not path.is_file():
+            fail(f"missing {path}, which {args.source} sources")
+        while expanded and expanded[-1].lstrip().startswith("#"):
+            expanded.pop()
+        expanded += path.read_text().splitlines()[2:]
+    lines = expanded
     if not lines or not lines[0].startswith("#"):
         fail(f"{args.source} has no title line")
     output = [f"{lines[0]} at {corner}"]
