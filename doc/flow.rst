@@ -210,8 +210,8 @@ Targets
      - Timing of the routed design at both corners on extracted wires, with its clock report, and its picture
    * - ``stage-margins``
      - Setup margin of every stage against its share of the main clock's period
-   * - ``rc-correlation``
-     - Global-route estimate against extraction on the routed design
+   * - ``rc-correlation``, ``rc-correlation-min``
+     - Global-route estimate against extraction on the routed design, at the slow corner with the max RC set and at the fast corner with the min set
    * - ``signoff``
      - Synthesis, the flow to GDS, the whole sign-off and every check in ``SIGNOFF_SCRIPTS``
    * - ``signoff-early``, ``signoff-bench``, ``signoff-quick``, ``signoff-ci``
@@ -242,7 +242,7 @@ The following settings are the same for every block, and you must not change the
    * - Stage margins
      - Worst setup slack of the main clock at least 15% of its period after synthesis, 10% after placement, 5% after the clock tree and 0 after routing
    * - RC correlation
-     - The 500 longest nets within 10% in capacitance, and the 100 worst setup paths within 5% in delay, at the slow corner with the max RC set
+     - The 500 longest nets within 10% in capacitance, and the 100 worst setup paths within 5% in delay, at each corner with its RC set
    * - Clock report
      - Tap spread within 0.150 ns at the slow corner. Port registers are counted beyond 0.300 ns of the mean clock arrival (0.500 ns at macros), which only sign-off's clocks check fails
 
