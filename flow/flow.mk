@@ -16,6 +16,8 @@ FLOW_PLACE_REPORT_FILES = $(FLOW_SOURCE)/route_layers.tcl
 # Feed points and scan chains, which the hooks write beside the results
 FLOW_FLOORPLAN_OUTPUTS = power_sources.toml
 FLOW_PLACE_OUTPUTS = scan_chains.txt
+
+# Hook messages shown after the clock tree
 FLOW_CTS_MESSAGES = ^clock_trunk:\|^clock_balance: [^r]\|^cts_repair:
 
 # Trunk taps and port registers of the clock report
