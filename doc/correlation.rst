@@ -197,9 +197,10 @@ empty.
 
 At the slow corner the two paths outside 5% are the core reset's recovery to two flags of bank 5
 (+5.2%), through 17 buffers whose nets, with 7 to 14 loads each, are about 10% longer in global
-route than routed. At the fast corner the 100 worst setup paths are the half-cycle SRAM reads into
-the readout's registers, of 0.13 to 0.21 ns, and errors of 20 to 35 ps on the wire from the
-macro's pin put 42 of them outside 5%.
+route than routed. At the fast corner 79 of the 100 worst setup paths are the
+half-cycle SRAM reads into the readout's data registers. The 42 paths outside 5% are all among
+them, of 0.10 to 0.28 ns, where errors of 20 to 35 ps on the wire from the macro's pin count for
+up to 26%.
 
 Not correlated
 --------------

@@ -152,9 +152,9 @@ The two paths of F outside 5% are the core reset's recovery to bank 5's valid an
 capacitance runs 5 to 20% above extraction on most stages, because the global route's trees for
 these nets are about 10% longer than the routed wires. No layer constant removes a length error.
 
-At the fast corner the 100 worst setup paths are the half-cycle SRAM reads into the readout's
-data registers, of 0.13 to 0.21 ns. Errors of 20 to 35 ps on the wire from the macro's pin put 42
-of them outside 5%, in both directions.
+At the fast corner 79 of the 100 worst setup paths are the half-cycle SRAM reads into the
+readout's data registers. The 42 paths outside 5% are all among them, of 0.10 to 0.28 ns, where
+errors of 20 to 35 ps on the wire from the macro's pin count for up to 26%, in both directions.
 
 The net bound misses on 226 nets at the max set and 179 at the min set. The spread is coupling
 decided by the detailed router (run 009), and neither a rule of spacing on the long nets nor the
