@@ -38,3 +38,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 015,route,+1.144,0,+0.067,1,0,,"E, A and the over-the-layer-below rule with 1.4 neighbours for every set: 212 nets, 1 path (+5.7%) at max; 182 nets at min; placement +1.090 misses its margin; not adopted"
 015,route,+1.292,0,+0.068,16,0,2898148,"F, A and that rule for the min set alone, timed on OpenRCX: 226 nets, 2 paths (+5.2%) at max; 179 nets (median -4.4%), 42 paths at min; adopted"
 016,route,+1.647,0,+0.068,1,0,2902516,"run 013 layout timed on OpenRCX in place of the router's extraction: lane 0 input register -0.408 ns at ss, as sign-off; 78 port registers beyond 300 ps"
+014,route,+1.626,0,+0.085,,0,2902516,"flow kit split at f8ad000: netlist, placed and final DEF md5 equal before and after; reports, stage margins and RC correlation (253 of 500 nets, 2 of 100 paths) unchanged"
+014,signoff,+1.332,0,+0.068,,0,2898148,"split rebased onto 64d6a06: layout md5 equal to a build of 64d6a06; SIGNOFF FAIL on record alone (setup slack 1.332 against 1.649 recorded in run 013); CI 8 passed, 0 failed"
