@@ -215,7 +215,7 @@ Utilization is (standard cell area + macro area) / core area, from the synthesiz
 
 As built (runs 004 and 008), the die is 4,274.6 x 1,438.1 um and the core 4,254.1 x 1,417.1 um (3.00:1), at 45.0% starting utilization from the frozen netlist. These figures are fixed in the flow settings. The south band is 477 um high, the channel between the macro rows 66.5 um and the north band 40 um. The columns stand at x = 237, 1,243, 2,346 and 3,352 um, so the channels are 226 um at each end, 323 um beside the middle one and 420 um in the middle.
 
-The macros stand in two rows of four, all R0, so port 0 faces south to the datapath and port 1's data faces north to the readout. Vertical channels of at least 60 um separate the columns. The lanes' 256 bits converge on the middle of the south band, and the rotator's 256 bits fan out again to the banks, so the south band's horizontal tracks on met3 and met5 carry about 600 crossing wires. Soft placement blockages keep random logic out of the channel mouths.
+The macros stand in two rows of four, all R0, so port 0 faces south to the datapath and port 1's data faces north to the readout. Vertical channels of at least 60 um separate the columns. The lanes' 256 bits converge on the middle of the south band, and the rotator's 256 bits fan out again to the banks, so the south band's horizontal tracks on met3 and met5 carry about 600 crossing wires. Soft placement blockages keep random logic out of the channel mouths. Over the macros, met5 carries only the power straps: signal wires there extracted far below the pre-route estimate, so a routing obstruction on met5 sends them into the channels and bands.
 
 The placer draws the lane units towards the middle of the south band rather than leaving each under its pins, because most of their loads sit in the middle third. Placement regions that held each lane in its slot were tried (run 007). They lengthened the wires by 10%, brought back global-route overflow at the middle channel and pushed one lane input register past the port-register skew limit, so they are not used.
 
