@@ -1,9 +1,9 @@
 Meridian-ACQ integration notes
 ==============================
 
-Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 57,742 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
+Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 57,980 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from ``make handoff`` at commit ``41a7c73``, built in a folder of its own. Its layout is the layout of run 013, because no input of the flow has changed since commit ``ecda3dd``. The routing settings are still changing, so the views and these figures will be written again from the release run. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009 and 013). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from ``make handoff`` on the layout of commit ``623ab7c``, which is the layout of the release run. That run, run 017, built the same final DEF from a clean checkout of the commit, and the sign-off figures come from it. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015 and 017). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
@@ -102,7 +102,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs
      - 26
      - 206
 
-The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` in run 013, with the supply applied at the feed points, the testbench workload and an assumed 10 mW per SRAM macro. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.81% on ``VPWR`` and less 0.77% on ``VGND``. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
+The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` in run 017, with the supply applied at the feed points, the testbench workload and an assumed 10 mW per SRAM macro. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.81% on ``VPWR`` and less 0.77% on ``VGND``. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
 
 Clocks and clock latency
 ------------------------
@@ -139,25 +139,25 @@ The latency of a register is the arrival of the rising clock edge at its clock p
      - ``ring_clk`` mean, driven
      - ``ring_clk`` mean at the pin
    * - ss_100C_1v60
-     - 5.813 ns
-     - 5.568 to 6.025 ns
-     - 5.329 ns
-     - 2.562 ns
-     - 2.296 ns
+     - 5.281 ns
+     - 4.823 to 5.608 ns
+     - 4.841 ns
+     - 2.493 ns
+     - 2.269 ns
    * - tt_025C_1v80
-     - 3.116 ns
-     - 2.968 to 3.242 ns
-     - 2.879 ns
-     - 1.406 ns
-     - 1.269 ns
+     - 2.930 ns
+     - 2.662 to 3.079 ns
+     - 2.705 ns
+     - 1.416 ns
+     - 1.294 ns
    * - ff_n40C_1v95
-     - 2.030 ns
-     - 1.928 to 2.117 ns
-     - 1.883 ns
-     - 0.928 ns
-     - 0.842 ns
+     - 1.937 ns
+     - 1.763 to 2.029 ns
+     - 1.796 ns
+     - 0.944 ns
+     - 0.864 ns
 
-The registers on the port paths are clocked close to the mean. At ss the ``core_clk`` port registers lie between -0.243 and +0.113 ns of the mean, at tt between -0.122 and +0.060 ns and at ff between -0.078 and +0.045 ns. The ``ring_clk`` port registers lie within 0.014 ns of their mean at every corner. On its own extraction, sign-off measured the earliest, a lane 0 input register, 0.408 ns before the mean at ss in run 013. That is inside its limit of 500 ps for a block with macros, but outside the plan's 300 ps.
+At ss the ``core_clk`` port registers lie between -0.344 and +0.160 ns of the mean, at tt between -0.189 and +0.091 ns and at ff between -0.125 and +0.059 ns. The earliest are lane input registers at every corner. The ``ring_clk`` port registers lie within 0.014 ns of their mean at every corner. Sign-off extracts the block with the same OpenRCX rules and measured the earliest, a lane 0 input register, 0.344 ns before the mean at ss, 0.190 ns at tt and 0.125 ns at ff in run 017. That is inside its limit of 500 ps for a block with macros, but at ss outside the plan's 300 ps. At ss the flow's clock report finds 90 of the 414 ``core_clk`` registers on the lane, trigger, timestamp and readout ports more than 0.3 ns early.
 
 Port budgets
 ------------
@@ -192,9 +192,9 @@ Every port delay counts from the mean clock arrival at the block's registers. Ea
 
 In shift mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns.
 
-The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 5.813 = 10.413 ns and the ``trig_*`` maximum output delay 5.7 - 5.813 = -0.113 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 5.813 ns at ss to 2.030 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
+The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 5.281 = 9.881 ns and the ``trig_*`` maximum output delay 5.7 - 5.281 = 0.419 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 5.281 ns at ss to 1.937 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
 
-The hand-off timed the block with every delivered file. Every port group kept positive slack in both modes, with worst setup slacks of +1.943 ns (``rd_ready``) at ss, +3.911 ns at tt and +4.618 ns at ff, and worst hold slacks of +0.577 ns at ss, +0.277 ns at tt and +0.145 ns at ff (functional mode). Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (0.291 ns at ss, 0.156 ns at tt and 0.102 ns at ff). On the outputs they differ by at most 0.195 ns, in either direction.
+The hand-off timed the block with every delivered file. Every port group kept positive slack in both modes, with worst setup slacks of +1.631 ns at ss and +3.755 ns at tt (both ``rd_ready``) and +4.600 ns at ff (trigger and timestamp outputs), and worst hold slacks of +0.544 ns at ss, +0.234 ns at tt and +0.141 ns at ff (scan outputs at every corner). These are the functional mode's figures, and shift mode has the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.264 ns at ss, 0.146 ns at tt and 0.097 ns at ff). On the outputs they differ by at most 0.178 ns, in either direction.
 
 Timing models against the budgets
 ---------------------------------
@@ -209,31 +209,31 @@ The hand-off holds each model's port arcs to the budgets, counted from the mean 
      - Setup margin, ss / tt / ff (ns)
      - Hold margin, ss / tt / ff (ns)
    * - Lanes (inputs)
-     - 3.397 / 4.877 / 5.423
-     - 0.512 / 0.230 / 0.107
+     - 3.258 / 4.774 / 5.346
+     - 0.455 / 0.190 / 0.099
    * - Trigger and timestamp (outputs)
-     - 3.998 / 4.709 / 4.964
-     - 0.975 / 0.450 / 0.259
+     - 3.332 / 4.411 / 4.771
+     - 1.339 / 0.643 / 0.376
    * - Readout, ``rd_ready``
-     - 1.749 / 3.709 / 4.584
-     - 1.127 / 0.502 / 0.286
+     - 1.422 / 3.557 / 4.544
+     - 0.917 / 0.379 / 0.205
    * - Readout, outputs
-     - 4.217 / 5.098 / 5.425
-     - 1.394 / 0.698 / 0.423
+     - 4.361 / 5.129 / 5.439
+     - 1.040 / 0.516 / 0.313
    * - Ring, inputs
-     - 21.579 / 24.841 / 26.103
-     - 0.983 / 0.485 / 0.297
+     - 21.219 / 24.526 / 25.880
+     - 1.101 / 0.613 / 0.371
    * - Ring, outputs
-     - 25.949 / 27.161 / 27.653
-     - 1.890 / 0.959 / 0.587
+     - 26.052 / 27.206 / 27.678
+     - 1.838 / 0.948 / 0.586
    * - Scan, inputs
-     - 3.652 / 4.973 / 5.488
-     - 0.328 / 0.132 / 0.069
+     - 4.066 / 5.177 / 5.598
+     - 0.397 / 0.146 / 0.078
    * - Scan, outputs
-     - 3.624 / 4.422 / 4.759
-     - 0.876 / 0.417 / 0.245
+     - 3.757 / 4.529 / 4.836
+     - 0.691 / 0.323 / 0.195
 
-The thinnest margins are hold at ff on ``scan_in[2]`` (0.069 ns) and on the lanes (0.107 ns). The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+The thinnest margins are hold at ff on ``scan_in[5]`` (0.078 ns) and on the lanes (0.099 ns). The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
 
 Resets
 ------
