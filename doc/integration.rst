@@ -233,7 +233,7 @@ The hand-off holds each model's port arcs to the budgets, counted from the mean 
      - 3.757 / 4.529 / 4.836
      - 0.691 / 0.323 / 0.195
 
-The thinnest margins are hold at ff on ``scan_in[5]`` (0.078 ns) and on the lanes (0.099 ns). The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+The thinnest margins are hold at ff on ``scan_in[5]`` (0.078 ns) and on the lanes (0.099 ns). Timed on the routed block with the model's own constraints, which have no port driver, the hold slack at ff is -0.012 ns on the scan inputs and +0.010 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the project's constraints assume, both are positive, and sign-off passes. If your top drives ``scan_in`` with a faster edge, give it at least 0.02 ns of hold beyond the mean arrival at ff. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
 
 Resets
 ------
