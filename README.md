@@ -67,6 +67,7 @@ Open:
 - RC correlation (`rc_correlation` in `signoff/pending`). At the slow corner 226 of the 500 longest nets fall outside 10% in capacitance and 2 of the 100 worst setup paths outside 5% in delay (worst +5.2%, the core reset's recovery to two flags of bank 5, whose buffered nets are about 10% longer in global route than routed). At the fast corner 179 nets and 42 paths fall outside, the paths all half-cycle SRAM reads of 0.10 to 0.28 ns. Keeping met5 clear over the SRAMs removed the class of nets and the two paths that missed in run 013, and a wire context of its own for the min RC set took that set from 320 to 179 nets outside (run 015). Four attempts on the net bound (runs 006, 009 and 015, the last a rule of twice the spacing on the long nets) failed, because coupling to neighbours that only the detailed router decides makes up 21 to 61% of a long net's capacitance.
 - Port-register clock offset: sign-off measures the lane 0 input registers 0.344 ns before the mean clock arrival at ss, inside its 500 ps limit for a block with macros but outside the plan's own 300 ps. They hang from leaves near the trunk taps that the tree step leaves early, and no estimate before routing shows them (runs 011 and 016).
 - Three drawn mutants survive, each the missing reset of a register that is loaded on every clock (lane `seeded`, `bank_recording`, `issued_valid`). None changes the ports at the specified clocks (runs 013 and 017).
+- Timed without a port driver, as the delivered timing models are, hold at ff on the scan inputs reads -0.012 ns and on the lanes +0.010 ns. Sign-off, with the driver that the constraints assume, passes, and `doc/integration.rst` asks the top for 0.02 ns of hold margin on `scan_in`.
 - The correctable lane skew is 2 words, because `DESKEW_DEPTH` is at its lower limit of 4 to come nearest the planned size (run 001).
 - The lane units are not held under their pins: the placer draws them towards the middle, and placement regions made wire length and congestion worse (run 007).
 - The SRAM timing and power rest on the macro's typical-only view and an assumed 10 mW per macro, so those figures are estimates.
