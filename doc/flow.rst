@@ -148,7 +148,7 @@ Two of your hooks report figures that the kit's checks read:
 Constraints
 ~~~~~~~~~~~
 
-Write one SDC for each mode. After the clocks, case analysis, drive and load, every SDC sources the kit's derates, and then the sign-off helper for the port budgets:
+Write one SDC for each mode. After the clocks, case analysis, drive and load, every SDC sources the kit's derates, and then the sign-off installation's SDC procedures for the port budgets:
 
 .. code-block:: tcl
 
