@@ -3,7 +3,7 @@ Meridian-ACQ integration notes
 
 Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 57,980 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from ``make handoff`` on the layout of commit ``623ab7c``, which is the layout of the release run. That run, run 017, built the same final DEF from a clean checkout of the commit, and the sign-off figures come from it. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015 and 017). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from ``make handoff`` on the layout of commit ``623ab7c``, which is the layout of release 1.0 (commit ``9d61668``) and of its sign-off run. That run, run 017, built the same final DEF from a clean checkout of the commit, and the sign-off figures come from it. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015 and 017). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----

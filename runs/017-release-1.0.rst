@@ -10,6 +10,13 @@ that was also running CI and a second sign-off. The final DEF
 (``0c922218fda163240bbaec0b7f8982d3``) is the one that runs 014 and 015 built from the same
 commits.
 
+``--record`` takes the ``record`` check out of the run, so this run did not compare its figures
+with ``runs/signoff.csv``. At ``623ab7c`` that file still held run 013's figures, and a plain
+``make signoff`` of that commit fails the ``record`` check on ``setup_slack_ns`` (1.3323 ns
+measured against 1.6485 ns recorded, outside the 2% tolerance). The record of this run was
+committed as ``9d61668``, which changes only ``runs/`` and the two pictures in ``doc/``. That
+commit is release 1.0, and run 018 is its plain sign-off.
+
 Results
 -------
 

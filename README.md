@@ -2,13 +2,13 @@
 
 Meridian-ACQ is the sample reassembly block of a digital-oscilloscope acquisition ASIC. It takes eight 8b/10b lanes from the converter slices, aligns, decodes, descrambles and deskews them, puts the 32 samples of each 87.5 MHz cycle in time order (2.8 GS/s), triggers with hysteresis and a sub-sample timestamp, decimates, records into eight 512x32 SRAM banks and reads the record out over a 32-bit valid/ready port. Configuration arrives over a daisy-chained register ring at 20 MHz. It is one flat block on sky130hd, 4,274.6 x 1,438.1 um.
 
-**Status: not signed off.** Release 1.0 is commit `623ab7c`. `make signoff` from a clean checkout of it gives SIGNOFF PASS from the sign-off command (run 017), and the project's own checks pass except one: the pre-route RC estimate misses its bounds against OpenRCX, on 226 of the 500 longest nets in capacitance and on 2 of the 100 worst setup paths in delay at the slow corner, and at the fast corner as well. That item stands in `signoff/pending` with its figures.
+**Status: not signed off.** Release 1.0 is commit `9d61668`, the first commit that holds the record of its own layout. `make signoff` from a clean checkout of that layout gives SIGNOFF PASS from the sign-off command (run 017), and the project's own checks pass except one: the pre-route RC estimate misses its bounds against OpenRCX, on 226 of the 500 longest nets in capacitance and on 2 of the 100 worst setup paths in delay at the slow corner, and at the fast corner as well. That item stands in `signoff/pending` with its figures.
 
 ![Routed block](doc/layout.png)
 
 ## Targets and results
 
-The figures come from run 017, `make signoff THREADS=8 FLOW_CORES=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit `623ab7c` (release 1.0), unless another run is named. Every run is listed in `runs/runs.csv`, with a record in `runs/`. Figures that touch the SRAMs rest on the macro's typical-only timing view with a 10% derate, and its power on the assumed 10 mW, so they are estimates.
+The figures come from run 017, `make signoff THREADS=8 FLOW_CORES=8 SIGNOFF_FLAGS=--record` from a clean checkout of commit `623ab7c`, unless another run is named. Commit `9d61668` adds that run's record to `runs/signoff.csv` and changes nothing that the layout is built from, so it is release 1.0. A plain `make signoff` of `623ab7c` fails the `record` check, because its `runs/signoff.csv` still holds run 013's figures (setup slack 1.6485 ns against 1.3323 ns measured). A release is therefore a commit that holds its own record, and its release run is a plain `make signoff` from a clean checkout of it. Every run is listed in `runs/runs.csv`, with a record in `runs/`. Figures that touch the SRAMs rest on the macro's typical-only timing view with a 10% derate, and its power on the assumed 10 mW, so they are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
