@@ -27,7 +27,7 @@ Views
    * - ``meridian_acq_CORNER.spef``
      - Parasitics with coupling, extracted with the PDK's OpenRCX rules at max, nominal and min RC for ss, tt and ff
    * - ``meridian_acq_MODE_CORNER.sdc``
-     - The block's constraints for functional (``func``) or scan shift (``shift``) mode at one corner, with the port delays resolved against that corner's clock arrival. They source nothing
+     - The block's constraints for functional (``func``), scan shift (``shift``) or scan capture (``capture``) mode at one corner, with the port delays resolved against that corner's clock arrival. They source nothing
 
 Each timing model is written in a session that loads only its own corner, because with several corners loaded every model takes the slow corner's clock-to-output. The constraints for the models are the functional ones without ``set_driving_cell``, so that the port driver's delay is not counted into the arcs and again at the top. ``scan_en`` is left free, so that ``scan_en`` and ``scan_in`` have arcs. ``test_mode`` is held at 0 and is the only port without an arc. The models include the clock insertion delay of each clock port and the block's own derates (5% on cells and wires, 10% on the SRAMs). A derate that you apply to the block's cell at the top therefore counts on top of these.
 
@@ -113,12 +113,12 @@ Clocks and clock latency
 
    * - Clock
      - Functional mode
-     - Shift mode
+     - Shift and capture modes
      - Uncertainty (setup, hold)
    * - ``core_clk``
      - 11.428 ns (87.5 MHz)
      - 50 ns
-     - 0.343 ns, 0.05 ns (shift: 1.5 ns, 0.05 ns)
+     - 0.343 ns, 0.05 ns (shift and capture: 1.5 ns, 0.05 ns)
    * - ``ring_clk``
      - 50 ns (20 MHz), asynchronous to ``core_clk``
      - 50 ns
@@ -190,11 +190,11 @@ Every port delay counts from the mean clock arrival at the block's registers. Ea
      - none
      - 11.428 ns from the pin to the reset synchronizer, no hold check
 
-In shift mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns.
+In shift and capture mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns.
 
 The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 5.281 = 9.881 ns and the ``trig_*`` maximum output delay 5.7 - 5.281 = 0.419 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 5.281 ns at ss to 1.937 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
 
-The hand-off timed the block with every delivered file. Every port group kept positive slack in both modes, with worst setup slacks of +1.631 ns at ss and +3.755 ns at tt (both ``rd_ready``) and +4.600 ns at ff (trigger and timestamp outputs), and worst hold slacks of +0.544 ns at ss, +0.234 ns at tt and +0.141 ns at ff (scan outputs at every corner). These are the functional mode's figures, and shift mode has the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.264 ns at ss, 0.146 ns at tt and 0.097 ns at ff). On the outputs they differ by at most 0.178 ns, in either direction.
+The hand-off timed the block with every delivered file. Every port group kept positive slack in both modes, with worst setup slacks of +1.631 ns at ss and +3.755 ns at tt (both ``rd_ready``) and +4.600 ns at ff (trigger and timestamp outputs), and worst hold slacks of +0.544 ns at ss, +0.234 ns at tt and +0.141 ns at ff (scan outputs at every corner). These are the functional mode's figures, and shift mode has the same worst hold slacks. Capture mode was added after that run, and the hand-off has not timed its files yet. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.264 ns at ss, 0.146 ns at tt and 0.097 ns at ff). On the outputs they differ by at most 0.178 ns, in either direction.
 
 Timing models against the budgets
 ---------------------------------
@@ -259,8 +259,14 @@ Modes and scan
      - 1
      - 1
      - Each reset pin clears its domain directly, every clock gate is open, and both clocks come from the tester at up to 20 MHz
+   * - Scan capture
+     - 1
+     - 0
+     - Each reset pin clears its domain directly, every flop loads its data input, every clock gate follows its enable, and one clock at a time pulses at up to 20 MHz
 
-The constraints cover these two modes only. Capture mode (``test_mode`` at 1 with ``scan_en`` at 0) has no constraints of its own and is not timed, neither by sign-off nor by the hand-off. Its data paths are those of functional mode and its reset paths those of shift mode, but no analysis covers the two together. Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.
+Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.
+
+The constraints assume the following test procedure. Shift with both clocks pulsing together. Then give each pattern one capture pulse on one domain only, on ``core_clk`` or on ``ring_clk``, and never on both in the same capture cycle. Change ``scan_en`` only while both clocks are stopped. Within a domain, setup and hold are timed at the 50 ns tester period. Paths between the domains have no hold check in capture mode, because at the last shift edge, which both domains share, every flop takes its scan input, and no capture pulse of one domain meets a launch of the other. Their setup is bounded by one tester period with ``set_max_delay``. A tester program that pulses both clocks in one capture cycle is not covered by these constraints, and the patterns must then mask every flop that takes data from the other domain.
 
 Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location, and no chain holds flops of both clocks. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
 

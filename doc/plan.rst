@@ -173,8 +173,15 @@ Clocks, modes and resets
      - 50 ns
      - ``test_mode`` = 1, ``scan_en`` = 1
      - 0.05, 1.5 ns
+   * - ``capture``
+     - 50 ns
+     - 50 ns
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - 0.05, 1.5 ns
 
-The two clocks never share a scan chain, so the domains stay asynchronous in both modes. Crossings are single-bit levels through two-stage synchronizers, or held data qualified by such a level. They are bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups.
+The two clocks never share a scan chain, so the domains stay asynchronous in every mode. Crossings are single-bit levels through two-stage synchronizers, or held data qualified by such a level. They are bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never by clock groups.
+
+The tester shifts the chains with both clocks pulsing together. Each pattern then gets one capture pulse on one domain only, on ``core_clk`` or on ``ring_clk`` but never both in the same capture cycle. ``scan_en`` changes only while both clocks are stopped. Within a domain the capture edge launches and captures, so setup and hold are timed at 50 ns. No capture edge of one domain coincides with a launch of the other that it takes through a functional input, because at the last shift edge, which both domains share, every flop takes its scan input. Paths between the domains therefore have no hold check in capture mode, and their setup is bounded by one tester period.
 
 Each reset passes through a reset synchronizer with asynchronous assertion and a two-stage release, bypassed when ``test_mode`` is 1. What a reset of one domain alone does is given in *Meridian-ACQ interface*, section "Resets".
 

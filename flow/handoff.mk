@@ -31,7 +31,7 @@ handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
   $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # Modes, and the mode and corner of a name such as func_ss_100C_1v60
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
 HANDOFF_SCENES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))

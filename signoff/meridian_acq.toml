@@ -30,6 +30,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Clocks in capture mode
+# The locked limits name only the functional and shift modes. The tester gives capture the
+# clock of shift mode, so both clocks get its period and uncertainty.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
 # SRAM address and mask pins
 [[timing.macro_pin]]
 name = ["*u_sram/addr0", "*u_sram/addr1", "*u_sram/wmask0"]
@@ -59,13 +72,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 5.7]
 
-# Port budgets in shift mode
-# The locked limits give shift mode a period and no port budget. The tester drives and
-# samples every pin 20 ns from its 50 ns clock, as the ring does in functional mode, so
-# this entry only adds a budget where the locked "*" entry has none.
+# Port budgets in the scan modes
+# The locked limits give the scan modes no port budget. The tester drives and samples every
+# pin 20 ns from its 50 ns clock in shift and in capture, as the ring does in functional
+# mode, so this entry only adds a budget where the locked "*" entry has none.
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -209,7 +222,7 @@ reason = "The ring reset pin clears only its reset synchronizer, which releases 
 # Reset bypass in test mode
 [[crossing]]
 scheme = "other"
-modes = ["shift"]
+modes = ["shift", "capture"]
 from = ["core_rst_n", "ring_rst_n"]
 reason = "With test_mode at 1 each reset pin bypasses its synchronizer and clears its domain directly, so the tester controls reset while the clocks are stopped."
 
