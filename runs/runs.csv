@@ -41,3 +41,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 014,route,+1.626,0,+0.085,,0,2902516,"flow kit split at f8ad000: netlist, placed and final DEF md5 equal before and after; reports, stage margins and RC correlation (253 of 500 nets, 2 of 100 paths) unchanged"
 014,signoff,+1.332,0,+0.068,,0,2898148,"split rebased onto 64d6a06: layout md5 equal to a build of 64d6a06; SIGNOFF FAIL on record alone (setup slack 1.332 against 1.649 recorded in run 013); CI 8 passed, 0 failed"
 017,signoff,+1.332,0,+0.068,16,0,2898148,"release 1.0: make signoff from a clean checkout of 623ab7c: SIGNOFF PASS, 29 checks; own checks pass but the RC correlation at both corners (226 and 179 of 500 nets, 2 and 42 of 100 paths); port registers 0.344 ns at ss"
+018,signoff,+1.332,0,+0.068,16,0,2898148,"release 1.0 is 9d61668: plain make signoff from a clean checkout of it: SIGNOFF PASS, 30 checks with record; own checks as run 017 (RC correlation at both corners)"
