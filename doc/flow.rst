@@ -113,7 +113,9 @@ Set these in ``flow/flow.mk`` and ``signoff/signoff.mk`` before the kit's files 
    * - ``CLOCK_REPORT_TAPS``
      - Output pins of the clock trunk's taps, such as ``clock_trunk_tap_*/X``. Leave it empty for a block without a trunk
    * - ``CLOCK_REPORT_INPUTS``, ``CLOCK_REPORT_OUTPUTS``
-     - Ports whose registers the clock report compares with the mean clock arrival
+     - Ports whose registers the clock report compares with the mean clock arrival, at ss, tt and ff on the routed design
+   * - ``FLOW_ROUTED``
+     - Routed database that the fill and final views start from (default ``build/flow/route.odb``). Set it before the kit's stage rules are included, to the result of your own ECO stages on the routed design
    * - ``SIGNOFF_CONFIG``
      - Sign-off configuration (default ``signoff/TOP.toml``)
    * - ``SIGNOFF_SCRIPTS``
@@ -143,6 +145,7 @@ Hooks
 Two of your hooks report figures that the kit's checks read:
 
 - The repair after the clock tree (``POST_CTS_TCL``) must read the SDC again with ``::clock_tree_built`` set to 1, so that the port budgets count from the built tree, and then repair timing. After the repair it must print a line that starts with ``cts_repair: setup WNS``, followed by ``report_checks -path_delay max -format end`` at the slow corner. The stage margin check takes the clock tree stage's slack from that table.
+- An ECO stage on the routed design can use two functions of ``stages.mk``. ``$(call flow_write_def,ODB,DEF)`` writes a database as DEF, and ``$(call flow_extract,DEF,NAME)`` extracts it as sign-off does, into ``build/flow/NAME_slow.spef`` and ``NAME_fast.spef``. Remove the filler cells before the edits and place them again after routing, since the route stage has already filled the rows.
 - The placement report (``FLOW_PLACE_REPORT``) runs on the placed database. It must write ``3_place.def`` into ``RESULTS_DIR`` and ``3_place_report.txt`` into ``REPORTS_DIR``, with an endpoint table of the main clock's setup paths at the slow corner.
 
 Constraints
@@ -207,7 +210,7 @@ Targets
    * - ``clock-report``
      - Tap spread and port registers after the clock tree, at both corners
    * - ``route-report``, ``routed-picture``
-     - Timing of the routed design at both corners on extracted wires, with its clock report, and its picture
+     - Timing of the routed design at both corners on extracted wires, with its clock report at ss, tt and ff, and its picture
    * - ``stage-margins``
      - Setup margin of every stage against its share of the main clock's period
    * - ``rc-correlation``, ``rc-correlation-min``

@@ -22,12 +22,17 @@ FLOW_CTS_MESSAGES = ^clock_trunk:\|^clock_balance: [^r]\|^cts_repair:
 
 # Trunk taps and port registers of the clock report
 CLOCK_REPORT_TAPS = clock_trunk_tap_*/X
-CLOCK_REPORT_INPUTS = lane_data* rd_ready
-CLOCK_REPORT_OUTPUTS = trig_* ts_* rd_valid rd_data* rd_last
+# The scan ports of the core chains count, as sign-off counts them, since they reach registers
+# of the main clock in every mode.
+CLOCK_REPORT_INPUTS = lane_data* rd_ready $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)])
+CLOCK_REPORT_OUTPUTS = trig_* ts_* rd_valid rd_data* rd_last $(foreach chain,0 1 2 3 4 5 6 7,scan_out[$(chain)])
 
 ifndef PNR_EXE
 include tools/tools.mk
 endif
+
+# The fill starts from the routed design after the port ECO below
+FLOW_ROUTED = $(FLOW_BUILD)/port_hold.odb
 
 include $(FLOW_KIT)/stages.mk
 
@@ -47,3 +52,44 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(
 # Hand-off views
 # The views for integration, SPEF and Liberty among them, are made here from the final database.
 -include $(FLOW_SOURCE)/handoff.mk
+
+# Port register clock and input hold, repaired on the routed design
+# The clock step gives the early port registers a clock buffer of their own, the hold step
+# buffers the inputs that miss hold without a port driver. Each works on OpenRCX parasitics
+# of the database before it.
+FLOW_ECO_FILES = $(addprefix $(FLOW_SOURCE)/,eco_common.tcl tie_padding.tcl) $(FLOW_SDC)
+FLOW_ECO_SDC = $(FLOW_BUILD)/func_without_driver.sdc
+flow_eco_run = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/$(1).tcl) RUN_LOG_NAME_STEM=7_$(1) \
+  ECO_INPUT_DB=$(abspath $(2)) ECO_PARASITICS=$(abspath $(basename $(2))) \
+  ECO_PORT_INPUTS='$(CLOCK_REPORT_INPUTS)' ECO_PORT_OUTPUTS='$(CLOCK_REPORT_OUTPUTS)' \
+  CORNERS='slow typical fast' TYPICAL_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(abspath $(wildcard $(dir $(FLOW_TECH))*.lib))" $(3)
+
+$(FLOW_STAMPS)/port_clock.md5: FORCE
+	$(call flow_stamp,$(FLOW_ECO_FILES) $(FLOW_SOURCE)/port_clock_eco.tcl,true)
+
+$(FLOW_STAMPS)/port_hold.md5: FORCE
+	$(call flow_stamp,$(FLOW_ECO_FILES) $(FLOW_SOURCE)/port_hold_eco.tcl,true)
+
+$(FLOW_BUILD)/route_slow.spef: $(FLOW_BUILD)/route.odb $(FLOW_KIT)/extract.tcl $(FLOW_KIT)/write_def.tcl
+	@echo "flow: extraction of the routed design before the ECO"
+	@$(call flow_write_def,$<,$(FLOW_BUILD)/route.def)
+	@$(call flow_extract,$(FLOW_BUILD)/route.def,route,typical)
+
+$(FLOW_BUILD)/port_clock.odb: $(FLOW_BUILD)/route_slow.spef $(FLOW_STAMPS)/port_clock.md5
+	@echo "flow: port register clock ECO"
+	$(call flow_eco_run,port_clock_eco,$(FLOW_BUILD)/route.odb)
+	@grep -h "^port_clock_eco:\|^eco:" $(FLOW_LOGS)/7_port_clock_eco.log
+	cp $(FLOW_RESULTS)/7_port_clock.odb $@
+	cp $(FLOW_RESULTS)/7_port_clock.def $(FLOW_BUILD)/port_clock.def
+	@$(call flow_extract,$(FLOW_BUILD)/port_clock.def,port_clock,typical)
+
+$(FLOW_ECO_SDC): $(FLOW_STAMPS)/port_hold.md5
+	@grep -q "^set_driving_cell" $(FLOW_SDC) || { echo "flow: no set_driving_cell in $(FLOW_SDC)"; exit 1; }
+	grep -v "^set_driving_cell" $(FLOW_SDC) > $@
+
+$(FLOW_BUILD)/port_hold.odb: $(FLOW_BUILD)/port_clock.odb $(FLOW_ECO_SDC) $(FLOW_STAMPS)/port_hold.md5
+	@echo "flow: input hold ECO"
+	$(call flow_eco_run,port_hold_eco,$<,ECO_SDC=$(abspath $(FLOW_ECO_SDC)))
+	@grep -h "^port_hold_eco:\|^eco:" $(FLOW_LOGS)/7_port_hold_eco.log
+	cp $(FLOW_RESULTS)/7_port_hold.odb $@

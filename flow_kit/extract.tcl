@@ -10,9 +10,10 @@ foreach lef $::env(EXTRACT_MACRO_LEFS) {
 read_def $::env(EXTRACT_DEF)
 
 # Extract each corner with the kit's rules
+set name [expr {[info exists ::env(EXTRACT_NAME)] ? $::env(EXTRACT_NAME) : "final"}]
 foreach {corner rules} $::env(EXTRACT_CORNERS) {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $rules
-  write_spef $::env(EXTRACT_DIR)/final_$corner.spef
+  write_spef $::env(EXTRACT_DIR)/${name}_$corner.spef
   puts "extract: $corner with [file tail $rules]"
 }

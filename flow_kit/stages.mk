@@ -113,7 +113,9 @@ CLOCK_REPORT = $(FLOW_KIT)/scripts/clock_report.tcl
 clock_report_run = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(CLOCK_REPORT)) RUN_LOG_NAME_STEM=$(2)_clock_$(3) \
   CLOCK_REPORT_DB=$(abspath $(1)) CLOCK_REPORT_CORNER=$(3) CLOCK_REPORT_PARASITICS=$(4) \
   CLOCK_REPORT_SDC=$(abspath $(FLOW_SDC)) CLOCK_REPORT_CLOCK=$(FLOW_CLOCK) CLOCK_REPORT_TAPS='$(CLOCK_REPORT_TAPS)' \
-  CLOCK_REPORT_INPUTS='$(CLOCK_REPORT_INPUTS)' CLOCK_REPORT_OUTPUTS='$(CLOCK_REPORT_OUTPUTS)'
+  CLOCK_REPORT_INPUTS='$(CLOCK_REPORT_INPUTS)' CLOCK_REPORT_OUTPUTS='$(CLOCK_REPORT_OUTPUTS)' \
+  TYPICAL_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(abspath $(wildcard $(dir $(FLOW_TECH))*.lib))"
 
 $(FLOW_BUILD)/cts_clock.txt: $(FLOW_BUILD)/cts.odb $(CLOCK_REPORT)
 	@echo "flow: clock report after the tree"
@@ -149,26 +151,38 @@ finish: $(FLOW_FINAL)
 $(FLOW_FILL_TECH): $(FLOW_KIT)/fill_layers.py $(FLOW_STAMPS)/finish.md5
 	python3 $< $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@
 
-$(FLOW_FINAL) &: $(FLOW_BUILD)/route.odb $(FLOW_FILL_TECH) $(FLOW_STAMPS)/finish.md5
-	@echo "flow: fill and final views"
+# A block may repair the routed database before the fill (FLOW_ROUTED).
+FLOW_ROUTED ?= $(FLOW_BUILD)/route.odb
+
+$(FLOW_FINAL) &: $(FLOW_ROUTED) $(FLOW_FILL_TECH) $(FLOW_STAMPS)/finish.md5
+	@echo "flow: fill and final views from $(FLOW_ROUTED)"
+	cp $(FLOW_ROUTED) $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) KLAYOUT_TECH_FILE=$(abspath $(FLOW_FILL_TECH)) RCX_RULES= \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	klayout -zz -r $(FLOW_KIT)/gds_final.py -rd gds=$(FLOW_RESULTS)/6_final.gds
 	for view in odb def v sdc gds; do cp $(FLOW_RESULTS)/6_final.$$view $(FLOW_BUILD)/final.$$view; done
 
 # Extract the routed design as sign-off does, one SPEF a corner
+# flow_extract DEF,NAME[,typical] writes NAME_slow.spef and NAME_fast.spef, and NAME_typical.spef
+# on request, into the flow's folder.
 EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-FLOW_SPEF = $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef
+FLOW_SPEF = $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef $(FLOW_BUILD)/final_typical.spef
+flow_extract = EXTRACT_TECH_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  EXTRACT_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  EXTRACT_MACRO_LEFS="$(abspath $(wildcard $(dir $(FLOW_TECH))*.lef))" EXTRACT_DEF=$(abspath $(1)) \
+  EXTRACT_CORNERS="slow $(EXTRACT_RULES).max.calibre fast $(EXTRACT_RULES).min.calibre \
+  $(if $(3),typical $(EXTRACT_RULES).nom.calibre)" EXTRACT_NAME=$(2) \
+  EXTRACT_DIR=$(abspath $(FLOW_BUILD)) $(OPENROAD) -threads $(FLOW_CORES) -no_init -exit $(FLOW_KIT)/extract.tcl \
+  > $(FLOW_BUILD)/extract_$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/extract_$(2).log; exit 1; }; \
+  grep "^extract:" $(FLOW_BUILD)/extract_$(2).log
 
 $(FLOW_SPEF) &: $(FLOW_BUILD)/final.def $(FLOW_KIT)/extract.tcl
 	@echo "flow: extraction of the routed design"
-	EXTRACT_TECH_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-	  EXTRACT_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	  EXTRACT_MACRO_LEFS="$(abspath $(wildcard $(dir $(FLOW_TECH))*.lef))" EXTRACT_DEF=$(abspath $<) \
-	  EXTRACT_CORNERS="slow $(EXTRACT_RULES).max.calibre fast $(EXTRACT_RULES).min.calibre" \
-	  EXTRACT_DIR=$(abspath $(FLOW_BUILD)) $(OPENROAD) -threads $(FLOW_CORES) -no_init -exit $(FLOW_KIT)/extract.tcl \
-	  > $(FLOW_BUILD)/extract.log 2>&1 || { tail -20 $(FLOW_BUILD)/extract.log; exit 1; }
-	@grep "^extract:" $(FLOW_BUILD)/extract.log
+	@$(call flow_extract,$<,final,typical)
+
+# flow_write_def ODB,DEF writes a database as DEF, for extraction
+flow_write_def = DEF_INPUT=$(abspath $(1)) DEF_OUTPUT=$(abspath $(2)) $(PNR_EXE) -no_init -exit $(FLOW_KIT)/write_def.tcl \
+  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 # Time both corners on extracted wires, and count violations
 route-report: $(FLOW_BUILD)/route_report.txt
@@ -184,8 +198,9 @@ $(FLOW_BUILD)/final_clock.txt: $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(CLO
 	@echo "flow: clock report of the routed design"
 	@rm -f $@
 	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,slow,$(abspath $(FLOW_BUILD))/final_slow.spef)
+	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,typical,$(abspath $(FLOW_BUILD))/final_typical.spef)
 	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,fast,$(abspath $(FLOW_BUILD))/final_fast.spef)
-	@cat $(FLOW_LOGS)/6_final_clock_{slow,fast}.log | grep "^clock_report:" > $@
+	@cat $(FLOW_LOGS)/6_final_clock_{slow,typical,fast}.log | grep "^clock_report:" > $@
 
 route-report: $(FLOW_BUILD)/final_clock.txt
 

@@ -89,16 +89,19 @@ if {[dict size $tap_times]} {
 }
 
 # Find the registers on the port paths
+# Every register that a path from an input ends at or a path to an output starts from counts, as
+# sign-off counts them, not only the worst path's register of each port.
 set inputs [get_ports $::env(CLOCK_REPORT_INPUTS)]
 set outputs [get_ports $::env(CLOCK_REPORT_OUTPUTS)]
 set registers {}
-set path_limit 100000
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count $path_limit -endpoint_path_count 1] {
-  dict set registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] input
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {[llength $cell]} {
+    dict set registers [get_full_name $cell] input
+  }
 }
-foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count $path_limit -endpoint_path_count 1] {
-  set start [get_property $path_end startpoint]
-  if {![catch {get_cells -of_objects $start} cell] && [llength $cell]} {
+foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+  if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
     dict set registers [get_full_name $cell] output
   }
 }
