@@ -42,3 +42,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 014,signoff,+1.332,0,+0.068,,0,2898148,"split rebased onto 64d6a06: layout md5 equal to a build of 64d6a06; SIGNOFF FAIL on record alone (setup slack 1.332 against 1.649 recorded in run 013); CI 8 passed, 0 failed"
 017,signoff,+1.332,0,+0.068,16,0,2898148,"release 1.0: make signoff from a clean checkout of 623ab7c: SIGNOFF PASS, 29 checks; own checks pass but the RC correlation at both corners (226 and 179 of 500 nets, 2 and 42 of 100 paths); port registers 0.344 ns at ss"
 018,signoff,+1.332,0,+0.068,16,0,2898148,"release 1.0 is 9d61668: plain make signoff from a clean checkout of it: SIGNOFF PASS, 30 checks with record; own checks as run 017 (RC correlation at both corners)"
+019,route,+1.292,0,+0.068,,0,2898440,"port ECO on OpenRCX after routing: 30 early leaves get a clock buffer (160 lane input registers), 3 inputs a hold delay cell; port registers -0.112 to +0.155 ns at ss (was -0.344); sign-off port skew 0.155/0.088/0.057 ns"
+020,timing,+1.332,0,+0.068,,,2898440,"capture mode (test_mode 1, scan_en 0, one domain a pulse) added to sign-off: timing checks pass in three modes; capture setup +21.273 ns at ss, hold +0.068 ns at ff"
