@@ -11,7 +11,8 @@ Cause
 The flow's routed clock report put 90 of the ``core_clk`` port registers more than 0.3 ns before
 the mean clock arrival at ss, from -0.344 to +0.154 ns. Those more than 0.2 ns early are the 160 input
 registers of lanes 0, 1, 6 and 7, which hang from 30 leaves of taps 0, 1, 6 and 7, 1 to 17 on
-each leaf. Each leaf sits two or three levels below its tap, close to the trunk,
+each leaf. The trigger and timestamp registers lay between +0.047 and +0.136 ns and the readout
+registers between +0.040 and +0.095 ns, so none of them needed a change. Each leaf sits two or three levels below its tap, close to the trunk,
 while the leaves that climb to the middle of the strip are one or two levels deeper.
 
 The tree step balances its leaves on the estimate, which routes clock wires on met3 and met4. The
