@@ -40,16 +40,10 @@ if {!$needed} {
 }
 
 # Record the cells as they stand
-remove_fillers
-set masters {}
-set places {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_snapshot
 
 # Repair on the extracted parasitics
-global_route -start_incremental
 if {$needed} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
@@ -59,57 +53,8 @@ if {$needed} {
   repair_design
 }
 
-# Legalise only new and resized cells
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-    && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-source [file join [file dirname [info script]] tie_padding.tcl]
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# Destroy the wires of every net at a changed cell
-set changed 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-    && [dict get $places $name] eq [$inst getLocation]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed new, resized or moved cells, [dict size $touched] nets to route again"
-
-# Route the touched nets
-global_route -end_incremental
-if {[dict size $touched]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
-}
-
-# Fill the rows and join the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# Legalise the new and resized cells and route their nets again
+eco_finish 7_eco
 
 # Write the database of the round
 orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
@@ -127,5 +72,3 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/7_eco_$corner.spef
 }
 eco_status "after"
-tee -variable antennas -quiet { check_antennas }
-puts "eco: [lindex [regexp -inline {\d+ net violations} $antennas] 0] after the round"

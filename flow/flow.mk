@@ -42,7 +42,8 @@ ECO_SPEF_DIR ?=
 .PHONY: eco
 eco: $(FLOW_BUILD)/eco.odb
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(FLOW_SOURCE)/eco.tcl
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(FLOW_SOURCE)/eco.tcl \
+  $(FLOW_SOURCE)/eco_common.tcl
 	@echo "flow: ECO round"
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/eco.tcl) RUN_LOG_NAME_STEM=7_eco EXTRACT_DIR=$(abspath $(FLOW_BUILD)) \
 	  $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
