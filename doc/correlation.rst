@@ -130,7 +130,11 @@ Check against OpenRCX
 ``make rc-correlation`` (slow corner, max set) and ``make rc-correlation-min`` (fast corner, min
 set) run on the routed block and its global route stage:
 
-1. The 500 longest nets are taken from the final DEF, by routed length.
+1. The 500 longest nets are taken from the final DEF, by routed length. Nets that the port ECO
+   after routing changed (``build/flow/port_eco_nets.txt``, 70 or so clock and input nets) are left
+   out, because the global route stage does not have them. Pins of the final DEF that the
+   estimate lacks are counted, those nets aside, and more than 100 fail the check as an estimate
+   of another run.
 2. The tool that routed the block reads the global route database at the corner, sources
    ``layer_rc.tcl``, and writes the estimate with ``estimate_parasitics -global_routing``. It also
    measures each net's global-route length per layer.

@@ -117,6 +117,13 @@ proc eco_finish {stem} {
   }
   puts "eco: $changed new, resized or moved cells, [dict size $touched] nets to route again"
 
+  # List the nets that the round changed, for the checks that compare with earlier stages
+  set stream [open $::env(RESULTS_DIR)/${stem}_nets.txt w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $stream $name
+  }
+  close $stream
+
   # Route the touched nets
   global_route -end_incremental
   if {[dict size $touched]} {

@@ -94,3 +94,7 @@ $(FLOW_BUILD)/port_hold.odb: $(FLOW_BUILD)/port_clock.odb $(FLOW_ECO_SDC) $(FLOW
 	$(call flow_eco_run,port_hold_eco,$<,ECO_SDC=$(abspath $(FLOW_ECO_SDC)))
 	@grep -h "^port_hold_eco:\|^eco:" $(FLOW_LOGS)/7_port_hold_eco.log
 	cp $(FLOW_RESULTS)/7_port_hold.odb $@
+	cat $(FLOW_RESULTS)/7_port_clock_nets.txt $(FLOW_RESULTS)/7_port_hold_nets.txt | sort -u > $(FLOW_BUILD)/port_eco_nets.txt
+
+# The RC correlation leaves out the nets that the ECO changed after the global route
+RC_CORRELATION_CHANGED = $(FLOW_BUILD)/port_eco_nets.txt

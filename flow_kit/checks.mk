@@ -36,6 +36,7 @@ stage-margins:
 # reads its database. The slow corner compares the max RC set, the fast corner the min set.
 RC_CORRELATION_DEF ?= $(OWN_FLOW)/final.def
 RC_CORRELATION_DB ?= $(OWN_FLOW)/grt.odb
+# RC_CORRELATION_CHANGED names a file of the nets that a stage after the global route changed.
 RC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RC_TECH_LEF_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -51,7 +52,8 @@ rc_correlation = python3 $(FLOW_KIT)/scripts/rc_correlation.py --corner $(1) --d
 	  --sram-lib $(TECH_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
 	  --rules $(RC_RULES_DIR)/rules.openrcx.sky130A.$(rc_set_$(1)).calibre \
 	  --tech-lef $(RC_TECH_LEF_DIR)/sky130_fd_sc_hd__$(rc_set_$(1)).tlef \
-	  --openroad $(or $(OPENROAD),openroad) --threads $(THREADS) --work $(OWN_DIR)/rc_correlation$(2)
+	  --openroad $(or $(OPENROAD),openroad) --threads $(THREADS) --work $(OWN_DIR)/rc_correlation$(2) \
+	  $(if $(RC_CORRELATION_CHANGED),--changed-nets $(RC_CORRELATION_CHANGED))
 
 rc-correlation:
 	$(call rc_correlation,slow,)

@@ -24,6 +24,11 @@ DELAY_LIMIT = 0.05
 MISMATCH_LIMIT = 100
 
 
+# Net name without the escapes of DEF and SPEF
+def plain(name):
+    return name.replace("\\", "")
+
+
 def say(text):
     print(f"rc_correlation: {text}", flush=True)
 
@@ -206,9 +211,14 @@ def session(args, work):
         fail(f"the session exited with {code}, see {work / 'openroad.log'}")
 
     # Refuse an estimate of another netlist
-    # A few pins that detailed routing added are expected. More show that the databases are of different runs.
-    mismatches = len(re.findall(r"STA-1651", text))
-    say(f"{mismatches} pins of the routed block not in the estimate")
+    # A few pins that detailed routing added are expected, and those of nets that a later stage changed.
+    # More show that the databases are of different runs.
+    warnings = re.findall(r"STA-1651.* not connected to net (\S+?)\.?$", text, re.M)
+    if len(warnings) != len(re.findall(r"STA-1651", text)):
+        fail(f"unread STA-1651 lines in {work / 'openroad.log'}")
+    expected = sum(1 for net in warnings if plain(net) in args.changed)
+    mismatches = len(warnings) - expected
+    say(f"{mismatches} pins of the routed block not in the estimate, and {expected} on nets that a later stage changed")
     if mismatches > MISMATCH_LIMIT:
         fail(f"{mismatches} pins differ between {args.estimate_db} and {args.def_file}; they are of different runs")
 
@@ -235,6 +245,7 @@ def main():
     parser.add_argument("--rules", required=True)
     parser.add_argument("--tech-lef", required=True, help="technology LEF of the rules' corner, with via resistance")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--changed-nets", help="file of the nets that a stage after the global route changed")
     parser.add_argument("--nets", type=int, default=500)
     parser.add_argument("--paths", type=int, default=100)
     parser.add_argument("--openroad", default="openroad")
@@ -252,11 +263,21 @@ def main():
             fail(f"{tool} is not on PATH")
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    args.changed = set()
+    if args.changed_nets:
+        if not Path(args.changed_nets).is_file():
+            fail(f"{args.changed_nets} is missing")
+        args.changed = {plain(line) for line in Path(args.changed_nets).read_text().split()}
 
     # Pick the longest nets of the routed block
     say(f"{args.corner} corner, {RC_SET[args.corner]} RC set, rules {Path(args.rules).name}")
     say(f"reading routed wires from {args.def_file}")
     lengths, classes = routed_lengths(args.def_file, macro_size(args.sram_lef))
+    if args.changed:
+        left_out = [name for name in lengths if plain(name) in args.changed]
+        for name in left_out:
+            del lengths[name]
+        say(f"{len(left_out)} nets that a later stage changed left out, listed in {args.changed_nets}")
     longest = sorted(lengths, key=lambda name: -sum(lengths[name].values()))[:args.nets]
     if len(longest) < args.nets:
         fail(f"only {len(longest)} routed nets, {args.nets} wanted")
