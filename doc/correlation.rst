@@ -156,7 +156,10 @@ clock arrival than sign-off found (run 016).
 Results on the signed-off run
 -----------------------------
 
-Run 017, ``make signoff`` from a clean checkout of the release commit:
+Run 022, ``make signoff`` from a clean checkout of release 1.1, with the 71 nets of the port ECO
+left out. Run 017, on release 1.0 without the ECO, gave the same figures but 42 paths outside 5%
+at the fast corner.
+
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +175,7 @@ Run 017, ``make signoff`` from a clean checkout of the release commit:
      - -32.8%, -4.4%, +42.0%
    * - Paths outside 5%
      - 2 of 100
-     - 42 of 100
+     - 44 of 100
    * - Path error, median, worst
      - +1.1%, +5.2%
      - +2.7%, +25.8%

@@ -45,3 +45,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 019,route,+1.292,0,+0.068,,0,2898440,"port ECO on OpenRCX after routing: 30 early leaves get a clock buffer (160 lane input registers), 3 inputs a hold delay cell; port registers -0.112 to +0.155 ns at ss (was -0.344); sign-off port skew 0.155/0.088/0.057 ns"
 020,timing,+1.332,0,+0.068,,,2898440,"capture mode (test_mode 1, scan_en 0, one domain a pulse) added to sign-off: timing checks pass in three modes; capture setup +21.273 ns at ss, hold +0.068 ns at ff"
 021,signoff,+1.332,0,+0.068,,0,2898440,"release 1.1 layout recorded: make signoff --record from a clean checkout of b01a1f0: SIGNOFF PASS, 29 checks, three modes; port skew 0.155/0.088/0.057 ns; RC correlation refused the final DEF (344 pins of the ECO), fixed in db9fe7a"
+022,signoff,+1.332,0,+0.068,,0,2898440,"release 1.1: plain make signoff from a clean checkout of db9fe7a: SIGNOFF PASS, 30 checks with record; three modes; port skew 0.155/0.088/0.057 ns; own checks pass but the RC correlation (226 and 179 of 500 nets, 2 and 44 of 100 paths); CI 8 passed"
