@@ -1,9 +1,9 @@
 Meridian-ACQ integration notes
 ==============================
 
-Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 57,980 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
+Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 58,018 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from ``make handoff`` on the layout of commit ``623ab7c``, which is the layout of release 1.0 (commit ``9d61668``) and of its sign-off run. That run, run 017, built the same final DEF from a clean checkout of the commit, and the sign-off figures come from it. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015 and 017). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from ``make handoff`` on the layout of release 1.1 (commit ``db9fe7a``) and of its sign-off run. That run, run 022, built the same final DEF from a clean checkout of the commit, and the sign-off figures come from it. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017 and 022). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
@@ -139,25 +139,25 @@ The latency of a register is the arrival of the rising clock edge at its clock p
      - ``ring_clk`` mean, driven
      - ``ring_clk`` mean at the pin
    * - ss_100C_1v60
-     - 5.281 ns
+     - 5.285 ns
      - 4.823 to 5.608 ns
-     - 4.841 ns
+     - 4.846 ns
      - 2.493 ns
      - 2.269 ns
    * - tt_025C_1v80
-     - 2.930 ns
+     - 2.932 ns
      - 2.662 to 3.079 ns
-     - 2.705 ns
+     - 2.708 ns
      - 1.416 ns
      - 1.294 ns
    * - ff_n40C_1v95
-     - 1.937 ns
+     - 1.939 ns
      - 1.763 to 2.029 ns
-     - 1.796 ns
+     - 1.798 ns
      - 0.944 ns
      - 0.864 ns
 
-At ss the ``core_clk`` port registers lie between -0.344 and +0.160 ns of the mean, at tt between -0.189 and +0.091 ns and at ff between -0.125 and +0.059 ns. The earliest are lane input registers at every corner. The ``ring_clk`` port registers lie within 0.014 ns of their mean at every corner. Sign-off extracts the block with the same OpenRCX rules and measured the earliest, a lane 0 input register, 0.344 ns before the mean at ss, 0.190 ns at tt and 0.125 ns at ff in run 017. That is inside its limit of 500 ps for a block with macros, but at ss outside the plan's 300 ps. At ss the flow's clock report finds 90 of the 414 ``core_clk`` registers on the lane, trigger, timestamp and readout ports more than 0.3 ns early.
+At ss the ``core_clk`` port registers lie between -0.112 and +0.155 ns of the mean, at tt between -0.059 and +0.088 ns and at ff between -0.038 and +0.057 ns. All 420 of them therefore lie within the plan's 300 ps at every corner. The earliest are lane input registers at every corner. The ``ring_clk`` port registers lie within 0.014 ns of their mean at every corner. Sign-off extracts the block with the same OpenRCX rules and measured the largest offset on a late register, 0.155 ns after the mean at ss (``u_crossbar.out_samples[170]``) and 0.088 ns at tt and 0.057 ns at ff (a lane 3 input register). That is inside its limit of 500 ps for a block with macros.
 
 Port budgets
 ------------
@@ -192,9 +192,9 @@ Every port delay counts from the mean clock arrival at the block's registers. Ea
 
 In shift and capture mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns.
 
-The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 5.281 = 9.881 ns and the ``trig_*`` maximum output delay 5.7 - 5.281 = 0.419 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 5.281 ns at ss to 1.937 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
+The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 5.285 = 9.885 ns and the ``trig_*`` maximum output delay 5.7 - 5.285 = 0.415 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 5.285 ns at ss to 1.939 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
 
-The hand-off timed the block with every delivered file. Every port group kept positive slack in both modes, with worst setup slacks of +1.631 ns at ss and +3.755 ns at tt (both ``rd_ready``) and +4.600 ns at ff (trigger and timestamp outputs), and worst hold slacks of +0.544 ns at ss, +0.234 ns at tt and +0.141 ns at ff (scan outputs at every corner). These are the functional mode's figures, and shift mode has the same worst hold slacks. Capture mode was added after that run, and the hand-off has not timed its files yet. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.264 ns at ss, 0.146 ns at tt and 0.097 ns at ff). On the outputs they differ by at most 0.178 ns, in either direction.
+The hand-off timed the block with every delivered file. Every port group kept positive slack in all three modes, with worst setup slacks of +1.627 ns at ss and +3.753 ns at tt (both ``rd_ready``) and +4.602 ns at ff (trigger and timestamp outputs), and worst hold slacks of +0.691 ns at ss, +0.333 ns at tt and +0.188 ns at ff (lane inputs at every corner). These are the functional mode's figures, and shift and capture modes have the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.264 ns at ss, 0.147 ns at tt and 0.097 ns at ff). On the outputs they differ by at most 0.178 ns, in either direction.
 
 Timing models against the budgets
 ---------------------------------
@@ -209,31 +209,31 @@ The hand-off holds each model's port arcs to the budgets, counted from the mean 
      - Setup margin, ss / tt / ff (ns)
      - Hold margin, ss / tt / ff (ns)
    * - Lanes (inputs)
-     - 3.258 / 4.774 / 5.346
-     - 0.455 / 0.190 / 0.099
+     - 3.500 / 4.926 / 5.461
+     - 0.558 / 0.263 / 0.139
    * - Trigger and timestamp (outputs)
-     - 3.332 / 4.411 / 4.771
-     - 1.339 / 0.643 / 0.376
+     - 3.337 / 4.414 / 4.773
+     - 1.334 / 0.640 / 0.375
    * - Readout, ``rd_ready``
-     - 1.422 / 3.557 / 4.544
-     - 0.917 / 0.379 / 0.205
+     - 1.417 / 3.554 / 4.542
+     - 0.922 / 0.381 / 0.207
    * - Readout, outputs
-     - 4.361 / 5.129 / 5.439
-     - 1.040 / 0.516 / 0.313
+     - 4.366 / 5.131 / 5.441
+     - 1.035 / 0.514 / 0.311
    * - Ring, inputs
-     - 21.219 / 24.526 / 25.880
+     - 21.218 / 24.526 / 25.880
      - 1.101 / 0.613 / 0.371
    * - Ring, outputs
      - 26.052 / 27.206 / 27.678
      - 1.838 / 0.948 / 0.586
    * - Scan, inputs
-     - 4.066 / 5.177 / 5.598
-     - 0.397 / 0.146 / 0.078
+     - 4.061 / 5.175 / 5.596
+     - 0.541 / 0.223 / 0.128
    * - Scan, outputs
-     - 3.757 / 4.529 / 4.836
-     - 0.691 / 0.323 / 0.195
+     - 3.762 / 4.531 / 4.837
+     - 0.908 / 0.439 / 0.272
 
-The thinnest margins are hold at ff on ``scan_in[5]`` (0.078 ns) and on the lanes (0.099 ns). Timed on the routed block with the model's own constraints, which have no port driver, the hold slack at ff is -0.012 ns on the scan inputs and +0.010 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the project's constraints assume, both are positive, and sign-off passes. If your top drives ``scan_in`` with a faster edge, give it at least 0.02 ns of hold beyond the mean arrival at ff. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+The thinnest margins are hold at ff on ``scan_in[5]`` (0.128 ns) and on the lanes (0.139 ns). The flow repairs hold at the inputs after routing, timed without a port driver as the models are. Timed on the routed block with the model's own constraints, the hold slack at ff is therefore +0.038 ns on the scan inputs and +0.049 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the project's constraints assume, they rise to +0.234 ns and +0.188 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
 
 Resets
 ------
