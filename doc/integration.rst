@@ -102,7 +102,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs
      - 26
      - 206
 
-The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` in run 017, with the supply applied at the feed points, the testbench workload and an assumed 10 mW per SRAM macro. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.81% on ``VPWR`` and less 0.77% on ``VGND``. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
+The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` in run 022, with the supply applied at the feed points, the testbench workload and an assumed 10 mW per SRAM macro. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.81% on ``VPWR`` and less 0.77% on ``VGND``. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
 
 Clocks and clock latency
 ------------------------
