@@ -7,6 +7,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 OPENROAD_EXE ?= $(PNR_EXE)
 export OPENROAD_EXE
 
+# Hook that prices the clock tree by the extraction rules
+export CLOCK_ESTIMATE_TCL ?= $(abspath tools/clock_estimate.tcl)
+
 # Settings that the including makefile normally gives
 DESIGN ?= design.json
 TOP ?= meridian_acq
