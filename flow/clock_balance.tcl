@@ -5,9 +5,6 @@
 # 2.3 ns. Clock buffers (pads) between a tap and its tree bring each tap's mean up to the latest.
 set pad_cell sky130_fd_sc_hd__clkbuf_8
 set balance_corner slow
-if {![info exists balance_parasitics]} {
-  set balance_parasitics placement
-}
 set tolerance 0.15
 set ::block [ord::get_db_block]
 
@@ -108,7 +105,7 @@ dict for {tap pins} $pins_of_tap {
   dict set location_of $tap [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]]
   lappend pads [add_pad $tap [dict get $location_of $tap]]
 }
-estimate_parasitics -$balance_parasitics
+estimate_parasitics -placement
 
 # Pad the early taps, learning the delay of a pad as the rounds go
 set pad_delay 0.20
@@ -133,7 +130,7 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   puts "clock_balance: round $round added pads $added"
-  estimate_parasitics -$balance_parasitics
+  estimate_parasitics -placement
 
   # Learn the pad delay from the taps that got pads
   set after [tap_means $pins_of_tap]

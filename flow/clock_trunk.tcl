@@ -213,3 +213,7 @@ foreach clock [all_clocks] {
   unset_output_delay -clock $clock [all_outputs]
 }
 puts "clock_trunk: port delays set aside for the tree step"
+
+# Price the clock tree as extraction will
+source $::env(CLOCK_ESTIMATE_TCL)
+clock_estimate_begin $::env(CLOCK_ESTIMATE_RULES)

@@ -9,8 +9,10 @@ set ::clock_tree_built 1
 read_sdc $::env(MERIDIAN_SDC)
 estimate_parasitics -placement
 
-# Balance the taps' trees
+# Balance the taps' trees, then return to the layer RC for repair
 source [file join [file dirname [info script]] clock_balance.tcl]
+clock_estimate_end
+estimate_parasitics -placement
 puts [format "cts_repair: before repair, setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 

@@ -8,8 +8,9 @@ FLOW_CLOCK = core_clk
 # Hook scripts that each stage's stamp covers
 FLOW_FLOORPLAN_FILES = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl feed_points.tcl)
 FLOW_PLACE_FILES = $(addprefix $(FLOW_SOURCE)/,scan_stitch.tcl tie_padding.tcl)
-FLOW_CTS_FILES = $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl tie_padding.tcl)
-FLOW_ROUTE_FILES = $(addprefix $(FLOW_SOURCE)/,route_layers.tcl route_repair.tcl clock_balance.tcl tie_padding.tcl)
+FLOW_CTS_FILES = $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl tie_padding.tcl) \
+  $(CLOCK_ESTIMATE_TCL)
+FLOW_ROUTE_FILES = $(addprefix $(FLOW_SOURCE)/,route_layers.tcl route_repair.tcl tie_padding.tcl)
 FLOW_PLACE_REPORT = $(FLOW_SOURCE)/place_report.tcl
 FLOW_PLACE_REPORT_FILES = $(FLOW_SOURCE)/route_layers.tcl
 
@@ -18,9 +19,11 @@ FLOW_FLOORPLAN_OUTPUTS = power_sources.toml
 FLOW_PLACE_OUTPUTS = scan_chains.txt
 
 # Hook messages shown after the clock tree
-FLOW_CTS_MESSAGES = ^clock_trunk:\|^clock_balance: [^r]\|^cts_repair:
+FLOW_CTS_MESSAGES = ^clock_trunk:\|^clock_estimate:\|^clock_balance: [^r]\|^cts_repair:
 
-# Trunk taps and port registers of the clock report
+# Clocks, trunk nets, trunk taps and port registers of the clock reports
+FLOW_CLOCKS = core_clk ring_clk
+CLOCK_TRUNK_NETS = core_clk clock_trunk_
 CLOCK_REPORT_TAPS = clock_trunk_tap_*/X
 # The scan ports of the core chains count, as sign-off counts them, since they reach registers
 # of the main clock in every mode.
@@ -54,11 +57,10 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(
 # The views for integration, SPEF and Liberty among them, are made here from the final database.
 -include $(FLOW_SOURCE)/handoff.mk
 
-# Port register clock and input hold, repaired on the routed design
-# The clock step gives the early port registers a clock buffer of their own, the hold step
-# buffers the inputs that miss hold without a port driver. Each works on OpenRCX parasitics
-# of the database before it.
-FLOW_ECO_FILES = $(addprefix $(FLOW_SOURCE)/,eco_common.tcl tie_padding.tcl) $(FLOW_SDC)
+# Input hold and electrical limits, repaired on the routed design
+# Each input that misses hold without a port driver gets a delay cell behind its input buffer, and
+# nets over the slew or load limit are repaired, timed on OpenRCX parasitics of the routed design.
+FLOW_ECO_FILES = $(addprefix $(FLOW_SOURCE)/,eco_common.tcl tie_padding.tcl port_hold_eco.tcl) $(FLOW_SDC)
 FLOW_ECO_SDC = $(FLOW_BUILD)/func_without_driver.sdc
 flow_eco_run = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/$(1).tcl) RUN_LOG_NAME_STEM=7_$(1) \
   ECO_INPUT_DB=$(abspath $(2)) ECO_PARASITICS=$(abspath $(basename $(2))) \
@@ -66,35 +68,24 @@ flow_eco_run = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/$(1).tcl) RU
   CORNERS='slow typical fast' TYPICAL_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
   $(abspath $(wildcard $(dir $(FLOW_TECH))*.lib))" $(3)
 
-$(FLOW_STAMPS)/port_clock.md5: FORCE
-	$(call flow_stamp,$(FLOW_ECO_FILES) $(FLOW_SOURCE)/port_clock_eco.tcl,true)
-
 $(FLOW_STAMPS)/port_hold.md5: FORCE
-	$(call flow_stamp,$(FLOW_ECO_FILES) $(FLOW_SOURCE)/port_hold_eco.tcl,true)
+	$(call flow_stamp,$(FLOW_ECO_FILES),true)
 
 $(FLOW_BUILD)/route_slow.spef: $(FLOW_BUILD)/route.odb $(FLOW_KIT)/extract.tcl $(FLOW_KIT)/write_def.tcl
 	@echo "flow: extraction of the routed design before the ECO"
 	@$(call flow_write_def,$<,$(FLOW_BUILD)/route.def)
 	@$(call flow_extract,$(FLOW_BUILD)/route.def,route,typical)
 
-$(FLOW_BUILD)/port_clock.odb: $(FLOW_BUILD)/route_slow.spef $(FLOW_STAMPS)/port_clock.md5
-	@echo "flow: port register clock ECO"
-	$(call flow_eco_run,port_clock_eco,$(FLOW_BUILD)/route.odb)
-	@grep -h "^port_clock_eco:\|^eco:" $(FLOW_LOGS)/7_port_clock_eco.log
-	cp $(FLOW_RESULTS)/7_port_clock.odb $@
-	cp $(FLOW_RESULTS)/7_port_clock.def $(FLOW_BUILD)/port_clock.def
-	@$(call flow_extract,$(FLOW_BUILD)/port_clock.def,port_clock,typical)
-
 $(FLOW_ECO_SDC): $(FLOW_STAMPS)/port_hold.md5
 	@grep -q "^set_driving_cell" $(FLOW_SDC) || { echo "flow: no set_driving_cell in $(FLOW_SDC)"; exit 1; }
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $@
 
-$(FLOW_BUILD)/port_hold.odb: $(FLOW_BUILD)/port_clock.odb $(FLOW_ECO_SDC) $(FLOW_STAMPS)/port_hold.md5
-	@echo "flow: input hold ECO"
-	$(call flow_eco_run,port_hold_eco,$<,ECO_SDC=$(abspath $(FLOW_ECO_SDC)))
+$(FLOW_BUILD)/port_hold.odb: $(FLOW_BUILD)/route_slow.spef $(FLOW_ECO_SDC) $(FLOW_STAMPS)/port_hold.md5
+	@echo "flow: input hold and limit ECO"
+	$(call flow_eco_run,port_hold_eco,$(FLOW_BUILD)/route.odb,ECO_SDC=$(abspath $(FLOW_ECO_SDC)))
 	@grep -h "^port_hold_eco:\|^eco:" $(FLOW_LOGS)/7_port_hold_eco.log
 	cp $(FLOW_RESULTS)/7_port_hold.odb $@
-	cat $(FLOW_RESULTS)/7_port_clock_nets.txt $(FLOW_RESULTS)/7_port_hold_nets.txt | sort -u > $(FLOW_BUILD)/port_eco_nets.txt
+	cp $(FLOW_RESULTS)/7_port_hold_nets.txt $(FLOW_BUILD)/port_eco_nets.txt
 
 # The RC correlation leaves out the nets that the ECO changed after the global route
 RC_CORRELATION_CHANGED = $(FLOW_BUILD)/port_eco_nets.txt

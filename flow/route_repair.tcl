@@ -2,17 +2,11 @@
 
 source [file join [file dirname [info script]] tie_padding.tcl]
 
-# Balance the taps' trees again on the global routes
-# Balanced on placement estimates alone, the taps' mean clock arrival drew 0.44 ns apart once the
-# clock wires were routed and extracted.
-estimate_parasitics -global_routing
-global_route -start_incremental
-set balance_parasitics global_routing
-source [file join [file dirname [info script]] clock_balance.tcl]
-
 # Repair the slew and load that hold repair left
 # Delay cells that hold repair put far from the SRAMs drove their data pins with slews of up to
 # 1.9 ns, against the limit of 0.75 ns.
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 detailed_placement
 global_route -end_incremental

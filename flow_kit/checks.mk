@@ -42,8 +42,6 @@ RC_TECH_LEF_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef
 RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 rc_liberty_slow = $(RC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 rc_liberty_fast = $(RC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-rc_set_slow = max
-rc_set_fast = min
 
 rc_correlation = python3 $(FLOW_KIT)/scripts/rc_correlation.py --corner $(1) --def $(RC_CORRELATION_DEF) \
 	  --estimate-db $(RC_CORRELATION_DB) --estimate-tool $(PNR_EXE) --sdc $(FLOW_SDC) \

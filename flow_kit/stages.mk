@@ -105,24 +105,36 @@ cts: $(FLOW_BUILD)/cts.odb $(FLOW_BUILD)/cts_clock.txt
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb $(FLOW_STAMPS)/cts.md5
 	@echo "flow: clock tree"
 	$(FLOW_ORFS) do-cts
-	cp $(FLOW_RESULTS)/4_cts.odb $@
 	$(if $(FLOW_CTS_MESSAGES),@grep -h "$(FLOW_CTS_MESSAGES)" $(FLOW_LOGS)/4_1_cts.log)
+	@grep -q "^clock_estimate: estimates follow .*calibre" $(FLOW_LOGS)/4_1_cts.log || \
+	  { echo "flow: the clock tree hooks did not price the tree by the extraction rules"; exit 1; }
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+# OpenRCX rules and the RC set of each corner
+EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+rc_set_slow = max
+rc_set_typical = nom
+rc_set_fast = min
 
 # Check the tap spread and the port registers' skew, one session a corner
+# On the placement estimate, the clock's wires are priced by the corner's extraction rules, as in
+# the clock tree step.
 CLOCK_REPORT = $(FLOW_KIT)/scripts/clock_report.tcl
 clock_report_run = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(CLOCK_REPORT)) RUN_LOG_NAME_STEM=$(2)_clock_$(3) \
   CLOCK_REPORT_DB=$(abspath $(1)) CLOCK_REPORT_CORNER=$(3) CLOCK_REPORT_PARASITICS=$(4) \
   CLOCK_REPORT_SDC=$(abspath $(FLOW_SDC)) CLOCK_REPORT_CLOCK=$(FLOW_CLOCK) CLOCK_REPORT_TAPS='$(CLOCK_REPORT_TAPS)' \
   CLOCK_REPORT_INPUTS='$(CLOCK_REPORT_INPUTS)' CLOCK_REPORT_OUTPUTS='$(CLOCK_REPORT_OUTPUTS)' \
+  CLOCK_REPORT_OFFSETS=$(abspath $(FLOW_BUILD))/$(2)_clock_$(3).csv CLOCK_ESTIMATE_RULES=$(EXTRACT_RULES).$(rc_set_$(3)).calibre \
   TYPICAL_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
   $(abspath $(wildcard $(dir $(FLOW_TECH))*.lib))"
 
 $(FLOW_BUILD)/cts_clock.txt: $(FLOW_BUILD)/cts.odb $(CLOCK_REPORT)
 	@echo "flow: clock report after the tree"
 	@rm -f $@
-	$(call clock_report_run,$<,4_cts,slow,placement)
-	$(call clock_report_run,$<,4_cts,fast,placement)
-	@cat $(FLOW_LOGS)/4_cts_clock_{slow,fast}.log | grep "^clock_report:" > $@
+	$(call clock_report_run,$<,4_cts,slow,placement) CLOCK_REPORT_ESTIMATE=$(abspath $(FLOW_BUILD))/4_cts_clock_slow.spef
+	$(call clock_report_run,$<,4_cts,typical,placement) CLOCK_REPORT_ESTIMATE=$(abspath $(FLOW_BUILD))/4_cts_clock_typical.spef
+	$(call clock_report_run,$<,4_cts,fast,placement) CLOCK_REPORT_ESTIMATE=$(abspath $(FLOW_BUILD))/4_cts_clock_fast.spef
+	@cat $(FLOW_LOGS)/4_cts_clock_{slow,typical,fast}.log | grep "^clock_report:" > $@
 
 clock-report: $(FLOW_BUILD)/cts_clock.txt
 
@@ -165,7 +177,6 @@ $(FLOW_FINAL) &: $(FLOW_ROUTED) $(FLOW_FILL_TECH) $(FLOW_STAMPS)/finish.md5
 # Extract the routed design as sign-off does, one SPEF a corner
 # flow_extract DEF,NAME[,typical] writes NAME_slow.spef and NAME_fast.spef, and NAME_typical.spef
 # on request, into the flow's folder.
-EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 FLOW_SPEF = $(FLOW_BUILD)/final_slow.spef $(FLOW_BUILD)/final_fast.spef $(FLOW_BUILD)/final_typical.spef
 flow_extract = EXTRACT_TECH_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
   EXTRACT_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -202,7 +213,39 @@ $(FLOW_BUILD)/final_clock.txt: $(FLOW_BUILD)/route_report.txt $(FLOW_SPEF) $(CLO
 	$(call clock_report_run,$(FLOW_BUILD)/final.odb,6_final,fast,$(abspath $(FLOW_BUILD))/final_fast.spef)
 	@cat $(FLOW_LOGS)/6_final_clock_{slow,typical,fast}.log | grep "^clock_report:" > $@
 
-route-report: $(FLOW_BUILD)/final_clock.txt
+route-report: $(FLOW_BUILD)/final_clock.txt $(FLOW_BUILD)/clock_agreement.txt $(FLOW_BUILD)/clock_wires.txt \
+  $(FLOW_BUILD)/clock_figures.txt
+
+# Compare the routed clock with the clock tree stage's estimate, register by register
+CLOCK_AGREEMENT = $(FLOW_KIT)/scripts/clock_agreement.py
+$(FLOW_BUILD)/clock_agreement.txt: $(FLOW_BUILD)/cts_clock.txt $(FLOW_BUILD)/final_clock.txt $(CLOCK_AGREEMENT)
+	@rm -f $@.new
+	for corner in slow typical fast; do \
+	  python3 $(CLOCK_AGREEMENT) --corner $$corner --early $(FLOW_BUILD)/4_cts_clock_$$corner.csv \
+	    --late $(FLOW_BUILD)/6_final_clock_$$corner.csv >> $@.new || exit 1; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+# Report each clock's insertion delay, its buffers and its power at the typical corner
+CLOCK_FIGURES = $(FLOW_KIT)/scripts/clock_figures.tcl
+$(FLOW_BUILD)/clock_figures.txt: $(FLOW_BUILD)/final.odb $(FLOW_SPEF) $(CLOCK_FIGURES)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(CLOCK_FIGURES)) RUN_LOG_NAME_STEM=6_clock_figures \
+	  CLOCK_FIGURES_DB=$(abspath $<) CLOCK_FIGURES_CORNER=typical CLOCK_FIGURES_SDC=$(abspath $(FLOW_SDC)) \
+	  CLOCK_FIGURES_SPEF=$(abspath $(FLOW_BUILD))/final_typical.spef \
+	  TYPICAL_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(abspath $(wildcard $(dir $(FLOW_TECH))*.lib))"
+	@grep "^clock_figures:" $(FLOW_LOGS)/6_clock_figures.log > $@
+	@cat $@
+
+# Measure the routed clock wires by level and layer, against the tree stage's estimate
+CLOCK_WIRES = $(FLOW_KIT)/scripts/clock_wires.py
+$(FLOW_BUILD)/clock_wires.txt: $(FLOW_BUILD)/final.def $(FLOW_SPEF) $(FLOW_BUILD)/cts_clock.txt $(CLOCK_WIRES)
+	python3 $(CLOCK_WIRES) --def $< --clocks $(FLOW_CLOCKS) --trunk $(CLOCK_TRUNK_NETS) \
+	  $(foreach corner,slow typical fast,--spef $(corner)=$(FLOW_BUILD)/final_$(corner).spef \
+	  --estimate $(corner)=$(FLOW_BUILD)/4_cts_clock_$(corner).spef) > $@.new
+	@mv $@.new $@
+	@cat $@
 
 # Draw the routed design
 routed-picture: $(FLOW_BUILD)/routed.png

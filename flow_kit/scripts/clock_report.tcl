@@ -26,7 +26,15 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 source $::env(LAYER_PARASITICS_FILE)
 switch -glob $parasitics {
-  placement { estimate_parasitics -placement }
+  placement {
+    source $::env(CLOCK_ESTIMATE_TCL)
+    clock_estimate_begin $::env(CLOCK_ESTIMATE_RULES)
+    if {[info exists ::env(CLOCK_REPORT_ESTIMATE)]} {
+      estimate_parasitics -placement -spef_file $::env(CLOCK_REPORT_ESTIMATE)
+    } else {
+      estimate_parasitics -placement
+    }
+  }
   global_routing { estimate_parasitics -global_routing }
   *.spef { read_spef -corner $report_corner $parasitics }
   default {
@@ -137,6 +145,21 @@ if {$missing} {
   incr failures
 }
 set offsets [lsort -real -index 0 $offsets]
+
+# Write every port register's offset and the taps, for the comparison between stages
+if {[info exists ::env(CLOCK_REPORT_OFFSETS)]} {
+  set stream [open $::env(CLOCK_REPORT_OFFSETS) w]
+  puts $stream "kind,name,time_ns"
+  puts $stream [format "mean,%s,%.4f" $report_clock $mean]
+  dict for {name time} $tap_times {
+    puts $stream [format "tap,%s,%.4f" $name $time]
+  }
+  foreach entry $offsets {
+    lassign $entry offset name side limit
+    puts $stream [format "%s,%s,%.4f" $side $name $offset]
+  }
+  close $stream
+}
 foreach entry [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
   lassign $entry offset name side limit
   puts [format "clock_report: %s register %s at %+.3f ns from the mean" $side $name $offset]
