@@ -1,4 +1,4 @@
-# Input hold ECO without a port driver
+# Input hold and limit ECO on the routed design
 
 source [file join [file dirname [info script]] eco_common.tcl]
 eco_load $::env(ECO_INPUT_DB) $::env(ECO_SDC)
@@ -71,7 +71,20 @@ dict for {name before} $short {
   incr index
 }
 
-# Legalise and route the delay cells
+# Repair the slew and load limits that the extracted wires break
+# The route stage repairs them on the global routes, which left a few long nets just over the
+# slew limit once extracted.
+proc limit_violations {} {
+  tee -variable limits -quiet { report_check_types -max_slew -max_capacitance -violators }
+  return [regexp -all -line {VIOLATED} $limits]
+}
+set violations [limit_violations]
+if {$violations} {
+  repair_design
+}
+puts "port_hold_eco: $violations slew and load violations on the extracted wires, [limit_violations] after repair"
+
+# Legalise and route the new cells
 eco_finish 7_port_hold
 orfs_write_db $::env(RESULTS_DIR)/7_port_hold.odb
 write_def $::env(RESULTS_DIR)/7_port_hold.def
