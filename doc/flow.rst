@@ -31,7 +31,7 @@ Contents
    * - ``fill_layers.py``, ``gds_final.py``
      - Metal fill on the PDK's fill layers, and the pin shapes copied to the drawing datatype in the GDS
    * - ``checks.mk`` and ``scripts/``
-     - Setup margin at synthesis and at each stage, RC correlation of the pre-route estimate with extraction, clock report, content stamps
+     - Setup margin at synthesis and at each stage, RC correlation of the pre-route estimate with extraction, clock report, clock agreement between the tree stage and the routed design, clock wires by level and layer, content stamps
    * - ``signoff.mk``
      - Sign-off and CI targets
    * - ``signoff_template.toml``
@@ -102,6 +102,8 @@ Set these in ``flow/flow.mk`` and ``signoff/signoff.mk`` before the kit's files 
      - Constraints of the layout and of the checks (default ``constraints/func.sdc``)
    * - ``FLOW_CLOCK``
      - Main clock, whose period sets the stage margins and whose tree the clock report measures
+   * - ``FLOW_CLOCKS``, ``CLOCK_TRUNK_NETS``
+     - Clock ports whose nets the clock wire report follows, and the name prefixes of nets that it counts as trunk
    * - ``FLOW_FLOORPLAN_FILES``, ``FLOW_PLACE_FILES``, ``FLOW_CTS_FILES``, ``FLOW_ROUTE_FILES``
      - Hook scripts of each stage, which its stamp covers
    * - ``FLOW_PLACE_REPORT``, ``FLOW_PLACE_REPORT_FILES``
@@ -113,7 +115,7 @@ Set these in ``flow/flow.mk`` and ``signoff/signoff.mk`` before the kit's files 
    * - ``CLOCK_REPORT_TAPS``
      - Output pins of the clock trunk's taps, such as ``clock_trunk_tap_*/X``. Leave it empty for a block without a trunk
    * - ``CLOCK_REPORT_INPUTS``, ``CLOCK_REPORT_OUTPUTS``
-     - Ports whose registers the clock report compares with the mean clock arrival, at ss, tt and ff on the routed design
+     - Ports whose registers the clock report compares with the mean clock arrival, at ss, tt and ff, after the clock tree and on the routed design
    * - ``FLOW_ROUTED``
      - Routed database that the fill and final views start from (default ``build/flow/route.odb``). Set it before the kit's stage rules are included, to the result of your own ECO stages on the routed design
    * - ``SIGNOFF_CONFIG``
@@ -142,11 +144,32 @@ The stage rules pass ``FLOW_TECH_DIR``, so the default only serves a run of the 
 Hooks
 ~~~~~
 
-Two of your hooks report figures that the kit's checks read:
+Your clock tree hooks must price the tree as described in `Clock tree`_, and two of your hooks report figures that the kit's checks read:
 
 - The repair after the clock tree (``POST_CTS_TCL``) must read the SDC again with ``::clock_tree_built`` set to 1, so that the port budgets count from the built tree, and then repair timing. After the repair it must print a line that starts with ``cts_repair: setup WNS``, followed by ``report_checks -path_delay max -format end`` at the slow corner. The stage margin check takes the clock tree stage's slack from that table.
 - An ECO stage on the routed design can use two functions of ``stages.mk``. ``$(call flow_write_def,ODB,DEF)`` writes a database as DEF, and ``$(call flow_extract,DEF,NAME)`` extracts it as sign-off does, into ``build/flow/NAME_slow.spef`` and ``NAME_fast.spef``. Remove the filler cells before the edits and place them again after routing, since the route stage has already filled the rows.
 - The placement report (``FLOW_PLACE_REPORT``) runs on the placed database. It must write ``3_place.def`` into ``RESULTS_DIR`` and ``3_place_report.txt`` into ``REPORTS_DIR``, with an endpoint table of the main clock's setup paths at the slow corner.
+
+Clock tree
+~~~~~~~~~~
+
+The tree step prices its wires by the OpenRCX rules of the slow corner, through the router's forecast of extraction, and not by the layer RC that the rest of the flow uses. The router's estimate does not read the layer RC's clock wire setting (met3 and met4) at all: it prices leaf nets as signal wires and the nets above them on met3 and met4 by layer. On the layer RC alone, the long clock nets in the channels between the SRAMs came out 20 to 50% above the estimate in capacitance once routed, while the short branches next to a trunk did not. The tree was then balanced on delays that it did not get, and the port registers beside the trunk were clocked up to 0.34 ns early at ss (run 023). Priced by the rules, the taps' spread before routing came within 0.012 ns of the routed one.
+
+The last lines of your ``PRE_CTS_TCL`` begin the pricing, and your ``POST_CTS_TCL`` ends it once the taps are balanced, before timing repair:
+
+.. code-block:: tcl
+
+   # end of PRE_CTS_TCL
+   source $::env(CLOCK_ESTIMATE_TCL)
+   clock_estimate_begin $::env(CLOCK_ESTIMATE_RULES)
+
+   # POST_CTS_TCL, after the tap balance
+   clock_estimate_end
+   estimate_parasitics -placement
+
+``corners.mk`` sets ``CLOCK_ESTIMATE_RULES``, and ``tools/tools.mk`` sets ``CLOCK_ESTIMATE_TCL``. The ``cts`` target fails when the stage's log does not show the pricing. Do not balance the clock again on the global routes. That estimate misjudged the taps' means by up to 0.27 ns, and its pads clocked the lanes next to the trunk 0.2 ns early. The router chooses the clock's layers itself: the tree nets route 93% on met3 and met4 and the leaf nets 85% on met1 and met2. Holding all clock nets to met3 and met4 left the worst port register 0.06 to 0.08 ns further from the mean, so the kit does not.
+
+To check your tree at its own stage, run ``make clock-report``. It times ss, tt and ff on the same pricing, each with its own RC set, and the port registers should stand within 0.300 ns of the mean and the taps within 0.150 ns at ss. ``make route-report`` then compares the routed clock with it, register by register, in ``build/flow/clock_agreement.txt``, and lists the clock nets' length on each layer, with their extracted and estimated resistance and capacitance, in ``build/flow/clock_wires.txt``. Each clock's insertion delay, the buffers on the clock nets and the clock power at tt are in ``build/flow/clock_figures.txt``.
 
 Constraints
 ~~~~~~~~~~~
@@ -208,9 +231,9 @@ Targets
    * - ``placed-def``, ``place-report``, ``placed-picture``
      - DEF, report and picture of the placed design
    * - ``clock-report``
-     - Tap spread and port registers after the clock tree, at both corners
+     - Tap spread and port registers after the clock tree, at ss, tt and ff
    * - ``route-report``, ``routed-picture``
-     - Timing of the routed design at both corners on extracted wires, with its clock report at ss, tt and ff, and its picture
+     - Timing of the routed design at both corners on extracted wires, with its clock report at ss, tt and ff, the clock agreement with the tree stage, the clock wires, and its picture
    * - ``stage-margins``
      - Setup margin of every stage against its share of the main clock's period
    * - ``rc-correlation``, ``rc-correlation-min``
@@ -232,6 +255,7 @@ Fixed and free settings
 The following settings are the same for every block, and you must not change them in your block:
 
 - the technology set-up, that is the cells barred from use, the clock tree cells, the layer and via RC of each RC set, and the SRAM's run-time views
+- the clock tree step's pricing by the slow corner's extraction rules
 - the corners (ss_100C_1v60 for setup, ff_n40C_1v95 for hold) and their libraries
 - the derates, 5% early and late on cells and wires and 10% on macros with a typical view only
 - the checks and their bounds
@@ -248,6 +272,8 @@ The following settings are the same for every block, and you must not change the
      - The 500 longest nets within 10% in capacitance, and the 100 worst setup paths within 5% in delay, at each corner with its RC set
    * - Clock report
      - Tap spread within 0.150 ns at the slow corner. Port registers are counted beyond 0.300 ns of the mean clock arrival (0.500 ns at macros), which only sign-off's clocks check fails
+   * - Clock agreement
+     - Each port register's offset from the mean within 0.100 ns, and the tap spread within 0.050 ns, between the clock tree stage and the routed design at each corner. A miss is reported, not failed, and the run record names the wires that make it
 
 If one of these must change, the change is made in ``flow_kit/`` for every block, and every block is built and checked again.
 
