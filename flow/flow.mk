@@ -34,8 +34,8 @@ ifndef PNR_EXE
 include tools/tools.mk
 endif
 
-# The fill starts from the routed design after the port ECO below
-FLOW_ROUTED = $(FLOW_BUILD)/port_hold.odb
+# The fill starts from the routed design after the ECO steps below
+FLOW_ROUTED = $(FLOW_BUILD)/limit.odb
 
 include $(FLOW_KIT)/stages.mk
 
@@ -58,18 +58,20 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route_report.txt $(
 -include $(FLOW_SOURCE)/handoff.mk
 
 # Input hold and electrical limits, repaired on the routed design
-# Each input that misses hold without a port driver gets a delay cell behind its input buffer, and
-# nets over the slew or load limit are repaired, timed on OpenRCX parasitics of the routed design.
-FLOW_ECO_FILES = $(addprefix $(FLOW_SOURCE)/,eco_common.tcl tie_padding.tcl port_hold_eco.tcl) $(FLOW_SDC)
+# Each input that misses hold without a port driver gets a delay cell behind its input buffer,
+# timed at ff alone. Nets over the slew or load limit are then repaired at both corners. Both
+# steps work on OpenRCX parasitics of the routed design.
+FLOW_ECO_FILES = $(addprefix $(FLOW_SOURCE)/,eco_common.tcl tie_padding.tcl) $(FLOW_SDC)
 FLOW_ECO_SDC = $(FLOW_BUILD)/func_without_driver.sdc
 flow_eco_run = $(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/$(1).tcl) RUN_LOG_NAME_STEM=7_$(1) \
-  ECO_INPUT_DB=$(abspath $(2)) ECO_PARASITICS=$(abspath $(basename $(2))) \
-  ECO_PORT_INPUTS='$(CLOCK_REPORT_INPUTS)' ECO_PORT_OUTPUTS='$(CLOCK_REPORT_OUTPUTS)' \
-  CORNERS='slow typical fast' TYPICAL_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
-  $(abspath $(wildcard $(dir $(FLOW_TECH))*.lib))" $(3)
+  ECO_INPUT_DB=$(abspath $(2)) ECO_PARASITICS=$(abspath $(FLOW_BUILD)/route) CORNERS='$(3)' \
+  ECO_PORT_INPUTS='$(CLOCK_REPORT_INPUTS)' ECO_PORT_OUTPUTS='$(CLOCK_REPORT_OUTPUTS)' $(4)
 
 $(FLOW_STAMPS)/port_hold.md5: FORCE
-	$(call flow_stamp,$(FLOW_ECO_FILES),true)
+	$(call flow_stamp,$(FLOW_ECO_FILES) $(FLOW_SOURCE)/port_hold_eco.tcl,true)
+
+$(FLOW_STAMPS)/limit.md5: FORCE
+	$(call flow_stamp,$(FLOW_ECO_FILES) $(FLOW_SOURCE)/limit_eco.tcl,true)
 
 $(FLOW_BUILD)/route_slow.spef: $(FLOW_BUILD)/route.odb $(FLOW_KIT)/extract.tcl $(FLOW_KIT)/write_def.tcl
 	@echo "flow: extraction of the routed design before the ECO"
@@ -81,11 +83,17 @@ $(FLOW_ECO_SDC): $(FLOW_STAMPS)/port_hold.md5
 	grep -v "^set_driving_cell" $(FLOW_SDC) > $@
 
 $(FLOW_BUILD)/port_hold.odb: $(FLOW_BUILD)/route_slow.spef $(FLOW_ECO_SDC) $(FLOW_STAMPS)/port_hold.md5
-	@echo "flow: input hold and limit ECO"
-	$(call flow_eco_run,port_hold_eco,$(FLOW_BUILD)/route.odb,ECO_SDC=$(abspath $(FLOW_ECO_SDC)))
+	@echo "flow: input hold ECO"
+	$(call flow_eco_run,port_hold_eco,$(FLOW_BUILD)/route.odb,fast,ECO_SDC=$(abspath $(FLOW_ECO_SDC)))
 	@grep -h "^port_hold_eco:\|^eco:" $(FLOW_LOGS)/7_port_hold_eco.log
 	cp $(FLOW_RESULTS)/7_port_hold.odb $@
-	cp $(FLOW_RESULTS)/7_port_hold_nets.txt $(FLOW_BUILD)/port_eco_nets.txt
+
+$(FLOW_BUILD)/limit.odb: $(FLOW_BUILD)/port_hold.odb $(FLOW_STAMPS)/limit.md5
+	@echo "flow: limit ECO"
+	$(call flow_eco_run,limit_eco,$<,slow fast,ECO_SDC=$(abspath $(FLOW_SDC)))
+	@grep -h "^limit_eco:\|^eco:" $(FLOW_LOGS)/7_limit_eco.log
+	cp $(FLOW_RESULTS)/7_limit.odb $@
+	cat $(FLOW_RESULTS)/7_port_hold_nets.txt $(FLOW_RESULTS)/7_limit_nets.txt | sort -u > $(FLOW_BUILD)/port_eco_nets.txt
 
 # The RC correlation leaves out the nets that the ECO changed after the global route
 RC_CORRELATION_CHANGED = $(FLOW_BUILD)/port_eco_nets.txt
