@@ -2,7 +2,7 @@ Clock tree priced by the extraction rules
 =========================================
 
 Block: release 1.1 (commit ``db9fe7a``) with the RTL and netlist unchanged, rebuilt from the clock
-tree stage at commits ``32a5ca3`` to ``c1be06e``. The trials ran at ``FLOW_CORES=4``, and the
+tree stage at commits ``32a5ca3`` to ``4d324f5``. The trials ran at ``FLOW_CORES=4``, and the
 chosen one again at ``FLOW_CORES=8``, which gave the same clock figures to the picosecond. Every
 routed figure is timed on OpenRCX's extraction, as sign-off times it.
 
@@ -96,17 +96,27 @@ Fix
 The tree step and the tap balance after it price the wires by the slow corner's rules
 (``tools/clock_estimate.tcl``, called from ``flow/clock_trunk.tcl`` and ``flow/cts_repair.tcl``),
 and timing repair returns to the layer RC. The clock report after the tree uses each corner's rules.
-The tap balance on the global routes and the port register clock ECO are gone. The input hold ECO
-stays, and now also repairs nets over the slew limit on the extracted wires: three pins of one
-long net came out at 0.787 ns at ss in the first full build, and sign-off's electrical check failed
-on them (``signoff run --only slack,clocks,electrical``). After the repair it passed, with setup
-+1.542 ns at ss, hold +0.053 ns at ff and ``port_skew`` 0.228 ns. The hold step found no input short
-of its margin on this layout.
+The tap balance on the global routes and the port register clock ECO are gone.
+
+The ECO on the routed design keeps its input hold step and gains a limit step. In the first full
+build three pins of one long net came out at 0.787 ns of transition at ss, over the 0.75 ns limit,
+and sign-off's electrical check failed on them (``signoff run --only slack,clocks,electrical``).
+The limit step runs ``repair_design`` on the extracted wires at both corners. The hold step found no
+input short of its margin at first, while the hand-off's timing models put the scan inputs at
+-0.019 ns of hold at ff without a port driver. The step had loaded the slow, typical and fast
+corners together, and the port budgets then count from a register that suits all three, which
+showed 0.11 ns more hold at ff than a session with ff alone (``scan_in[1]``: +0.051 against
+-0.058 ns). The hold step now loads ff alone, as sign-off times it, and found 47 inputs under its
+0.04 ns margin: 41 lane inputs and 6 scan inputs, the worst ``scan_in[1]`` at -0.058 ns. Each got a
+``buf_1`` (39) or ``dlygate4sd1_1`` (8). Placed beside the input buffer, a ``buf_1`` drove the
+buffer's long wire with 1.6 ns of slew, so each delay cell now stands at the middle of the
+buffer's loads. The routed report then shows no limit violation, setup +1.542 ns at ss and hold
++0.054 ns at ff.
 
 Result
 ------
 
-``make route-report`` on the layout of commit ``c1be06e``. The tree stage's figures are from
+``make route-report`` on the layout of commit ``4d324f5``. The tree stage's figures are from
 ``make clock-report`` on the same build.
 
 .. list-table::
