@@ -147,7 +147,7 @@ Hooks
 Your clock tree hooks must price the tree as described in `Clock tree`_, and two of your hooks report figures that the kit's checks read:
 
 - The repair after the clock tree (``POST_CTS_TCL``) must read the SDC again with ``::clock_tree_built`` set to 1, so that the port budgets count from the built tree, and then repair timing. After the repair it must print a line that starts with ``cts_repair: setup WNS``, followed by ``report_checks -path_delay max -format end`` at the slow corner. The stage margin check takes the clock tree stage's slack from that table.
-- An ECO stage on the routed design can use two functions of ``stages.mk``. ``$(call flow_write_def,ODB,DEF)`` writes a database as DEF, and ``$(call flow_extract,DEF,NAME)`` extracts it as sign-off does, into ``build/flow/NAME_slow.spef`` and ``NAME_fast.spef``. Remove the filler cells before the edits and place them again after routing, since the route stage has already filled the rows.
+- An ECO stage on the routed design can use two functions of ``stages.mk``. ``$(call flow_write_def,ODB,DEF)`` writes a database as DEF, and ``$(call flow_extract,DEF,NAME)`` extracts it as sign-off does, into ``build/flow/NAME_slow.spef`` and ``NAME_fast.spef``. Remove the filler cells before the edits and place them again after routing, since the route stage has already filled the rows. Time port paths with one corner loaded, as sign-off does: with several corners loaded, the port budgets count from a register that suits all of them, which showed 0.11 ns more hold at ff on Meridian-ACQ's scan inputs (run 023).
 - The placement report (``FLOW_PLACE_REPORT``) runs on the placed database. It must write ``3_place.def`` into ``RESULTS_DIR`` and ``3_place_report.txt`` into ``REPORTS_DIR``, with an endpoint table of the main clock's setup paths at the slow corner.
 
 Clock tree
