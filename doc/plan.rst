@@ -229,7 +229,7 @@ The placer draws the lane units towards the middle of the south band rather than
 Clock, power and scan
 ---------------------
 
-``core_clk`` enters at the south middle and drives a placed, balanced binary trunk of ``clkbuf_16`` (middle, quarters, eighths) with matched wires, so that all eight taps arrive within 0.15 ns at ss. A chained trunk would clock the end lanes about 1.1 ns after the middle ones, against the 300 ps limit for port registers. The tree builder builds the leaves under each tap, with the SRAM clock pins balanced to the flops. The leaves next to the trunk still clock their port registers up to 0.35 ns early once routed, which the estimate before routing does not show, so an ECO after routing gives every port register more than 0.2 ns early at ss a clock buffer of its own, sized on the extracted wires. ``ring_clk`` has its own small tree at the west end.
+``core_clk`` enters at the south middle and drives a placed, balanced binary trunk of ``clkbuf_16`` (middle, quarters, eighths) with matched wires, so that all eight taps arrive within 0.15 ns at ss. A chained trunk would clock the end lanes about 1.1 ns after the middle ones, against the 300 ps limit for port registers. The tree builder builds the leaves under each tap, with the SRAM clock pins balanced to the flops, and clock buffers between each tap and its tree bring the taps' mean arrivals within 0.15 ns of each other. The tree step prices its wires by the OpenRCX rules of ss, because the nets that climb the channels between the macros extract 20 to 50% above the layer-RC estimate, while the compact trees beside the trunk do not. On that pricing the port registers stand within -0.126 to +0.131 ns of the mean at ss before routing, and within -0.228 to +0.201 ns once routed and extracted, with no clock change after routing (run 023). ``ring_clk`` has its own small tree at the west end.
 
 The power grid has met1 rails, met4 vertical and met5 horizontal straps, and met5 straps across every macro joined to its met4 ring. The block is fed at the ends of its met4 and met5 straps on the four edges. Static drop must stay within 3% per rail with 10 mW per SRAM.
 
