@@ -137,9 +137,9 @@ Result
    * - ``core_clk`` insertion delay, ss / tt / ff
      - 5.285 / 2.932 / 1.939 ns
      - 4.790 / 2.669 / 1.766 ns
-   * - ``ring_clk`` insertion delay at tt
-     - 1.416 ns
-     - 1.368 ns
+   * - ``ring_clk`` insertion delay, ss / tt / ff
+     - 2.493 / 1.416 / 0.944 ns
+     - 2.401 / 1.368 / 0.915 ns
    * - Buffers on clock nets (no inverters)
      - 1,294, with 35 of the ECO
      - 929
