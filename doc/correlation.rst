@@ -130,9 +130,9 @@ Check against OpenRCX
 ``make rc-correlation`` (slow corner, max set) and ``make rc-correlation-min`` (fast corner, min
 set) run on the routed block and its global route stage:
 
-1. The 500 longest nets are taken from the final DEF, by routed length. Nets that the port ECO
-   after routing changed (``build/flow/port_eco_nets.txt``, 70 or so clock and input nets) are left
-   out, because the global route stage does not have them. Pins of the final DEF that the
+1. The 500 longest nets are taken from the final DEF, by routed length. Nets that the ECO on the
+   routed design changed (``build/flow/port_eco_nets.txt``, about 100 input and repaired nets) are
+   left out, because the global route stage does not have them. Pins of the final DEF that the
    estimate lacks are counted, those nets aside, and more than 100 fail the check as an estimate
    of another run.
 2. The tool that routed the block reads the global route database at the corner, sources
@@ -156,10 +156,9 @@ clock arrival than sign-off found (run 016).
 Results on the signed-off run
 -----------------------------
 
-Run 022, ``make signoff`` from a clean checkout of release 1.1, with the 71 nets of the port ECO
-left out. Run 017, on release 1.0 without the ECO, gave the same figures but 42 paths outside 5%
-at the fast corner.
-
+Run 025, ``make signoff`` from a clean checkout of release 1.2, with the 101 nets that the ECO on
+the routed design changes left out. Run 022, on release 1.1, gave 226 and 179 nets and 2 and 44
+paths outside.
 
 .. list-table::
    :header-rows: 1
@@ -168,20 +167,20 @@ at the fast corner.
      - Max set, slow corner
      - Min set, fast corner
    * - Nets outside 10%
-     - 226 of 500
-     - 179 of 500
+     - 238 of 500
+     - 187 of 500
    * - Net error, min, median, max
-     - -30.7%, -4.1%, +45.4%
-     - -32.8%, -4.4%, +42.0%
+     - -32.2%, -3.5%, +97.5%
+     - -33.8%, -3.7%, +85.5%
    * - Paths outside 5%
-     - 2 of 100
-     - 44 of 100
+     - 1 of 100
+     - 33 of 100
    * - Path error, median, worst
-     - +1.1%, +5.2%
-     - +2.7%, +25.8%
+     - +1.1%, +5.5%
+     - +0.4%, +18.2%
    * - Wire capacitance of the 500 nets, estimate against extraction
-     - -4.2%
-     - -4.5%
+     - -3.4%
+     - -3.7%
 
 Both bounds miss, and ``rc_correlation`` stays in ``signoff/pending``.
 
@@ -202,17 +201,18 @@ Nets that crossed an SRAM on met5 ran a median 48% above extraction, since OpenR
 under them there. Signal wires are kept off met5 over the banks since run 015, and that class is
 empty.
 
-At the slow corner the two paths outside 5% are the core reset's recovery to two flags of bank 5
-(+5.2%), through 17 buffers whose nets, with 7 to 14 loads each, are about 10% longer in global
-route than routed. At the fast corner 79 of the 100 worst setup paths are the
-half-cycle SRAM reads into the readout's data registers. The 42 paths outside 5% are all among
-them, of 0.10 to 0.28 ns, where errors of 20 to 35 ps on the wire from the macro's pin count for
-up to 26%.
+At the slow corner the one path outside 5% runs through the crossbar (+5.5%, 6.8 ns). In run 022
+the two were the core reset's recovery to two flags of bank 5 (+5.2%), through 17 buffers whose
+nets, with 7 to 14 loads each, are about 10% longer in global route than routed. At the fast
+corner 67 of the 100 worst setup paths are the half-cycle SRAM reads into the readout's data
+registers, and 32 of the 33 paths outside 5% are among them, of 0.11 to 0.52 ns, where errors of
+20 to 35 ps on the wire from the macro's pin count for up to 18%. The other is a scan output
+(-9.9%).
 
 Not correlated
 --------------
 
 - The nom set and the typical corner. The nom set keeps the max set's rule.
 - Hold paths, at either corner.
-- The placement estimate (``set_wire_rc``), which sets placement and clock tree repair.
+- The placement estimate (``set_wire_rc``), which sets placement and the repair after the clock tree. The clock tree step itself prices its wires by the max rules (run 023), and ``make route-report`` compares its clock with the routed one.
 - Other blocks. The rule and its neighbour counts were chosen on this block alone.

@@ -1,9 +1,9 @@
 Meridian-ACQ integration notes
 ==============================
 
-Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 58,018 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
+Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 58,335 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from ``make handoff`` on the layout of release 1.1 (commit ``db9fe7a``) and of its sign-off run. That run, run 022, built the same final DEF from a clean checkout of the commit, and the sign-off figures come from it. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017 and 022). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from ``make handoff`` on the layout of release 1.2 (commit ``a5c879a``) and of its sign-off run. That run, run 025, built the same final DEF from a clean checkout of the commit, and the sign-off figures come from it. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022 and 025). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
@@ -77,7 +77,7 @@ The block routes signals on met1 to met5 and uses met4 and met5 for its power st
 Power
 -----
 
-The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs (``vccd1`` and ``vssd1``). The grid has met1 rails, 1.6 um met4 straps running north and south and 1.6 um met5 straps running east and west, both every 55.2 um, with met5 straps across every macro joined to its ring. You must feed the block at the ends of its straps on all four edges. The LEF gives each strap end as a ``VPWR`` or ``VGND`` pin shape of 1.6 x 1.6 um, and the flow writes the same points to ``build/flow/power_sources.toml``, from which sign-off's IR analysis feeds the block.
+The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs (``vccd1`` and ``vssd1``). The grid has met1 rails, 1.6 um met4 straps running north and south and 1.6 um met5 straps running east and west, both every 55.2 um, with met5 straps across every macro joined to its ring. You must feed the block at the ends of its straps on all four edges. The LEF gives each strap end as a ``VPWR`` or ``VGND`` pin shape, 1.6 x 0.3 um on met4 and 1.6 x 1.6 um on met5, and the flow writes the same points to ``build/flow/power_sources.toml``, from which sign-off's IR analysis feeds the block.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs
      - 26
      - 206
 
-The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` in run 022, with the supply applied at the feed points, the testbench workload and an assumed 10 mW per SRAM macro. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.81% on ``VPWR`` and less 0.77% on ``VGND``. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
+The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` in run 025, with the supply applied at the feed points, the testbench workload and an assumed 10 mW per SRAM macro. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.81% on ``VPWR`` and less 0.77% on ``VGND``. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
 
 Clocks and clock latency
 ------------------------
@@ -139,25 +139,25 @@ The latency of a register is the arrival of the rising clock edge at its clock p
      - ``ring_clk`` mean, driven
      - ``ring_clk`` mean at the pin
    * - ss_100C_1v60
-     - 5.285 ns
-     - 4.823 to 5.608 ns
-     - 4.846 ns
-     - 2.493 ns
-     - 2.269 ns
+     - 4.790 ns
+     - 4.555 to 5.299 ns
+     - 4.358 ns
+     - 2.401 ns
+     - 2.281 ns
    * - tt_025C_1v80
-     - 2.932 ns
-     - 2.662 to 3.079 ns
-     - 2.708 ns
-     - 1.416 ns
-     - 1.294 ns
+     - 2.669 ns
+     - 2.513 to 2.959 ns
+     - 2.449 ns
+     - 1.368 ns
+     - 1.302 ns
    * - ff_n40C_1v95
-     - 1.939 ns
-     - 1.763 to 2.029 ns
-     - 1.798 ns
-     - 0.944 ns
-     - 0.864 ns
+     - 1.765 ns
+     - 1.655 to 1.951 ns
+     - 1.626 ns
+     - 0.915 ns
+     - 0.871 ns
 
-At ss the ``core_clk`` port registers lie between -0.112 and +0.155 ns of the mean, at tt between -0.059 and +0.088 ns and at ff between -0.038 and +0.057 ns. All 420 of them therefore lie within the plan's 300 ps at every corner. The earliest are lane input registers at every corner. The ``ring_clk`` port registers lie within 0.014 ns of their mean at every corner. Sign-off extracts the block with the same OpenRCX rules and measured the largest offset on a late register, 0.155 ns after the mean at ss (``u_crossbar.out_samples[170]``) and 0.088 ns at tt and 0.057 ns at ff (a lane 3 input register). That is inside its limit of 500 ps for a block with macros.
+At ss the ``core_clk`` port registers lie between -0.228 and +0.201 ns of the mean, at tt between -0.131 and +0.094 ns and at ff between -0.083 and +0.058 ns. The clock tree alone keeps all 420 of them within the plan's 300 ps at every corner, with no clock change after routing. The earliest are lane input registers at every corner. The ``ring_clk`` port registers lie within 0.010 ns of their mean at every corner. Sign-off extracts the block with the same OpenRCX rules and finds the same largest offset, on the same lane 1 input register, 0.228 ns before the mean at ss, 0.131 ns at tt and 0.083 ns at ff. That is inside its limit of 500 ps for a block with macros.
 
 Port budgets
 ------------
@@ -192,9 +192,9 @@ Every port delay counts from the mean clock arrival at the block's registers. Ea
 
 In shift and capture mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns.
 
-The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 5.285 = 9.885 ns and the ``trig_*`` maximum output delay 5.7 - 5.285 = 0.415 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 5.285 ns at ss to 1.939 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
+The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 4.790 = 9.390 ns and the ``trig_*`` maximum output delay 5.7 - 4.790 = 0.910 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 4.790 ns at ss to 1.765 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
 
-The hand-off timed the block with every delivered file. Every port group kept positive slack in all three modes, with worst setup slacks of +1.627 ns at ss and +3.753 ns at tt (both ``rd_ready``) and +4.602 ns at ff (trigger and timestamp outputs), and worst hold slacks of +0.691 ns at ss, +0.333 ns at tt and +0.188 ns at ff (lane inputs at every corner). These are the functional mode's figures, and shift and capture modes have the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.264 ns at ss, 0.147 ns at tt and 0.097 ns at ff). On the outputs they differ by at most 0.178 ns, in either direction.
+The hand-off timed the block with every delivered file. Every port group kept positive slack in all three modes, with worst setup slacks of +2.007 ns at ss and +3.955 ns at tt (both ``rd_ready``) and +4.535 ns at ff (scan outputs), and worst hold slacks of +0.574 ns at ss, +0.320 ns at tt and +0.193 ns at ff (lane inputs at every corner). These are the functional mode's figures, and shift and capture modes have the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.239 ns at ss, 0.133 ns at tt and 0.088 ns at ff). On the outputs they differ by at most 0.154 ns, in either direction.
 
 Timing models against the budgets
 ---------------------------------
@@ -209,31 +209,33 @@ The hand-off holds each model's port arcs to the budgets, counted from the mean 
      - Setup margin, ss / tt / ff (ns)
      - Hold margin, ss / tt / ff (ns)
    * - Lanes (inputs)
-     - 3.500 / 4.926 / 5.461
-     - 0.558 / 0.263 / 0.139
+     - 3.585 / 4.941 / 5.454
+     - 0.466 / 0.265 / 0.147
    * - Trigger and timestamp (outputs)
-     - 3.337 / 4.414 / 4.773
-     - 1.334 / 0.640 / 0.375
+     - 3.111 / 4.282 / 4.678
+     - 1.604 / 0.798 / 0.479
    * - Readout, ``rd_ready``
-     - 1.417 / 3.554 / 4.542
-     - 0.922 / 0.381 / 0.207
+     - 1.811 / 3.756 / 4.661
+     - 1.010 / 0.443 / 0.240
    * - Readout, outputs
-     - 4.366 / 5.131 / 5.441
-     - 1.035 / 0.514 / 0.311
+     - 4.070 / 5.044 / 5.353
+     - 1.221 / 0.606 / 0.368
    * - Ring, inputs
-     - 21.218 / 24.526 / 25.880
-     - 1.101 / 0.613 / 0.371
+     - 21.780 / 24.849 / 26.077
+     - 1.049 / 0.560 / 0.338
    * - Ring, outputs
-     - 26.052 / 27.206 / 27.678
-     - 1.838 / 0.948 / 0.586
+     - 25.671 / 26.991 / 27.536
+     - 2.275 / 1.192 / 0.742
    * - Scan, inputs
-     - 4.061 / 5.175 / 5.596
-     - 0.541 / 0.223 / 0.128
+     - 4.233 / 5.237 / 5.662
+     - 0.590 / 0.273 / 0.170
    * - Scan, outputs
-     - 3.762 / 4.531 / 4.837
-     - 0.908 / 0.439 / 0.272
+     - 3.173 / 4.258 / 4.668
+     - 0.966 / 0.469 / 0.279
 
-The thinnest margins are hold at ff on ``scan_in[5]`` (0.128 ns) and on the lanes (0.139 ns). The flow repairs hold at the inputs after routing, timed without a port driver as the models are. Timed on the routed block with the model's own constraints, the hold slack at ff is therefore +0.038 ns on the scan inputs and +0.049 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the project's constraints assume, they rise to +0.234 ns and +0.188 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+The thinnest margins are hold at ff on the lanes (0.147 ns at ``lane_data[150]``) and on the scan inputs (0.170 ns at ``scan_in[0]``). Timed on the routed block with the model's own constraints, the hold slack at ff is +0.089 ns on the scan inputs and +0.080 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the project's constraints assume, they rise to +0.205 ns and +0.193 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+
+The flow's ECO on the routed design repairs hold at the inputs. Its first step times the block without a port driver, as the models are timed, and with the fast corner alone loaded, because sign-off times one corner at a time. It puts a delay cell behind the input buffer of every input with less than 0.04 ns of hold at ff, and places the cell at the middle of the buffer's loads. On this layout that was 47 inputs (41 ``lane_data`` bits and 6 ``scan_in`` bits, the worst ``scan_in[1]`` at -0.058 ns), which received 39 ``sky130_fd_sc_hd__buf_1`` and 8 ``sky130_fd_sc_hd__dlygate4sd1_1`` cells. The second step then repairs slew and load on the extracted wires at ss and ff.
 
 Resets
 ------

@@ -48,3 +48,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 022,signoff,+1.332,0,+0.068,,0,2898440,"release 1.1: plain make signoff from a clean checkout of db9fe7a: SIGNOFF PASS, 30 checks with record; three modes; port skew 0.155/0.088/0.057 ns; own checks pass but the RC correlation (226 and 179 of 500 nets, 2 and 44 of 100 paths); CI 8 passed"
 023,route,+1.542,0,+0.054,,0,2906406,"clock tree priced by the ss extraction rules, tap balance on the global routes and port clock ECO removed (eight trials): port registers -0.228 to +0.201 ns at ss without a clock ECO, tap spread 0.072 ns before routing and 0.084 ns routed; ECO hold step at ff alone (47 delay cells) and limit step (3 slew pins over in a first electrical check, repaired)"
 024,signoff,+1.543,0,+0.053,,0,2906406,"release 1.2 layout recorded: make signoff --record from a clean checkout of 4d324f5: SIGNOFF PASS, 29 checks, three modes; port skew 0.228/0.131/0.083 ns without a clock ECO; own checks pass but the RC correlation (238 and 187 of 500 nets, 1 and 33 of 100 paths); record in a5c879a"
+025,signoff,+1.543,0,+0.053,,0,2906406,"release 1.2: plain make signoff from a clean checkout of a5c879a: SIGNOFF PASS, 30 checks with record; three modes; port skew 0.228/0.131/0.083 ns without a clock ECO; own checks pass but the RC correlation (238 and 187 of 500 nets, 1 and 33 of 100 paths); CI 8 passed on 5cd590e"
