@@ -31,10 +31,10 @@ leaf layers were the smallest of them:
 Trials
 ------
 
-Each trial rebuilt the clock tree, routing and extraction. "Rules" prices the tree step by
-``set_extraction_rules_file`` with the max rules, so that the estimate foretells OpenRCX; "held"
-holds every clock net to met3 and met4 with the router's per-net layer range; "pads" keeps the tap
-balance on the global routes.
+Each trial rebuilt the clock tree, routing and extraction. "Rules" prices the tree step by the
+max rules, through the router's forecast of extraction (the hook in ``tools/``). "Held" holds every
+clock net to met3 and met4 with the router's per-net layer range. "Pads" keeps the tap balance on
+the global routes.
 
 .. list-table::
    :header-rows: 1
