@@ -1,8 +1,9 @@
 # Four-state reset check in Poppy
 
-RESET_CHECK_DIR ?= $(BUILD)/own/reset_check
+RESET_CHECK_DIR ?= $(BUILD)/own/reset_check$(GRADE_SUFFIX)
 RESET_CHECK_BENCH ?= tests/reset_x_tb.sv
 RESET_CHECK_TIMEOUT ?= 900
+RESET_CHECK_PERIOD ?= $(or $(GRADE_PERIOD),11.428)
 RESET_CHECK_SRAM_MODEL ?= tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 RESET_CHECK_RTL_MODELS ?= tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_fd_sc_hd__dfrtp_1.v
 RESET_CHECK_KIT_MODELS ?= $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
@@ -37,7 +38,7 @@ reset-check-%:
 	@printf '%s\n' $(RESET_CHECK_FILES_$*) > $(RESET_CHECK_DIR)/$*.f
 	@echo "reset-check-$*: poppy sim, log $(RESET_CHECK_DIR)/$*.log"
 	@timeout $(RESET_CHECK_TIMEOUT) poppy sim -f $(RESET_CHECK_DIR)/$*.f $(RESET_CHECK_OPTIONS_$*) \
-	  --top reset_x_tb --seed 1 > $(RESET_CHECK_DIR)/$*.log 2>&1; \
+	  --top reset_x_tb --seed 1 +period_ns=$(RESET_CHECK_PERIOD) > $(RESET_CHECK_DIR)/$*.log 2>&1; \
 	  status=$$?; \
 	  grep -h "^reset_x: \|^ERROR" $(RESET_CHECK_DIR)/$*.log; \
 	  last=$$(grep "^reset_x: " $(RESET_CHECK_DIR)/$*.log | tail -1); \

@@ -1,13 +1,12 @@
 # Synthesis with gatesyn
 
-lassign $argv design_json out_dir tech_dir threads
-if {$threads eq ""} {
-  puts stderr "usage: gatesyn tools/synth.tcl DESIGN_JSON OUT_DIR TECH_DIR THREADS"
+lassign $argv design_json out_dir tech_dir threads sdc
+if {$sdc eq ""} {
+  puts stderr "usage: gatesyn tools/synth.tcl DESIGN_JSON OUT_DIR TECH_DIR THREADS SDC"
   exit 2
 }
 set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/sky130A/libs.ref
 set corner ss_100C_1v60
-set sdc constraints/func.sdc
 file mkdir $out_dir
 
 # Read a JSON value at an index, as Tcl lists and dicts
@@ -101,6 +100,7 @@ set_thread_count $threads
 
 # Aim at 80% of the period, leaving room for wires and repair
 set_layout_estimate -figures {aim 0.80 derate 0.05}
+puts "synth: constraints $sdc"
 read_sdc -read_dir /opt/signoff -read_dir [file normalize flow_kit] $sdc
 puts "synth: synthesizing with $threads threads"
 synthesize -effort high -stages $out_dir/stages

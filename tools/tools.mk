@@ -24,7 +24,8 @@ SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES = $(SYNTH_DIR)/stages
-SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(TECH_DIR) $(THREADS)
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(TECH_DIR) $(THREADS) $(SYNTH_SDC)
 
 .PHONY: synth equivalence
 
@@ -32,7 +33,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: FORCE $(TECH_DIR)/tech.mk
 	@$(STAMP) $@ --design $(DESIGN) --text "$(SYNTH_COMMAND)" \
-	  tools/synth.tcl constraints/func.sdc $(FLOW_KIT)/derates.tcl $(SIGNOFF_SDC_HELPER) $(TECH_OUTPUTS)
+	  tools/synth.tcl $(SYNTH_SDC) $(FLOW_KIT)/derates.tcl $(SIGNOFF_SDC_HELPER) $(TECH_OUTPUTS)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: $(SYNTH_COMMAND)"
