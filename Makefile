@@ -13,6 +13,20 @@ FLOW_KIT = flow_kit
 STAMP = python3 $(FLOW_KIT)/scripts/stamp.py
 SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
 
+# Speed grades
+# The layout is built at the 3.2 GS/s grade's constraints, and judged at the grade that GRADE
+# names: 2g8 (2.8 GS/s, the specification's, by default) or 3g2 (3.2 GS/s).
+GRADE ?= 2g8
+ifeq ($(filter 2g8 3g2,$(GRADE)),)
+$(error GRADE is 2g8 or 3g2, not $(GRADE))
+endif
+GRADE_SUFFIX = $(if $(filter 3g2,$(GRADE)),_3g2)
+GRADE_SDC = constraints/func$(GRADE_SUFFIX).sdc
+GRADE_PERIOD = $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' $(GRADE_SDC))
+LAYOUT_SDC = constraints/func_3g2.sdc
+SYNTH_SDC = $(LAYOUT_SDC)
+FLOW_SDC = $(LAYOUT_SDC)
+
 .PHONY: all equivalence-synth FORCE
 all: synth-timing
 

@@ -7,7 +7,7 @@ export DESIGN_NAME = meridian_acq
 export DESIGN_NICKNAME = meridian_acq
 export PLATFORM = sky130hd
 export SYNTH_NETLIST_FILES ?= $(MERIDIAN_ROOT)/build/synth/meridian_acq.v
-export SDC_FILE ?= $(MERIDIAN_ROOT)/constraints/func.sdc
+export SDC_FILE ?= $(MERIDIAN_ROOT)/constraints/func_3g2.sdc
 
 ## Technology
 # The flow passes the folder of the technology set-up, and a run by hand takes the build folder's.
@@ -57,7 +57,7 @@ export PRE_DETAIL_PLACE_TCL = $(MERIDIAN_FLOW)/tie_padding.tcl
 export PRE_CTS_TCL = $(MERIDIAN_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MERIDIAN_FLOW)/cts_repair.tcl
-export MERIDIAN_SDC = $(MERIDIAN_ROOT)/constraints/func.sdc
+export MERIDIAN_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 ## Route

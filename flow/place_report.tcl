@@ -33,7 +33,7 @@ puts $report [format "utilization %.1f%%, cell density outside macros %.1f%%" \
 
 # Time the slow corner with placement parasitics
 estimate_parasitics -placement
-set period 11.428
+set period [get_property [get_clocks core_clk] period]
 set slack [worst_slack -max -corner slow]
 set negative [total_negative_slack -max -corner slow]
 puts $report [format "setup at slow: WNS %.3f ns, TNS %.3f ns, stage margin %.3f ns" $slack $negative [expr {0.1 * $period}]]

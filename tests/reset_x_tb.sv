@@ -3,7 +3,6 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 11.428;
   localparam real RING_PERIOD = 50.0;
   localparam int RESET_RING_CYCLES = 4;
   localparam int RUN_CORE_CYCLES = 48;
@@ -33,13 +32,20 @@ module reset_x_tb;
   logic [8:0]   scan_in;
   logic [8:0]   scan_out;
 
+  real core_period = 11.428;
   int failures = 0;
   int checks = 0;
   bit reported [string];
 
   meridian_acq dut (.*);
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  // Run the core clock at the grade's period (+period_ns)
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("reset_x: core clock period %0.3f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
   always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
 
   // Feed the lanes known random words
@@ -124,7 +130,7 @@ module reset_x_tb;
 
   // Watchdog
   initial begin
-    #((RESET_RING_CYCLES + 4) * RING_PERIOD + (RUN_CORE_CYCLES + 8) * CORE_PERIOD);
+    #((RESET_RING_CYCLES + 4) * RING_PERIOD + (RUN_CORE_CYCLES + 8) * core_period);
     $error("reset_x: watchdog expired");
     $display("reset_x: FAIL");
     $finish;
