@@ -1,8 +1,9 @@
 # Sign-off and CI targets
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+SIGNOFF_OUT ?= $(BUILD)/signoff$(GRADE_SUFFIX)
+SIGNOFF_DEFINES ?=
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_DEFINES)
 
 # Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=

@@ -3,10 +3,17 @@
 include = "signoff/meridian_acq.limits.toml"
 design = "design.json"
 
+# Speed grade
+# The 2.8 GS/s grade of the specification is the default. Pass -D grade=_3g2 to judge the same
+# layout at the 3.2 GS/s grade: its own name and record, and the functional constraints at a core
+# period of 10 ns.
+name = "meridian_acq$grade"
+
 # Layout under judgement
 # Pass -D layout=placed to judge the placed design before routing.
 [vars]
 layout = "final"
+grade = ""
 
 [files]
 synth = "build/synth/meridian_acq.v"
@@ -24,7 +31,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func$grade.sdc"]
 
 [[mode]]
 name = "shift"

@@ -1,6 +1,9 @@
 # Meridian-ACQ sign-off and CI
 
 SIGNOFF_CONFIG = signoff/meridian_acq.toml
+
+# The 3.2 GS/s grade is the same configuration under its own name and constraints
+SIGNOFF_DEFINES = $(if $(GRADE_SUFFIX),-D grade=$(GRADE_SUFFIX))
 SIGNOFF_SCRIPTS = synth-timing check-floorplan scan-shift reset-check stage-margins rc-correlation rc-correlation-min
 
 # Function checks of CI
@@ -14,7 +17,15 @@ PLACED_CHECK_DIR = $(BUILD)/placed_check
 PLACED_NETLIST = $(PLACED_CHECK_DIR)/$(TOP).v
 OPENROAD ?= openroad
 
-.PHONY: placed-check check-floorplan equivalence-placed
+.PHONY: placed-check check-floorplan equivalence-placed signoff-3g2 grade-sdc
+
+# Whole sign-off at the 3.2 GS/s grade
+signoff-3g2:
+	$(MAKE) --no-print-directory signoff GRADE=3g2
+
+# The 3.2 GS/s constraints follow the 2.8 GS/s ones
+grade-sdc:
+	python3 scripts/grade_sdc.py --check
 
 # Placed netlist, legal macros and connected supplies
 $(PLACED_NETLIST): $(PLACED_DEF) scripts/check_placed.tcl $(TECH_DIR)/tech.mk

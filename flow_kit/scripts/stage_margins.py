@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--placement", nargs=2, metavar=("REPORT", "DATABASE"), required=True)
     parser.add_argument("--clock-tree", nargs=2, metavar=("LOG", "DATABASE"), required=True)
     parser.add_argument("--routing", nargs=2, metavar=("REPORT", "DATABASE"), required=True)
+    parser.add_argument("--retimed", action="store_true",
+                        help="the placement, clock tree and routing reports come from stage_timing.tcl")
     args = parser.parse_args()
 
     period, problem = read_period(args.sdc, args.clock)
@@ -73,7 +75,8 @@ def main():
     say(f"{args.clock} period {period:.3f} ns from {args.sdc}")
 
     stages = [("synthesis", args.synthesis, synthesis_slack), ("placement", args.placement, group_table_slack),
-              ("clock tree", args.clock_tree, clock_tree_slack), ("routing", args.routing, routing_slack)]
+              ("clock tree", args.clock_tree, group_table_slack if args.retimed else clock_tree_slack),
+              ("routing", args.routing, group_table_slack if args.retimed else routing_slack)]
     rows = []
     failed = 0
     for stage, (report, database), reader in stages:
@@ -82,8 +85,13 @@ def main():
         if not Path(report).is_file():
             verdict = "FAIL, report missing"
         else:
-            slack = reader(Path(report).read_text(errors="replace"), args.clock)
-            if slack is None:
+            text = Path(report).read_text(errors="replace")
+            slack = reader(text, args.clock)
+            timed = re.search(rf"^stage_timing: clock {args.clock} period ([\d.]+) ns", text, re.M)
+            if args.retimed and stage != "synthesis" and (not timed or abs(float(timed.group(1)) - period) > 0.0005):
+                slack = None
+                verdict = f"FAIL, report not timed at {period:.3f} ns"
+            elif slack is None:
                 verdict = f"FAIL, no {args.clock} setup slack found"
             elif not Path(database).is_file():
                 verdict = f"FAIL, {Path(database).name} missing"
