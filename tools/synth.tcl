@@ -80,7 +80,11 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 # Registers as written, for the register-level checks
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+
+# Build the hand-written adders and carry-save rows as the tool's own adders. Left as written they
+# became ripple chains of full adder cells, six to eight in series, on the decimator's sums and the
+# readout's address arithmetic.
+set_design_rules -same_polarity -rebuild {adders chains}
 
 # Units stay modules; logic is optimized across their borders
 set_keep_hierarchy -all -min_size 200 -across
