@@ -97,3 +97,27 @@ $(FLOW_BUILD)/limit.odb: $(FLOW_BUILD)/port_hold.odb $(FLOW_STAMPS)/limit.md5
 
 # The RC correlation leaves out the nets that the ECO changed after the global route
 RC_CORRELATION_CHANGED = $(FLOW_BUILD)/port_eco_nets.txt
+
+# Worst path of each class at each stage, timed with the grade's constraints
+PATH_CLASSES_DIR = $(BUILD)/own/path_classes$(or $(GRADE_SUFFIX),)
+PATH_CLASSES_STAGES = synthesis place cts route
+path_classes_input_synthesis = PATH_CLASSES_NETLIST=$(abspath $(SYNTH_NETLIST))
+path_classes_input_place = PATH_CLASSES_DB=$(abspath $(FLOW_BUILD)/placed.odb)
+path_classes_input_cts = PATH_CLASSES_DB=$(abspath $(FLOW_BUILD)/cts.odb)
+path_classes_input_route = PATH_CLASSES_DB=$(abspath $(FLOW_BUILD)/final.odb) \
+  PATH_CLASSES_SPEF=$(abspath $(FLOW_BUILD)/final_slow.spef)
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@for stage in $(PATH_CLASSES_STAGES); do \
+	  $(MAKE) --no-print-directory path-classes-$$stage || exit 1; \
+	done
+	@cat $(foreach stage,$(PATH_CLASSES_STAGES),$(PATH_CLASSES_DIR)/$(stage).txt)
+
+path-classes-%:
+	@mkdir -p $(PATH_CLASSES_DIR)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SOURCE)/path_classes.tcl) RUN_LOG_NAME_STEM=8_path_classes_$*$(GRADE_SUFFIX) \
+	  PATH_CLASSES_STAGE=$* $(path_classes_input_$*) PATH_CLASSES_SDC=$(abspath $(GRADE_SDC)) \
+	  PATH_CLASSES_REPORT=$(abspath $(PATH_CLASSES_DIR))/$*.txt > /dev/null
+	@test -s $(PATH_CLASSES_DIR)/$*.txt
