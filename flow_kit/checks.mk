@@ -4,7 +4,7 @@ OWN_DIR ?= $(BUILD)/own
 OWN_FLOW ?= $(or $(FLOW_BUILD),$(BUILD)/flow)
 OWN_FLOW_LOGS ?= $(or $(FLOW_WORK),$(abspath $(OWN_FLOW)))/logs/sky130hd/$(TOP)/base
 
-.PHONY: synth-timing stage-margins rc-correlation rc-correlation-min
+.PHONY: synth-timing stage-margins stage-margins-early rc-correlation rc-correlation-min
 
 # Grade under judgement
 # A block built at one period can be judged at another: GRADE_SDC names the constraints that the
@@ -68,6 +68,13 @@ stage-margins:
 	  --placement $(STAGE_TIMING_DIR)/place.txt $(OWN_FLOW)/placed.odb \
 	  --clock-tree $(STAGE_TIMING_DIR)/cts.txt $(OWN_FLOW)/cts.odb \
 	  --routing $(STAGE_TIMING_DIR)/route.txt $(OWN_FLOW)/final.odb
+
+# Synthesis and placement alone, before the tree is built
+stage-margins-early:
+	-@$(MAKE) --no-print-directory $(wordlist 1,2,$(STAGE_REPORTS))
+	python3 $(FLOW_KIT)/scripts/stage_margins.py --sdc $(GRADE_SDC) --clock $(FLOW_CLOCK) --retimed \
+	  --stages synthesis,placement --synthesis $(SYNTH_DIR)/timing$(GRADE_SUFFIX).rpt $(SYNTH_NETLIST) \
+	  --placement $(STAGE_TIMING_DIR)/place.txt $(OWN_FLOW)/placed.odb
 
 # Estimated against extracted parasitics on the routed block
 # The estimate is made on the global route stage by the tool that wrote it, since only that tool

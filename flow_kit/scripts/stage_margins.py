@@ -60,13 +60,20 @@ def main():
     parser = argparse.ArgumentParser(description="Check the worst setup slack of each stage against its margin")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--clock", required=True, help="clock whose period sets the margins")
-    parser.add_argument("--synthesis", nargs=2, metavar=("REPORT", "NETLIST"), required=True)
-    parser.add_argument("--placement", nargs=2, metavar=("REPORT", "DATABASE"), required=True)
-    parser.add_argument("--clock-tree", nargs=2, metavar=("LOG", "DATABASE"), required=True)
-    parser.add_argument("--routing", nargs=2, metavar=("REPORT", "DATABASE"), required=True)
+    parser.add_argument("--synthesis", nargs=2, metavar=("REPORT", "NETLIST"))
+    parser.add_argument("--placement", nargs=2, metavar=("REPORT", "DATABASE"))
+    parser.add_argument("--clock-tree", nargs=2, metavar=("LOG", "DATABASE"))
+    parser.add_argument("--routing", nargs=2, metavar=("REPORT", "DATABASE"))
     parser.add_argument("--retimed", action="store_true",
                         help="the placement, clock tree and routing reports come from stage_timing.tcl")
+    parser.add_argument("--stages", default="synthesis,placement,clock tree,routing",
+                        help="comma-separated stages to judge, such as synthesis,placement before routing")
     args = parser.parse_args()
+    judged = [stage.strip() for stage in args.stages.split(",")]
+    unknown = [stage for stage in judged if stage not in MARGINS]
+    if unknown:
+        say(f"FAIL, unknown stage {', '.join(unknown)}")
+        return 1
 
     period, problem = read_period(args.sdc, args.clock)
     if problem:
@@ -79,7 +86,13 @@ def main():
               ("routing", args.routing, group_table_slack if args.retimed else routing_slack)]
     rows = []
     failed = 0
-    for stage, (report, database), reader in stages:
+    for stage, files, reader in stages:
+        if stage not in judged:
+            continue
+        if files is None:
+            say(f"FAIL, no report given for the {stage} stage")
+            return 1
+        report, database = files
         margin = MARGINS[stage] * period
         slack = None
         if not Path(report).is_file():
@@ -110,7 +123,8 @@ def main():
     if failed:
         say(f"FAIL, {failed} of {len(rows)} stages")
         return 1
-    say("PASS, every stage meets its margin")
+    say("PASS, every stage meets its margin" if len(rows) == len(MARGINS) else
+        f"PASS, {len(rows)} of {len(MARGINS)} stages judged, each meets its margin")
     return 0
 
 
