@@ -9,7 +9,8 @@ SIGNOFF_SCRIPTS = synth-timing check-floorplan scan-shift reset-check stage-marg
 # Function checks of CI
 # Mutants joined once every bench run passed, and coverage at RTL freeze.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
-CI_STEPS = tech synth signoff-ci place placed-check equivalence-placed signoff-early check-floorplan
+CI_STEPS = tech grade-sdc synth signoff-ci place placed-check equivalence-placed signoff-early check-floorplan \
+  margins-early-3g2
 
 include $(FLOW_KIT)/signoff.mk
 
@@ -17,11 +18,15 @@ PLACED_CHECK_DIR = $(BUILD)/placed_check
 PLACED_NETLIST = $(PLACED_CHECK_DIR)/$(TOP).v
 OPENROAD ?= openroad
 
-.PHONY: placed-check check-floorplan equivalence-placed signoff-3g2 grade-sdc
+.PHONY: placed-check check-floorplan equivalence-placed signoff-3g2 grade-sdc margins-early-3g2
 
 # Whole sign-off at the 3.2 GS/s grade
 signoff-3g2:
 	$(MAKE) --no-print-directory signoff GRADE=3g2
+
+# Synthesis and placement margins at the 3.2 GS/s grade
+margins-early-3g2:
+	$(MAKE) --no-print-directory stage-margins-early GRADE=3g2
 
 # The 3.2 GS/s constraints follow the 2.8 GS/s ones
 grade-sdc:
