@@ -10,7 +10,9 @@ ifndef PNR_EXE
 include tools/tools.mk
 endif
 
-HANDOFF_DIR ?= $(or $(BUILD),build)/handoff
+# Each speed grade gets views of its own, with its functional constraints
+HANDOFF_FUNC_SDC ?= $(or $(GRADE_SDC),constraints/func.sdc)
+HANDOFF_DIR ?= $(or $(BUILD),build)/handoff$(GRADE_SUFFIX)
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
 HANDOFF_TOP = meridian_acq
 HANDOFF_THREADS ?= $(or $(THREADS),4)
@@ -34,6 +36,7 @@ handoff_liberty = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 HANDOFF_MODES = func shift capture
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
+handoff_source = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),constraints/$(1).sdc)
 HANDOFF_SCENES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 HANDOFF_BASE = $(HANDOFF_DIR)/$(HANDOFF_TOP)
@@ -75,11 +78,11 @@ $(HANDOFF_STAMPS)/spef_%.sha: FORCE $(FLOW_BUILD)/final.def
 	  $(call handoff_rules,$*)
 
 $(HANDOFF_STAMPS)/constraints_model.sha: FORCE
-	@$(HANDOFF_STAMP) $@ constraints/func.sdc $(HANDOFF_DERATES)
+	@$(HANDOFF_STAMP) $@ $(HANDOFF_FUNC_SDC) $(HANDOFF_DERATES)
 
 $(HANDOFF_STAMPS)/ports_source_%.sha: FORCE $(HANDOFF_DB) $(HANDOFF_BASE)_$$(call handoff_corner,$$*).spef
 	@$(HANDOFF_STAMP) $@ --text "$*" $(HANDOFF_DB) $(HANDOFF_BASE)_$(call handoff_corner,$*).spef \
-	  constraints/$(call handoff_mode,$*).sdc $(HANDOFF_DERATES) $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_ports.tcl \
+	  $(call handoff_source,$(call handoff_mode,$*)) $(HANDOFF_DERATES) $(SIGNOFF_SDC_HELPER) $(FLOW_SOURCE)/handoff_ports.tcl \
 	  $(call handoff_liberty,$(call handoff_corner,$*))
 
 $(HANDOFF_STAMPS)/ports_model_%.sha: FORCE $(HANDOFF_DB) $(HANDOFF_BASE)_%.spef $(HANDOFF_MODEL_SDC)
@@ -131,8 +134,8 @@ $(HANDOFF_BASE)_%.spef: $(HANDOFF_STAMPS)/spef_%.sha | $(HANDOFF_NETLIST)
 # The driving cell's delay would be counted into every arc of the model and again at the top.
 $(HANDOFF_MODEL_SDC): $(HANDOFF_STAMPS)/constraints_model.sha
 	@mkdir -p $(@D)
-	@grep -q "^set_driving_cell" constraints/func.sdc || { echo "handoff: no set_driving_cell in constraints/func.sdc"; exit 1; }
-	grep -v "^set_driving_cell" constraints/func.sdc > $@
+	@grep -q "^set_driving_cell" $(HANDOFF_FUNC_SDC) || { echo "handoff: no set_driving_cell in $(HANDOFF_FUNC_SDC)"; exit 1; }
+	grep -v "^set_driving_cell" $(HANDOFF_FUNC_SDC) > $@
 
 # Write each corner's timing model in a session of its own, on that corner's parasitics
 # The layout flow's scan_en stays free, so that scan_in and scan_en get arcs in the model.
@@ -160,25 +163,25 @@ $(HANDOFF_BASE)_%.lib: $(HANDOFF_STAMPS)/model_%.sha $(HANDOFF_PORTS)/model_%.tx
 	@grep -h "^handoff_timing:\|WARNING" $(HANDOFF_DIR)/model_$*.log
 	$(HANDOFF_WRITE) note $@.new $(HANDOFF_DIR)/model_$*_sram.txt
 	$(HANDOFF_CHECK) liberty $@.new --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_MODEL_SDC) \
-	  --budget constraints/func.sdc --report $(HANDOFF_PORTS)/model_$*.txt
+	  --budget $(HANDOFF_FUNC_SDC) --report $(HANDOFF_PORTS)/model_$*.txt
 	@mv $@.new $@
 
 # Time the ports with the constraints as the layout flow reads them, which give the mean clock arrival
 $(HANDOFF_PORTS)/source_%.txt: $(HANDOFF_STAMPS)/ports_source_%.sha
-	@echo "handoff: port timing at $(call handoff_corner,$*) with constraints/$(call handoff_mode,$*).sdc"
+	@echo "handoff: port timing at $(call handoff_corner,$*) with $(call handoff_source,$(call handoff_mode,$*))"
 	@mkdir -p $(@D)
-	$(call handoff_ports,$(call handoff_corner,$*),constraints/$(call handoff_mode,$*).sdc,$@.new,$(HANDOFF_PORTS)/source_$*.log)
+	$(call handoff_ports,$(call handoff_corner,$*),$(call handoff_source,$(call handoff_mode,$*)),$@.new,$(HANDOFF_PORTS)/source_$*.log)
 	@grep -h "^handoff_ports: .* mean" $(HANDOFF_PORTS)/source_$*.log
 	@mv $@.new $@
 
 # Write the constraints of each mode and corner with that arrival folded into the port delays
 # The copy then sources nothing. It must time every port group as the source does, give or take
 # the derates and common-path credit that the source takes at its reference register.
-$(HANDOFF_BASE)_%.sdc: $(HANDOFF_PORTS)/source_%.txt constraints/$$(call handoff_mode,$$*).sdc $(HANDOFF_DERATES) \
+$(HANDOFF_BASE)_%.sdc: $(HANDOFF_PORTS)/source_%.txt $$(call handoff_source,$$(call handoff_mode,$$*)) $(HANDOFF_DERATES) \
   $(FLOW_SOURCE)/handoff_write.py | $(HANDOFF_NETLIST)
 	@echo "handoff: $(call handoff_mode,$*) constraints at $(call handoff_corner,$*)"
-	$(HANDOFF_WRITE) sdc constraints/$(call handoff_mode,$*).sdc $< $@.new
-	$(HANDOFF_CHECK) sdc $@.new --netlist $(HANDOFF_NETLIST) --source constraints/$(call handoff_mode,$*).sdc --report $<
+	$(HANDOFF_WRITE) sdc $(call handoff_source,$(call handoff_mode,$*)) $< $@.new
+	$(HANDOFF_CHECK) sdc $@.new --netlist $(HANDOFF_NETLIST) --source $(call handoff_source,$(call handoff_mode,$*)) --report $<
 	$(call handoff_ports,$(call handoff_corner,$*),$@.new,$(HANDOFF_PORTS)/delivered_$*.txt,$(HANDOFF_PORTS)/delivered_$*.log)
 	$(HANDOFF_CHECK) ports $(HANDOFF_PORTS)/delivered_$*.txt --report $<
 	@mv $@.new $@
@@ -191,11 +194,11 @@ handoff-check:
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_CHECK) spef $(HANDOFF_BASE)_$$corner.spef --netlist $(HANDOFF_NETLIST) || exit 1; \
 	  $(HANDOFF_CHECK) liberty $(HANDOFF_BASE)_$$corner.lib --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_MODEL_SDC) \
-	    --budget constraints/func.sdc --report $(HANDOFF_PORTS)/model_$$corner.txt || exit 1; \
+	    --budget $(HANDOFF_FUNC_SDC) --report $(HANDOFF_PORTS)/model_$$corner.txt || exit 1; \
 	done
 	@for scene in $(HANDOFF_SCENES); do \
-	  mode=$${scene%%_*}; \
-	  $(HANDOFF_CHECK) sdc $(HANDOFF_BASE)_$$scene.sdc --netlist $(HANDOFF_NETLIST) --source constraints/$$mode.sdc \
+	  mode=$${scene%%_*}; source=constraints/$$mode.sdc; [ $$mode = func ] && source=$(HANDOFF_FUNC_SDC); \
+	  $(HANDOFF_CHECK) sdc $(HANDOFF_BASE)_$$scene.sdc --netlist $(HANDOFF_NETLIST) --source $$source \
 	    --report $(HANDOFF_PORTS)/source_$$scene.txt || exit 1; \
 	  $(HANDOFF_CHECK) ports $(HANDOFF_PORTS)/delivered_$$scene.txt --report $(HANDOFF_PORTS)/source_$$scene.txt || exit 1; \
 	done
