@@ -1,7 +1,7 @@
 Meridian-ACQ interface
 ======================
 
-Meridian-ACQ has two clock domains. The core domain (``core_clk``, 87.5 MHz) takes the eight lanes, records and reads out. The ring domain (``ring_clk``, 20 MHz, asynchronous to the core) holds the register ring node and the configuration registers. This page gives what you see at the ports and in the registers. The internal structure is in *Meridian-ACQ specification*.
+Meridian-ACQ has two clock domains. The core domain (``core_clk``, 87.5 MHz, or 100 MHz in the 3.2 GS/s speed grade) takes the eight lanes, records and reads out. The ring domain (``ring_clk``, 20 MHz, asynchronous to the core) holds the register ring node and the configuration registers. This page gives what you see at the ports and in the registers. The internal structure is in *Meridian-ACQ specification*.
 
 Ports
 -----
@@ -17,7 +17,7 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - Core clock, 11.428 ns
+     - Core clock, 11.428 ns (10 ns in the 3.2 GS/s grade)
    * - ``core_rst_n``
      - in
      - 1
@@ -332,7 +332,7 @@ You must hold ``core_rst_n`` low for at least four rising edges of ``ring_clk``,
 
 The reset takes effect without a ``core_clk`` edge, so you can stop ``core_clk`` while ``core_rst_n`` is low, and the ring can meanwhile read status and write the RW registers. ``core_rst_n`` can also rise while ``core_clk`` is stopped. The core then stays in reset, and STATUS bit 0 stays set, until the second ``core_clk`` rising edge. No number of ``core_clk`` edges is needed before or at the release. Stop ``core_clk`` only while ``core_rst_n`` is low.
 
-``core_clk`` can run at any rate up to 87.5 MHz, with no lower limit, for example from a slow reference clock at bring-up. It can change its rate from one cycle to the next, as long as neither phase of a cycle is shorter than 5.714 ns. The automatic APPLY, every later command and the status snapshot complete at any such rate. Figures that are counted in core cycles stay as given, and the lanes carry one word per ``core_clk`` cycle at every rate.
+``core_clk`` can run at any rate up to 87.5 MHz (100 MHz in the 3.2 GS/s grade), with no lower limit, for example from a slow reference clock at bring-up. It can change its rate from one cycle to the next, as long as neither phase of a cycle is shorter than 5.714 ns (5.0 ns in the 3.2 GS/s grade). The automatic APPLY, every later command and the status snapshot complete at any such rate. Figures that are counted in core cycles stay as given, and the lanes carry one word per ``core_clk`` cycle at every rate.
 
 Where requests meet
 -------------------

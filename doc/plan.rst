@@ -1,7 +1,7 @@
 Meridian-ACQ specification
 ==========================
 
-Meridian-ACQ is the sample reassembly block of the acquisition ASIC. Eight converter slices deliver their samples over eight 8b/10b lanes. The block aligns and decodes the lanes, removes their skew, puts the 32 samples of each cycle in time order, triggers on them, decimates them and records them in eight SRAM banks, from which a 32-bit valid/ready port reads the record back. It runs at 87.5 MHz, so that 32 samples a cycle make 2.8 GS/s. It is one flat block on sky130hd, closed at ss, 1.60 V, 100 C with on-chip variation. Configuration arrives over a daisy-chained register ring at 20 MHz.
+Meridian-ACQ is the sample reassembly block of the acquisition ASIC. Eight converter slices deliver their samples over eight 8b/10b lanes. The block aligns and decodes the lanes, removes their skew, puts the 32 samples of each cycle in time order, triggers on them, decimates them and records them in eight SRAM banks, from which a 32-bit valid/ready port reads the record back. It runs at 87.5 MHz, so that 32 samples a cycle make 2.8 GS/s, and the same layout also runs at 100 MHz as a 3.2 GS/s speed grade. It is one flat block on sky130hd, closed at ss, 1.60 V, 100 C with on-chip variation. Configuration arrives over a daisy-chained register ring at 20 MHz.
 
 What is seen at the ports and registers is specified in *Meridian-ACQ interface*. The lane coding follows the reference document "SATA protocol working model", sections "Speeds, 8b/10b, and the clock that falls out of them" and "The link layer: scrambling, CRC and primitives", with the scrambler polynomial and the word format given in *Meridian-ACQ interface*, section "Lanes".
 
@@ -105,9 +105,9 @@ Sizes
    * - Item
      - Derivation
    * - Core clock
-     - 2.8 GS/s / 32 samples = 87.5 MHz, 11.428 ns
+     - 2.8 GS/s / 32 samples = 87.5 MHz, 11.428 ns; 3.2 GS/s / 32 = 100 MHz, 10 ns
    * - Lane rate
-     - 40 bits x 87.5 MHz = 3.5 Gb/s per lane, 4 samples per word
+     - 40 bits x 87.5 MHz = 3.5 Gb/s per lane (4.0 Gb/s at 100 MHz), 4 samples per word
    * - Record
      - 511 words x 32 samples = 16,352 samples, in 8 x 512 x 32 bits
    * - Deskew
@@ -124,29 +124,44 @@ Sizes
 Timing budget
 -------------
 
-All figures are at ss, 1.60 V, 100 C, with 5% on-chip variation on cells and wires and 10% on the SRAMs, whose Liberty is typical only.
+The block has two speed grades from one layout. The 2.8 GS/s grade is the specification's, and the 3.2 GS/s grade runs the same die at a core clock of 100 MHz. The layout is built at the 3.2 GS/s constraints and signed off at both. The port budgets are the same in nanoseconds at both grades, because the neighbours' delays do not shrink with this block's clock, so the block keeps less of each cycle at 3.2 GS/s. All figures are at ss, 1.60 V, 100 C, with 5% on-chip variation on cells and wires and 10% on the SRAMs, whose Liberty is typical only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 34 33 33
 
    * - Item
-     - Figure
-   * - Core period, setup uncertainty (3%)
-     - 11.428 ns, 0.343 ns
-   * - Setup margin at synthesis, placement, after clock tree, routed
-     - 1.714, 1.143, 0.571 and 0 ns (15%, 10%, 5% and 0 of the period)
-   * - Lane input to the first register
-     - 11.428 - 4.6 - 0.343 = 6.49 ns, less setup and clock skew
+     - 2.8 GS/s
+     - 3.2 GS/s
+   * - Core period
+     - 11.428 ns (87.5 MHz)
+     - 10.000 ns (100 MHz)
+   * - Setup uncertainty
+     - 0.343 ns (3%)
+     - 0.343 ns, the least that the specification's limits allow on ``core_clk`` (3% would be 0.300 ns)
+   * - Setup margin at synthesis, placement, after clock tree, routed (15%, 10%, 5% and 0 of the period)
+     - 1.714, 1.143, 0.571 and 0 ns
+     - 1.500, 1.000, 0.500 and 0 ns
+   * - Lane input to the first register, less setup and clock skew
+     - 11.428 - 4.6 - 0.343 = 6.49 ns
+     - 10.000 - 4.6 - 0.343 = 5.06 ns
    * - Last register to ``trig_*`` and ``ts_*``
      - 11.428 - 5.7 - 0.343 = 5.39 ns
+     - 10.000 - 5.7 - 0.343 = 3.96 ns
    * - Last register to ``rd_*``, and ``rd_ready`` to the first register
      - 11.428 - 5.1 - 0.343 = 5.99 ns
+     - 10.000 - 5.1 - 0.343 = 4.56 ns
    * - Ring ports
      - 50 - 20 - 1.5 = 28.5 ns
-   * - SRAM ``dout1`` to the capture register
-     - The macro launches ``dout1`` from the falling edge, which leaves about 4.5 ns of the half cycle for the wire
+     - 28.5 ns
+   * - SRAM ``dout1`` to the capture register, launched from the falling edge
+     - about 4.5 ns of the half cycle for the wire
+     - about 3.8 ns
+   * - Trigger flag at the north edge
+     - 12 cycles, 137 ns
+     - 12 cycles, 120 ns
    * - Hold uncertainty
+     - 50 ps in every mode, at ss and ff
      - 50 ps in every mode, at ss and ff
 
 Port budgets count from the mean clock arrival at the registers, with ``-min 0``. Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 fF.
@@ -164,7 +179,7 @@ Clocks, modes and resets
      - Case analysis
      - Uncertainty (hold, setup)
    * - ``func``
-     - 11.428 ns
+     - 11.428 ns (2.8 GS/s) or 10 ns (3.2 GS/s)
      - 50 ns, asynchronous
      - ``test_mode`` = 0, ``scan_en`` = 0
      - 0.05, 0.343 ns (core), 0.05, 1.5 ns (ring)
