@@ -307,7 +307,9 @@ module meridian_acq #(
     .descriptor_forced                 (descriptor_forced),
     .descriptor_start_word             (descriptor_start_word),
     .descriptor_trigger_word           (descriptor_trigger_word),
-    .descriptor_trigger_input_position (descriptor_trigger_input_position)
+    .descriptor_trigger_input_position (descriptor_trigger_input_position),
+    .descriptor_first_address          (first_address),
+    .descriptor_word_count             (word_count)
   );
 
   for (genvar bank_index = 0; bank_index < 8; bank_index++) begin : bank
@@ -321,10 +323,6 @@ module meridian_acq #(
       .read_data     (bank_read_data[32*bank_index +: 32])
     );
   end
-
-  // Locate the record from the descriptor
-  assign first_address = descriptor_trigger_address - 9'd1 - descriptor_pre_words;
-  assign word_count = {1'b0, descriptor_pre_words} + 10'd1 + {1'b0, descriptor_post_words};
 
   // Read the record out
   readout_unit u_readout (

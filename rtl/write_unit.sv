@@ -37,7 +37,9 @@ module write_unit (
   output logic         descriptor_forced,
   output logic [31:0]  descriptor_start_word,
   output logic [31:0]  descriptor_trigger_word,
-  output logic [4:0]   descriptor_trigger_input_position
+  output logic [4:0]   descriptor_trigger_input_position,
+  output logic [8:0]   descriptor_first_address,
+  output logic [9:0]   descriptor_word_count
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -64,6 +66,8 @@ module write_unit (
   logic [8:0]   record_post;
   logic [8:0]   write_address;
   logic [8:0]   post_remaining;
+  logic [8:0]   oldest_address;
+  logic [9:0]   record_words;
   logic         force_pending;
   logic         recording_next;
   logic         write_word;
@@ -180,6 +184,25 @@ module write_unit (
     end
   end
 
+  // Track the record's first address and length for a trigger now
+  // Both are counted word by word, so the descriptor holds them without an adder on the readout's
+  // load path. In the wait for the trigger the oldest address is write_address - record_pre, and
+  // in prefill the length is write_address + 1 + record_post.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      oldest_address <= '0;
+      record_words <= '0;
+    end else if (arm_accepted) begin
+      oldest_address <= '0;
+      record_words <= {1'b0, post_words} + 10'd1;
+    end else if (write_word & ~trigger_word) begin
+      if (record_state == WAIT_TRIGGER)
+        oldest_address <= oldest_address + 9'd1;
+      if (record_state == PREFILL)
+        record_words <= record_words + 10'd1;
+    end
+  end
+
   // Fill the descriptor at the trigger
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -193,6 +216,8 @@ module write_unit (
       descriptor_start_word <= '0;
       descriptor_trigger_word <= '0;
       descriptor_trigger_input_position <= '0;
+      descriptor_first_address <= '1;
+      descriptor_word_count <= 10'd1;
     end else if (trigger_word) begin
       descriptor_trigger_address <= write_address + 9'd1;
       descriptor_trigger_position <= trigger_position;
@@ -204,6 +229,8 @@ module write_unit (
       descriptor_start_word <= start_word;
       descriptor_trigger_word <= force_pending ? word_first_word : word_fire_word;
       descriptor_trigger_input_position <= force_pending ? 5'd0 : word_fire_input_position;
+      descriptor_first_address <= oldest_address;
+      descriptor_word_count <= record_words;
     end
   end
 
