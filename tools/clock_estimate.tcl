@@ -11,8 +11,11 @@ proc ::clock_estimate_begin {rules} {
   puts "clock_estimate: estimates follow [file tail $rules]"
 }
 
-# Return to the layer RC for timing repair
+# Keep the rules for timing repair
+# The default estimate model keeps following the extraction rules once they are read, so repair
+# after the tree prices wires as the tree step did. Timed on the layer RC alone, a tree stage read
+# 0.25 ns more setup slack at 10 ns than on the rules.
 proc ::clock_estimate_end {} {
   set_estimate_model forecast
-  puts "clock_estimate: estimates follow the layer RC"
+  puts "clock_estimate: repair estimates follow the extraction rules too"
 }
