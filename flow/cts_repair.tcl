@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MERIDIAN_SDC)
 estimate_parasitics -placement
 
-# Balance the taps' trees, then return to the layer RC for repair
+# Balance the taps' trees, and repair on the same pricing
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_estimate_end
 estimate_parasitics -placement
