@@ -17,7 +17,9 @@ if {$stage eq "synthesis"} {
 }
 set ::clock_tree_built [expr {$stage in {cts route}}]
 read_sdc $sdc_file
-source $::env(LAYER_PARASITICS_FILE)
+if {$stage ne "synthesis"} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
 switch $stage {
   synthesis {}
   place { estimate_parasitics -placement }
@@ -54,7 +56,7 @@ puts $report [format "path classes: %s stage, constraints %s, core_clk period %.
 puts $report [format "%-42s %8s  %s" class slack "worst path"]
 foreach class $classes {
   lassign $class name from to
-  set options [list -path_delay max -group_path_count 1 -sort_by_slack]
+  set options [list -path_delay max -path_group core_clk -group_path_count 1 -sort_by_slack]
   if {[llength $from]} { lappend options -from $from }
   if {[llength $to]} { lappend options -to $to }
   set end {}

@@ -74,11 +74,12 @@ module readout_unit (
   logic [31:0] data_if_take;
   logic        last_if_take;
   logic        take;
-  logic        port_clock;
-  logic        pointer_clock;
   logic        popped;
   logic        finished;
+  logic [3:0]  read_pointer_if_take;
+  logic [3:0]  read_pointer_if_hold;
   logic        valid_if_take;
+  logic        valid_if_hold;
 
   // Decide a read command one cycle late so an arm in the same cycle wins
   assign read_accepted = read_request & record_valid & (record_state == DONE) & ~readout_active;
@@ -318,65 +319,44 @@ module readout_unit (
     end
   end
 
-  // Prepare the outcome of a take
+  // Prepare both outcomes before the ready arrives
   assign fifo_take = fifo_nonempty & ~clear & ~abandoning;
   assign end_select = end_pending | (clear & ~(rd_valid & rd_last));
+  assign read_pointer_if_hold = clear ? write_pointer : read_pointer;
+  assign read_pointer_if_take = clear ? write_pointer : read_pointer + 4'(fifo_take);
   assign valid_if_take = end_select | fifo_take;
+  assign valid_if_hold = rd_valid;
   assign data_if_take = end_select ? 32'd0 : fifo_head[31:0];
   assign last_if_take = end_select | fifo_head[32];
 
-  // Load the port registers on a take
-  // The ready input arrives 5.1 ns into the cycle, so it only enables clock gates. Synthesis merges a
-  // data enable into the FIFO read mux and the pointer increment, which left it 3 ns of logic.
+  // Select with the ready through one gate
   assign take = rd_ready | ~rd_valid;
 
-  clock_gate u_port_gate (
-    .clock       (clock),
-    .enable      (take),
-    .test_enable (scan_enable),
-    .gated_clock (port_clock)
-  );
-
-  always_ff @(posedge port_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      rd_valid <= 1'b0;
-      rd_data <= '0;
-      rd_last <= 1'b0;
-    end else begin
-      rd_valid <= valid_if_take;
-      rd_data <= data_if_take;
-      rd_last <= last_if_take;
-    end
-  end
-
-  // Move the read pointer on a take or a clear
-  clock_gate u_pointer_gate (
-    .clock       (clock),
-    .enable      (take | clear),
-    .test_enable (scan_enable),
-    .gated_clock (pointer_clock)
-  );
-
-  always_ff @(posedge pointer_clock or negedge reset_n) begin
-    if (!reset_n)
-      read_pointer <= '0;
-    else
-      read_pointer <= clear ? write_pointer : read_pointer + 4'(fifo_take);
-  end
-
-  // Track the FIFO and the end word
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= '0;
+      read_pointer <= '0;
       popped <= 1'b0;
       finished <= 1'b0;
       end_pending <= 1'b0;
+      rd_valid <= 1'b0;
+      rd_data <= '0;
+      rd_last <= 1'b0;
     end else begin
       if (gather_valid)
         write_pointer <= write_pointer + 4'd1;
       popped <= take & fifo_take;
       finished <= final_transfer;
       end_pending <= end_select & ~take;
+      if (take) begin
+        read_pointer <= read_pointer_if_take;
+        rd_valid <= valid_if_take;
+        rd_data <= data_if_take;
+        rd_last <= last_if_take;
+      end else begin
+        read_pointer <= read_pointer_if_hold;
+        rd_valid <= valid_if_hold;
+      end
     end
   end
 
