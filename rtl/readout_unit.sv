@@ -71,15 +71,15 @@ module readout_unit (
   logic        end_select;
   logic        fifo_take;
   logic        final_transfer;
-  logic [31:0] data_if_take;
-  logic        last_if_take;
+  (* keep *) logic [31:0] data_if_take;
+  (* keep *) logic        last_if_take;
   logic        take;
   logic        popped;
   logic        finished;
-  logic [3:0]  read_pointer_if_take;
-  logic [3:0]  read_pointer_if_hold;
-  logic        valid_if_take;
-  logic        valid_if_hold;
+  (* keep *) logic [3:0]  read_pointer_if_take;
+  (* keep *) logic [3:0]  read_pointer_if_hold;
+  (* keep *) logic        valid_if_take;
+  (* keep *) logic        valid_if_hold;
 
   // Decide a read command one cycle late so an arm in the same cycle wins
   assign read_accepted = read_request & record_valid & (record_state == DONE) & ~readout_active;
@@ -330,6 +330,8 @@ module readout_unit (
   assign last_if_take = end_select | fifo_head[32];
 
   // Select with the ready through one gate
+  // The outcomes are kept as nets, or synthesis folds the ready into the FIFO read mux and the
+  // pointer increment, which left it 3 ns of logic after a pin that arrives 5.1 ns into the cycle.
   assign take = rd_ready | ~rd_valid;
 
   always_ff @(posedge clock or negedge reset_n) begin
