@@ -78,7 +78,7 @@ The requirement is at most 12 cycles from the latest lane's word to ``trig_valid
    * - n+6
      - Crossbar output register
    * - n+7
-     - Above and below flags, prefix of the last event
+     - Above and below flags
    * - n+8
      - Armed state, first fire
    * - n+9

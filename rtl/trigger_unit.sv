@@ -37,15 +37,12 @@ module trigger_unit (
   // Comparator flags and prefix
   logic [31:0]  below;
   logic [31:0]  above;
-  logic [31:0]  block_event;
-  logic [31:0]  block_value;
   logic         flag_valid;
   logic         flag_enabled;
   logic [7:0]   flag_level;
   logic         flag_falling;
+  logic [31:0]  flag_below;
   logic [31:0]  flag_above;
-  logic [31:0]  flag_event;
-  logic [31:0]  flag_value;
   logic [255:0] flag_samples;
   logic [31:0]  prefix_event;
   logic [31:0]  prefix_value;
@@ -75,11 +72,6 @@ module trigger_unit (
   logic [7:0]   crossing_sample;
   logic [7:0]   crossing_previous;
   logic [7:0]   crossing_level;
-  logic         crossing_falling;
-  logic [7:0]   rising_numerator;
-  logic [7:0]   rising_denominator;
-  logic [7:0]   falling_numerator;
-  logic [7:0]   falling_denominator;
   logic [7:0]   numerator;
   logic [7:0]   denominator;
   logic [7:0]   quotient;
@@ -123,39 +115,22 @@ module trigger_unit (
   end
 
   // Compare every sample against both thresholds
-  // A sample is below a threshold when x - threshold borrows, that is when the carry out of
-  // x + ~threshold + 1 is clear. Only the carry of each adder is used.
+  // Each comparison is split at the nibble. Written as one 9-bit comparison, it was built as a
+  // ripple of eight carry cells that took most of the cycle.
+  function automatic logic less_than(logic [7:0] sample, logic [8:0] threshold);
+    logic upper_less;
+    logic upper_equal;
+    logic lower_less;
+    upper_less = sample[7:4] < threshold[7:4];
+    upper_equal = sample[7:4] == threshold[7:4];
+    lower_less = sample[3:0] < threshold[3:0];
+    return threshold[8] | upper_less | (upper_equal & lower_less);
+  endfunction
+
   for (genvar i = 0; i < 32; i++) begin : compare
-    logic [9:0] below_difference;
-    logic [9:0] above_difference;
-
-    prefix_adder #(.Width(9)) u_below (
-      .augend  ({1'b0, in_samples[8*i +: 8]}),
-      .addend  (~below_threshold[i/8]),
-      .carry_in(1'b1),
-      .sum     (below_difference)
-    );
-
-    prefix_adder #(.Width(9)) u_above (
-      .augend  ({1'b0, in_samples[8*i +: 8]}),
-      .addend  (~above_threshold[i/8]),
-      .carry_in(1'b1),
-      .sum     (above_difference)
-    );
-
-    assign below[i] = ~below_difference[9] ^ group_falling[i/8];
-    assign above[i] = above_difference[9] ^ group_falling[i/8];
+    assign below[i] = less_than(in_samples[8*i +: 8], below_threshold[i/8]) ^ group_falling[i/8];
+    assign above[i] = ~less_than(in_samples[8*i +: 8], above_threshold[i/8]) ^ group_falling[i/8];
   end
-
-  // Find the last event within each block of eight
-  // The prefix is split at the register: blocks of eight here, the two merges across blocks in
-  // the next stage, which has the slack for them.
-  event_prefix #(.FirstLevel(0), .LastLevel(3)) u_block_prefix (
-    .event_flags (below | above),
-    .event_values(below),
-    .prefix_event(block_event),
-    .prefix_value(block_value)
-  );
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -163,26 +138,25 @@ module trigger_unit (
       flag_enabled <= 1'b0;
       flag_level <= '0;
       flag_falling <= 1'b0;
+      flag_below <= '0;
       flag_above <= '0;
-      flag_event <= '0;
-      flag_value <= '0;
       flag_samples <= '0;
     end else begin
       flag_valid <= in_valid;
       flag_enabled <= trigger_enabled;
       flag_level <= trigger_level;
       flag_falling <= trigger_falling;
+      flag_below <= below;
       flag_above <= above;
-      flag_event <= block_event;
-      flag_value <= block_value;
       flag_samples <= in_samples;
     end
   end
 
-  // Merge the blocks into the word prefix
-  event_prefix #(.FirstLevel(3), .LastLevel(5)) u_word_prefix (
-    .event_flags (flag_event),
-    .event_values(flag_value),
+  // Find the last event before each position
+  // The whole prefix follows the register, because the comparators fill the cycle before it.
+  event_prefix #(.FirstLevel(0), .LastLevel(5)) u_prefix (
+    .event_flags (flag_below | flag_above),
+    .event_values(flag_below),
     .prefix_event(prefix_event),
     .prefix_value(prefix_value)
   );
@@ -332,6 +306,9 @@ module trigger_unit (
   );
 
   // Pick the crossing sample and its predecessor
+  // A falling crossing is the rising one with all three values inverted, so the slope is applied
+  // here and the subtractions below need no select. The level and slope travel with the word, so a
+  // fire found before an apply is interpolated with the settings that found it.
   assign extended_samples = {tag_samples, previous_last};
 
   always_ff @(posedge pipeline_clock or negedge reset_n) begin
@@ -339,32 +316,33 @@ module trigger_unit (
       crossing_sample <= '0;
       crossing_previous <= '0;
       crossing_level <= '0;
-      crossing_falling <= 1'b0;
     end else begin
-      crossing_sample <= tag_samples[8*tag_position +: 8];
-      crossing_previous <= extended_samples[8*tag_position +: 8];
-      crossing_level <= tag_level;
-      crossing_falling <= tag_falling;
+      crossing_sample <= tag_samples[8*tag_position +: 8] ^ {8{tag_falling}};
+      crossing_previous <= extended_samples[8*tag_position +: 8] ^ {8{tag_falling}};
+      crossing_level <= tag_level ^ {8{tag_falling}};
     end
   end
 
   // Form numerator and denominator
-  // Both slopes are subtracted and the slope register picks one at the end, which keeps it off
-  // the borrow chain. A falling crossing is the rising one with all three values inverted. The
-  // level and slope travel with the word, so a fire found before an apply is interpolated with the
-  // settings that found it.
-  assign rising_numerator = crossing_sample - crossing_level;
-  assign rising_denominator = crossing_sample - crossing_previous;
-  assign falling_numerator = crossing_level - crossing_sample;
-  assign falling_denominator = crossing_previous - crossing_sample;
+  // Each difference is taken in two nibbles, with the upper one formed for either borrow of the
+  // lower one. A single 8-bit subtraction was built as a ripple of seven full adders.
+  function automatic logic [7:0] difference(logic [7:0] minuend, logic [7:0] subtrahend);
+    logic [4:0] lower;
+    logic [3:0] upper;
+    logic [3:0] upper_borrowed;
+    lower = {1'b0, minuend[3:0]} - {1'b0, subtrahend[3:0]};
+    upper = minuend[7:4] - subtrahend[7:4];
+    upper_borrowed = minuend[7:4] + ~subtrahend[7:4];
+    return {lower[4] ? upper_borrowed : upper, lower[3:0]};
+  endfunction
 
   always_ff @(posedge pipeline_clock or negedge reset_n) begin
     if (!reset_n) begin
       numerator <= '0;
       denominator <= '0;
     end else begin
-      numerator <= crossing_falling ? falling_numerator : rising_numerator;
-      denominator <= crossing_falling ? falling_denominator : rising_denominator;
+      numerator <= difference(crossing_sample, crossing_level);
+      denominator <= difference(crossing_sample, crossing_previous);
     end
   end
 
