@@ -58,11 +58,12 @@ $(STAGE_TIMING_DIR)/%.txt: $(STAGE_TIMING_DIR)/%.sha
 
 # Setup margin of each stage, against the grade's period
 # Each report is brought up to date first. A stage whose report cannot be made still gets its row,
-# and fails there as missing or older than its database.
+# and fails there as missing or older than its database. Reports are remade when their inputs'
+# content changes, so once all are made they are marked as current.
 STAGE_REPORTS = $(SYNTH_DIR)/timing$(GRADE_SUFFIX).rpt $(foreach stage,place cts route,$(STAGE_TIMING_DIR)/$(stage).txt)
 
 stage-margins:
-	-@$(if $(STAGE_REPORTS),$(MAKE) --no-print-directory $(STAGE_REPORTS),true)
+	-@$(MAKE) --no-print-directory $(STAGE_REPORTS) && touch $(STAGE_REPORTS)
 	python3 $(FLOW_KIT)/scripts/stage_margins.py --sdc $(GRADE_SDC) --clock $(FLOW_CLOCK) --retimed \
 	  --synthesis $(SYNTH_DIR)/timing$(GRADE_SUFFIX).rpt $(SYNTH_NETLIST) \
 	  --placement $(STAGE_TIMING_DIR)/place.txt $(OWN_FLOW)/placed.odb \
@@ -71,7 +72,7 @@ stage-margins:
 
 # Synthesis and placement alone, before the tree is built
 stage-margins-early:
-	-@$(MAKE) --no-print-directory $(wordlist 1,2,$(STAGE_REPORTS))
+	-@$(MAKE) --no-print-directory $(wordlist 1,2,$(STAGE_REPORTS)) && touch $(wordlist 1,2,$(STAGE_REPORTS))
 	python3 $(FLOW_KIT)/scripts/stage_margins.py --sdc $(GRADE_SDC) --clock $(FLOW_CLOCK) --retimed \
 	  --stages synthesis,placement --synthesis $(SYNTH_DIR)/timing$(GRADE_SUFFIX).rpt $(SYNTH_NETLIST) \
 	  --placement $(STAGE_TIMING_DIR)/place.txt $(OWN_FLOW)/placed.odb
