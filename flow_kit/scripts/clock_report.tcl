@@ -126,8 +126,14 @@ set worst 0.0
 set worst_name ""
 set missing 0
 set offsets {}
+set not_registers 0
 dict for {name side} $registers {
   if {![dict exists $clock_pins $name]} {
+    # Leave out antenna diodes, which end a port's net but clock nothing
+    if {[string match *diode* [get_property [get_cells $name] ref_name]]} {
+      incr not_registers
+      continue
+    }
     incr missing
     continue
   }
@@ -139,6 +145,9 @@ dict for {name side} $registers {
   set offset [expr {$time - $mean}]
   set limit [expr {[get_property [get_cells $name] is_macro] ? $macro_limit : $flop_limit}]
   lappend offsets [list $offset $name $side $limit]
+}
+if {$not_registers} {
+  puts "clock_report: $not_registers antenna diodes on port nets left out"
 }
 if {$missing} {
   puts "clock_report: FAIL, $missing port registers without a $report_clock arrival"
