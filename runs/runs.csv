@@ -49,3 +49,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 023,route,+1.542,0,+0.054,,0,2906406,"clock tree priced by the ss extraction rules, tap balance on the global routes and port clock ECO removed (eight trials): port registers -0.228 to +0.201 ns at ss without a clock ECO, tap spread 0.072 ns before routing and 0.084 ns routed; ECO hold step at ff alone (47 delay cells) and limit step (3 slew pins over in a first electrical check, repaired)"
 024,signoff,+1.543,0,+0.053,,0,2906406,"release 1.2 layout recorded: make signoff --record from a clean checkout of 4d324f5: SIGNOFF PASS, 29 checks, three modes; port skew 0.228/0.131/0.083 ns without a clock ECO; own checks pass but the RC correlation (238 and 187 of 500 nets, 1 and 33 of 100 paths); record in a5c879a"
 025,signoff,+1.543,0,+0.053,,0,2906406,"release 1.2: plain make signoff from a clean checkout of a5c879a: SIGNOFF PASS, 30 checks with record; three modes; port skew 0.228/0.131/0.083 ns without a clock ECO; own checks pass but the RC correlation (238 and 187 of 500 nets, 1 and 33 of 100 paths); CI 8 passed on 5cd590e"
+026,route,+0.114,0,,,,2906406,"release 1.2 timed at 10 ns without a new build: stage slack +0.532/-0.060/+0.040/+0.114 ns against margins 1.5/1.0/0.5/0; the short classes are logic depth"
+027,grt,+0.632,0,+0.109,,,,"release 1.2 RTL synthesized at 10 ns with hand-written adders rebuilt: synthesis +1.549, placement +0.804 (margin 1.0), tree +0.714, global route +0.632 ns; without the rebuild +1.630, +0.704, +0.819, +0.948"
+028,route,+1.420,0,+0.032,,0,2914130,"RTL for the 3.2 GS/s grade (readout outcomes kept, descriptor counts, trigger compare and divider): stage slack at 10 ns +2.096/+1.280/+1.350/+1.420, at 11.428 ns +3.524/+2.710/+2.780/+2.850; routed taps 0.155 ns at ss against the plan's 0.15"
