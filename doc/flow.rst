@@ -102,6 +102,8 @@ Set these in ``flow/flow.mk`` and ``signoff/signoff.mk`` before the kit's files 
      - Constraints of the layout and of the checks (default ``constraints/func.sdc``)
    * - ``FLOW_CLOCK``
      - Main clock, whose period sets the stage margins and whose tree the clock report measures
+   * - ``GRADE_SDC``, ``GRADE_SUFFIX``
+     - Constraints that the stage margins and the synthesis check judge the block by, when it is built at one period and sold at another, and the suffix that keeps that grade's reports apart (defaults ``FLOW_SDC`` and none)
    * - ``FLOW_CLOCKS``, ``CLOCK_TRUNK_NETS``
      - Clock ports whose nets the clock wire report follows, and the name prefixes of nets that it counts as trunk
    * - ``FLOW_FLOORPLAN_FILES``, ``FLOW_PLACE_FILES``, ``FLOW_CTS_FILES``, ``FLOW_ROUTE_FILES``
@@ -146,7 +148,7 @@ Hooks
 
 Your clock tree hooks must price the tree as described in `Clock tree`_, and two of your hooks report figures that the kit's checks read:
 
-- The repair after the clock tree (``POST_CTS_TCL``) must read the SDC again with ``::clock_tree_built`` set to 1, so that the port budgets count from the built tree, and then repair timing. After the repair it must print a line that starts with ``cts_repair: setup WNS``, followed by ``report_checks -path_delay max -format end`` at the slow corner. The stage margin check takes the clock tree stage's slack from that table.
+- The repair after the clock tree (``POST_CTS_TCL``) must read the SDC again with ``::clock_tree_built`` set to 1, so that the port budgets count from the built tree, and then repair timing. After the repair it must print a line that starts with ``cts_repair: setup WNS``, followed by ``report_checks -path_delay max -format end`` at the slow corner. The stage margin check times the stage's database again (see `Targets`_), so the table is for reading.
 - An ECO stage on the routed design can use two functions of ``stages.mk``. ``$(call flow_write_def,ODB,DEF)`` writes a database as DEF, and ``$(call flow_extract,DEF,NAME)`` extracts it as sign-off does, into ``build/flow/NAME_slow.spef`` and ``NAME_fast.spef``. Remove the filler cells before the edits and place them again after routing, since the route stage has already filled the rows. Time port paths with one corner loaded, as sign-off does: with several corners loaded, the port budgets count from a register that suits all of them, which showed 0.11 ns more hold at ff on Meridian-ACQ's scan inputs (run 023).
 - The placement report (``FLOW_PLACE_REPORT``) runs on the placed database. It must write ``3_place.def`` into ``RESULTS_DIR`` and ``3_place_report.txt`` into ``REPORTS_DIR``, with an endpoint table of the main clock's setup paths at the slow corner.
 
@@ -166,6 +168,8 @@ The last lines of your ``PRE_CTS_TCL`` begin the pricing, and your ``POST_CTS_TC
    # POST_CTS_TCL, after the tap balance
    clock_estimate_end
    estimate_parasitics -placement
+
+The repair after the tree keeps the same pricing, since the router's default estimate model follows the rules once they are read. Timed on the layer RC alone, Meridian-ACQ's tree stage read 0.25 ns more setup slack at 10 ns than on the rules (run 028).
 
 ``corners.mk`` sets ``CLOCK_ESTIMATE_RULES``, and ``tools/tools.mk`` sets ``CLOCK_ESTIMATE_TCL``. The ``cts`` target fails when the stage's log does not show the pricing. Do not balance the clock again on the global routes. That estimate misjudged the taps' means by up to 0.27 ns, and its pads clocked the lanes next to the trunk 0.2 ns early. The router chooses the clock's layers itself: the tree nets route 93% on met3 and met4 and the leaf nets 85% on met1 and met2. Holding all clock nets to met3 and met4 left the worst port register 0.06 to 0.08 ns further from the mean, so the kit does not.
 
@@ -234,8 +238,8 @@ Targets
      - Tap spread and port registers after the clock tree, at ss, tt and ff
    * - ``route-report``, ``routed-picture``
      - Timing of the routed design at both corners on extracted wires, with its clock report at ss, tt and ff, the clock agreement with the tree stage, the clock wires, and its picture
-   * - ``stage-margins``
-     - Setup margin of every stage against its share of the main clock's period
+   * - ``stage-margins``, ``stage-margins-early``
+     - Setup margin of every stage, or of synthesis and placement alone, against its share of the main clock's period in ``GRADE_SDC``. Each stage's database is timed again at the slow corner with those constraints: placement and the clock tree on the placement estimate, the latter priced by the slow corner's rules as the tree step prices it, and the routed design on its extraction
    * - ``rc-correlation``, ``rc-correlation-min``
      - Global-route estimate against extraction on the routed design, at the slow corner with the max RC set and at the fast corner with the min set
    * - ``signoff``
@@ -246,6 +250,8 @@ Targets
      - Every step in ``CI_STEPS``, counting passes and failures
    * - ``flow-clean``
      - Removes ``build/flow/``
+
+A block that ships in several speed grades builds one layout at the fastest grade's constraints and judges it at each: give each grade its own SDC and run the checks with that grade's ``GRADE_SDC`` and ``GRADE_SUFFIX``. The port budgets are in nanoseconds, so they bind harder at the faster grade.
 
 Every stage rebuilds only when the content of its inputs changes. Set ``FLOW_CORES`` for the router's threads and ``THREADS`` for the other tools. A layout is reproduced exactly only with the same ``FLOW_CORES``.
 
