@@ -169,7 +169,7 @@ The last lines of your ``PRE_CTS_TCL`` begin the pricing, and your ``POST_CTS_TC
    clock_estimate_end
    estimate_parasitics -placement
 
-The repair after the tree keeps the same pricing, since the router's default estimate model follows the rules once they are read. Timed on the layer RC alone, Meridian-ACQ's tree stage read 0.25 ns more setup slack at 10 ns than on the rules (run 028).
+The repair after the tree keeps the same pricing, since the router's default estimate model follows the rules once they are read. Timed on the layer RC alone, Meridian-ACQ's tree stage read 0.25 ns more setup slack at 10 ns than on the rules (run 027).
 
 ``corners.mk`` sets ``CLOCK_ESTIMATE_RULES``, and ``tools/tools.mk`` sets ``CLOCK_ESTIMATE_TCL``. The ``cts`` target fails when the stage's log does not show the pricing. Do not balance the clock again on the global routes. That estimate misjudged the taps' means by up to 0.27 ns, and its pads clocked the lanes next to the trunk 0.2 ns early. The router chooses the clock's layers itself: the tree nets route 93% on met3 and met4 and the leaf nets 85% on met1 and met2. Holding all clock nets to met3 and met4 left the worst port register 0.06 to 0.08 ns further from the mean, so the kit does not.
 

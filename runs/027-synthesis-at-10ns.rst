@@ -65,3 +65,10 @@ Equivalence with the RTL passes.
 Placement still misses by 0.2 ns, on the decimator's quad sums (+0.80), ``rd_ready`` to
 ``rd_data`` (+0.84), the trigger divider's set-up (+0.96) and the trigger compare (+1.06). The
 RTL changes of the following runs take these on.
+
+The clock tree stage's figures above are the tree step's own report. Timed again on the layer RC
+alone, the same database read +0.947 ns, and +0.701 ns on the slow corner's extraction rules: the
+repair after the tree prices wires by the rules, since the router's default estimate model keeps
+following them once the tree step has read them, and not by the layer RC as the hook's comment
+said. The comment and the hook's message now say so, and the stage margin check times the clock
+tree stage on the rules.
