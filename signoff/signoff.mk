@@ -4,7 +4,8 @@ SIGNOFF_CONFIG = signoff/meridian_acq.toml
 
 # The 3.2 GS/s grade is the same configuration under its own name and constraints
 SIGNOFF_DEFINES = $(if $(GRADE_SUFFIX),-D grade=$(GRADE_SUFFIX))
-SIGNOFF_SCRIPTS = synth-timing check-floorplan scan-shift reset-check stage-margins rc-correlation rc-correlation-min
+SIGNOFF_SCRIPTS = synth-timing check-floorplan scan-shift reset-check stage-margins rc-correlation rc-correlation-min \
+  $(if $(GRADE_SUFFIX),bench-grade)
 
 # Function checks of CI
 # Mutants joined once every bench run passed, and coverage at RTL freeze.
@@ -18,11 +19,16 @@ PLACED_CHECK_DIR = $(BUILD)/placed_check
 PLACED_NETLIST = $(PLACED_CHECK_DIR)/$(TOP).v
 OPENROAD ?= openroad
 
-.PHONY: placed-check check-floorplan equivalence-placed signoff-3g2 grade-sdc margins-early-3g2
+.PHONY: placed-check check-floorplan equivalence-placed signoff-3g2 grade-sdc margins-early-3g2 bench-grade
 
 # Whole sign-off at the 3.2 GS/s grade
 signoff-3g2:
 	$(MAKE) --no-print-directory signoff GRADE=3g2
+
+# Testbench at the grade's core period
+# Sign-off's bench check runs the testbench at its own default period, the 2.8 GS/s grade's.
+bench-grade:
+	$(MAKE) --no-print-directory bench BENCH_PERIOD=$(GRADE_PERIOD)
 
 # Synthesis and placement margins at the 3.2 GS/s grade
 margins-early-3g2:
