@@ -6,7 +6,8 @@ design = "design.json"
 # Speed grade
 # The 2.8 GS/s grade of the specification is the default. Pass -D grade=_3g2 to judge the same
 # layout at the 3.2 GS/s grade: its own name and record, and the functional constraints at a core
-# period of 10 ns.
+# period of 10 ns. Its power run must then clock the workload at 10 ns too, with
+# -D "power_run=test=workload +period_ns=10.000".
 name = "meridian_acq$grade"
 
 # Layout under judgement
@@ -14,6 +15,7 @@ name = "meridian_acq$grade"
 [vars]
 layout = "final"
 grade = ""
+power_run = "test=workload"
 
 [files]
 synth = "build/synth/meridian_acq.v"
@@ -102,7 +104,7 @@ reason = "Flops are swapped for scan flops after the floorplan and stitched into
 # copies them here.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "$power_run"
 sources.VPWR = [
   ["met4", 51.520, 0.800], ["met4", 51.520, 1437.250], ["met4", 106.720, 0.800], ["met4", 106.720, 1437.250],
   ["met4", 161.920, 0.800], ["met4", 161.920, 1437.250], ["met4", 217.120, 0.800], ["met4", 217.120, 1437.250],

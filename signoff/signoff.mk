@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/meridian_acq.toml
 
 # The 3.2 GS/s grade is the same configuration under its own name and constraints
-SIGNOFF_DEFINES = $(if $(GRADE_SUFFIX),-D grade=$(GRADE_SUFFIX))
+SIGNOFF_DEFINES = $(if $(GRADE_SUFFIX),-D grade=$(GRADE_SUFFIX) -D "power_run=test=workload +period_ns=$(GRADE_PERIOD)")
 SIGNOFF_SCRIPTS = synth-timing check-floorplan scan-shift reset-check stage-margins rc-correlation rc-correlation-min \
   $(if $(GRADE_SUFFIX),bench-grade)
 
