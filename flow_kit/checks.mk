@@ -35,7 +35,7 @@ stage_timing_db_cts = $(OWN_FLOW)/cts.odb
 stage_timing_db_route = $(OWN_FLOW)/final.odb
 stage_timing_parasitics_place = placement
 stage_timing_parasitics_cts = placement
-stage_timing_parasitics_route = $(abspath $(OWN_FLOW)/final_slow.spef)
+stage_timing_parasitics_route = $(OWN_FLOW)/final_slow.spef
 stage_timing_tree_place = 0
 stage_timing_tree_cts = 1
 stage_timing_tree_route = 1
@@ -51,7 +51,8 @@ $(STAGE_TIMING_DIR)/%.sha: FORCE $$(stage_timing_db_$$*) $$(filter-out placement
 $(STAGE_TIMING_DIR)/%.txt: $(STAGE_TIMING_DIR)/%.sha
 	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(STAGE_TIMING_SCRIPT)) RUN_LOG_NAME_STEM=8_stage_timing_$*$(GRADE_SUFFIX) \
 	  STAGE_TIMING_DB=$(abspath $(stage_timing_db_$*)) STAGE_TIMING_SDC=$(abspath $(GRADE_SDC)) \
-	  STAGE_TIMING_PARASITICS=$(stage_timing_parasitics_$*) STAGE_TIMING_TREE=$(stage_timing_tree_$*) \
+	  STAGE_TIMING_PARASITICS=$(if $(filter placement,$(stage_timing_parasitics_$*)),placement,$(abspath $(stage_timing_parasitics_$*))) \
+	  STAGE_TIMING_TREE=$(stage_timing_tree_$*) \
 	  STAGE_TIMING_RULES=$(stage_timing_rules_$*) \
 	  STAGE_TIMING_REPORT=$(abspath $@)
 	@grep -h "^stage_timing: setup" $@
