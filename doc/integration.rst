@@ -1,14 +1,14 @@
 Meridian-ACQ integration notes
 ==============================
 
-Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 58,335 standard cells besides fill, tap and decap cells, and runs a core clock of 87.5 MHz and a ring clock of 20 MHz. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
+Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 60,076 standard cells besides fill, tap and decap cells. The block comes in two speed grades from one layout. It runs a core clock of 87.5 MHz in the 2.8 GS/s grade or 100 MHz in the 3.2 GS/s grade, and a ring clock of 20 MHz in both. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from ``make handoff`` on the layout of release 1.2 (commit ``a5c879a``) and of its sign-off run. That run, run 025, built the same final DEF from a clean checkout of the commit, and the sign-off figures come from it. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022 and 025). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from ``make handoff`` on the layout of release 2.0 for both grades, and the sign-off figures from its sign-off runs, run 029 for the 2.8 GS/s grade and run 030 for the 3.2 GS/s grade. The layout is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022 and 025). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff/`` from the final database and GDS that ``make finish`` leaves in ``build/flow/``. Each view is rebuilt only when the content of its inputs changes and is checked as it is written. ``make handoff-check`` repeats every check.
+``make handoff`` builds the views of the 2.8 GS/s grade into ``build/handoff/``, and ``make handoff GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/handoff_3g2/``. Both start from the final database and GDS that ``make finish`` leaves in ``build/flow/``. The GDS, LEF, netlist and SPEF describe the same layout and are the same in both folders. The Liberty models and the functional constraints belong to one grade, and those of the 3.2 GS/s grade are derived from ``constraints/func_3g2.sdc``. The shift and capture constraints are the same for both grades. Take every view from the folder of the grade that you integrate. Each view is rebuilt only when the content of its inputs changes and is checked as it is written. ``make handoff-check`` repeats every check, and ``make handoff-check GRADE=3g2`` does the same for the 3.2 GS/s views.
 
 .. list-table::
    :header-rows: 1
@@ -21,15 +21,15 @@ Views
    * - ``meridian_acq.lef``
      - Abstract with every signal pin, the ``VPWR`` and ``VGND`` feed points, antenna areas on every signal pin, and obstructions on li1 and met1 to met5 over the whole outline
    * - ``meridian_acq_CORNER.lib``
-     - Timing model at ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, on that corner's extracted parasitics. Its header and its ``comment`` attribute mark it as an estimate
+     - Timing model of the folder's grade at ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``, on that corner's extracted parasitics. Its header and its ``comment`` attribute mark it as an estimate
    * - ``meridian_acq.v``
      - Routed netlist without fill, tap and decap cells. It keeps the antenna diodes, which the layout contains, and has no supply pins
    * - ``meridian_acq_CORNER.spef``
      - Parasitics with coupling, extracted with the PDK's OpenRCX rules at max, nominal and min RC for ss, tt and ff
    * - ``meridian_acq_MODE_CORNER.sdc``
-     - The block's constraints for functional (``func``), scan shift (``shift``) or scan capture (``capture``) mode at one corner, with the port delays resolved against that corner's clock arrival. They source nothing
+     - The block's constraints for functional (``func``), scan shift (``shift``) or scan capture (``capture``) mode at one corner, with the port delays resolved against that corner's clock arrival. The functional files carry the folder's grade. They source nothing
 
-Each timing model is written in a session that loads only its own corner, because with several corners loaded every model takes the slow corner's clock-to-output. The constraints for the models are the functional ones without ``set_driving_cell``, so that the port driver's delay is not counted into the arcs and again at the top. ``scan_en`` is left free, so that ``scan_en`` and ``scan_in`` have arcs. ``test_mode`` is held at 0 and is the only port without an arc. The models include the clock insertion delay of each clock port and the block's own derates (5% on cells and wires, 10% on the SRAMs). A derate that you apply to the block's cell at the top therefore counts on top of these.
+Each timing model is written in a session that loads only its own corner, because with several corners loaded every model takes the slow corner's clock-to-output. The constraints for the models are the grade's functional ones without ``set_driving_cell``, so that the port driver's delay is not counted into the arcs and again at the top. ``scan_en`` is left free, so that ``scan_en`` and ``scan_in`` have arcs. ``test_mode`` is held at 0 and is the only port without an arc. The models include the clock insertion delay of each clock port and the block's own derates (5% on cells and wires, 10% on the SRAMs). A derate that you apply to the block's cell at the top therefore counts on top of these.
 
 No port arc of the models passes through an SRAM, because every port meets a register inside the block. The minimum period and pulse width of ``core_clk`` in the models include the macros' paths, and are estimates like every timing figure of the macros.
 
@@ -102,7 +102,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs
      - 26
      - 206
 
-The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` in run 025, with the supply applied at the feed points, the testbench workload and an assumed 10 mW per SRAM macro. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.81% on ``VPWR`` and less 0.77% on ``VGND``. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
+The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.76% on ``VGND`` at the 2.8 GS/s grade (run 029), and 0.86% and 0.81% at the 3.2 GS/s grade (run 030), with the supply applied at the feed points, the testbench workload at the grade's clock and an assumed 10 mW per SRAM macro. The 10 mW is the specification's figure at either grade and is not scaled with the clock. Even if the whole drop grew with the clock, by 100/87.5, it would be 0.98% on ``VPWR`` at 3.2 GS/s, about a third of the limit. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.86% on ``VPWR`` and less 0.81% on ``VGND`` at the faster grade. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
 
 Clocks and clock latency
 ------------------------
@@ -116,9 +116,9 @@ Clocks and clock latency
      - Shift and capture modes
      - Uncertainty (setup, hold)
    * - ``core_clk``
-     - 11.428 ns (87.5 MHz)
+     - 11.428 ns (87.5 MHz) in the 2.8 GS/s grade, 10 ns (100 MHz) in the 3.2 GS/s grade
      - 50 ns
-     - 0.343 ns, 0.05 ns (shift and capture: 1.5 ns, 0.05 ns)
+     - 0.343 ns, 0.05 ns at both grades (shift and capture: 1.5 ns, 0.05 ns)
    * - ``ring_clk``
      - 50 ns (20 MHz), asynchronous to ``core_clk``
      - 50 ns
@@ -126,7 +126,7 @@ Clocks and clock latency
 
 ``core_clk`` drives a balanced trunk of eight taps with a tree below each tap, and ``ring_clk`` has its own small tree at the west end. The two clocks never meet on a path that needs a phase relation, so you can supply them from unrelated sources.
 
-The latency of a register is the arrival of the rising clock edge at its clock pin, midway between the early and the late arrival under the block's 5% derates. The mean is taken over the registers that the port budgets count from, which leaves out the SRAMs and the clock gates. The table gives two means. The first counts from an ideal edge behind the ``sky130_fd_sc_hd__buf_4`` that the constraints assume on every input, clock ports included, and is the arrival that the delivered constraints hold. The second counts from an ideal edge at the clock pin, as the timing models do. The difference is the assumed driver's delay into the clock pin and its slower edge.
+The latency of a register is the arrival of the rising clock edge at its clock pin, midway between the early and the late arrival under the block's 5% derates. The mean is taken over the registers that the port budgets count from, which leaves out the SRAMs and the clock gates. The table gives two means. The first counts from an ideal edge behind the ``sky130_fd_sc_hd__buf_4`` that the constraints assume on every input, clock ports included, and is the arrival that the delivered constraints hold. The second counts from an ideal edge at the clock pin, as the timing models do. The difference is the assumed driver's delay into the clock pin and its slower edge. The arrivals belong to the layout, not to the grade, and the hand-off finds the same means for both grades at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -139,103 +139,151 @@ The latency of a register is the arrival of the rising clock edge at its clock p
      - ``ring_clk`` mean, driven
      - ``ring_clk`` mean at the pin
    * - ss_100C_1v60
-     - 4.790 ns
-     - 4.555 to 5.299 ns
-     - 4.358 ns
-     - 2.401 ns
-     - 2.281 ns
+     - 4.895 ns
+     - 4.681 to 5.481 ns
+     - 4.469 ns
+     - 2.212 ns
+     - 1.999 ns
    * - tt_025C_1v80
-     - 2.669 ns
-     - 2.513 to 2.959 ns
-     - 2.449 ns
-     - 1.368 ns
-     - 1.302 ns
+     - 2.726 ns
+     - 2.581 to 3.059 ns
+     - 2.509 ns
+     - 1.257 ns
+     - 1.143 ns
    * - ff_n40C_1v95
-     - 1.765 ns
-     - 1.655 to 1.951 ns
-     - 1.626 ns
-     - 0.915 ns
-     - 0.871 ns
+     - 1.807 ns
+     - 1.704 to 1.999 ns
+     - 1.669 ns
+     - 0.851 ns
+     - 0.776 ns
 
-At ss the ``core_clk`` port registers lie between -0.228 and +0.201 ns of the mean, at tt between -0.131 and +0.094 ns and at ff between -0.083 and +0.058 ns. The clock tree alone keeps all 420 of them within the plan's 300 ps at every corner, with no clock change after routing. The earliest are lane input registers at every corner. The ``ring_clk`` port registers lie within 0.010 ns of their mean at every corner. Sign-off extracts the block with the same OpenRCX rules and finds the same largest offset, on the same lane 1 input register, 0.228 ns before the mean at ss, 0.131 ns at tt and 0.083 ns at ff. That is inside its limit of 500 ps for a block with macros.
+At ss the ``core_clk`` port registers lie between -0.121 and +0.216 ns of the mean, at tt between -0.080 and +0.135 ns and at ff between -0.058 and +0.099 ns. The clock tree alone keeps them all within the plan's 300 ps at every corner, with no clock change after routing. The earliest are lane input registers and the latest are readout input registers, at every corner. The ``ring_clk`` port registers lie within 0.012 ns of their mean at every corner. Sign-off extracts the block with the same OpenRCX rules and finds the largest offset on the same readout input register (``u_readout.stopping``), 0.216 ns after the mean at ss, 0.136 ns at tt and 0.099 ns at ff. That is inside its limit of 500 ps for a block with macros.
+
+The eight taps of the trunk arrive within 0.155 ns of each other at ss, 0.101 ns at tt and 0.065 ns at ff. At ss this misses the plan's 0.15 ns by 5 ps, and the flow's clock report marks it as a failure. The port register offsets above already include it.
 
 Port budgets
 ------------
 
-Every port delay counts from the mean clock arrival at the block's registers. Each input is assumed to be driven by ``sky130_fd_sc_hd__buf_4``, and each output to carry 10 fF. The table gives the share of the cycle outside the block, which your logic must meet. Every minimum delay is 0, so an input must not change before the mean clock arrival.
+Every port delay counts from the mean clock arrival at the block's registers. Each input is assumed to be driven by ``sky130_fd_sc_hd__buf_4``, and each output to carry 10 fF. The table gives the share of the cycle outside the block, which your logic must meet. It is the same in nanoseconds at both grades, so the block keeps less of each cycle at 3.2 GS/s. The table also gives the time left inside the block at each grade, which is the period less the budget and the setup uncertainty. Every minimum delay is 0, so an input must not change before the mean clock arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 28 11 25 18 18
 
    * - Ports
      - Clock
-     - Outside the block (functional mode)
+     - Outside the block (functional mode, both grades)
+     - Inside the block, 2.8 GS/s
+     - Inside the block, 3.2 GS/s
    * - ``lane_data``, ``scan_in[7:0]``
      - ``core_clk``
      - 4.6 ns input delay
+     - 6.49 ns
+     - 5.06 ns
    * - ``trig_*``, ``ts_*``, ``scan_out[7:0]``
      - ``core_clk``
      - 5.7 ns output delay
+     - 5.39 ns
+     - 3.96 ns
    * - ``rd_ready``
      - ``core_clk``
      - 5.1 ns input delay
+     - 5.99 ns
+     - 4.56 ns
    * - ``rd_valid``, ``rd_data``, ``rd_last``
      - ``core_clk``
      - 5.1 ns output delay
+     - 5.99 ns
+     - 4.56 ns
    * - ``ring_in_*``, ``ring_out_*``, ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
      - 20 ns input or output delay
+     - 28.5 ns
+     - 28.5 ns
    * - ``core_rst_n``, ``ring_rst_n``
      - none
-     - 11.428 ns from the pin to the reset synchronizer, no hold check
+     - No port delay and no hold check
+     - 11.428 ns from the pin to the reset synchronizer
+     - 10 ns from the pin to the reset synchronizer
 
 In shift and capture mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns.
 
-The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 4.790 = 9.390 ns and the ``trig_*`` maximum output delay 5.7 - 4.790 = 0.910 ns. One number cannot serve all corners, because the mean of ``core_clk`` falls from 4.790 ns at ss to 1.765 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
+The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 4.895 = 9.495 ns and the ``trig_*`` maximum output delay 5.7 - 4.895 = 0.805 ns, at both grades. One number cannot serve all corners, because the mean of ``core_clk`` falls from 4.895 ns at ss to 1.807 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
 
-The hand-off timed the block with every delivered file. Every port group kept positive slack in all three modes, with worst setup slacks of +2.007 ns at ss and +3.955 ns at tt (both ``rd_ready``) and +4.535 ns at ff (scan outputs), and worst hold slacks of +0.574 ns at ss, +0.320 ns at tt and +0.193 ns at ff (lane inputs at every corner). These are the functional mode's figures, and shift and capture modes have the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.239 ns at ss, 0.133 ns at tt and 0.088 ns at ff). On the outputs they differ by at most 0.154 ns, in either direction.
+The hand-off timed the block with every delivered file of both grades. Every port group kept positive slack in all three modes. The table gives the worst slacks of the functional mode. The worst setup slacks at 3.2 GS/s are lower by 1.428 ns, the difference between the two periods, and hold is the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Corner
+     - Worst setup, 2.8 GS/s
+     - Worst setup, 3.2 GS/s
+     - Worst hold, both grades
+   * - ss_100C_1v60
+     - +3.071 ns (``rd_ready``)
+     - +1.643 ns (``rd_ready``)
+     - +0.647 ns (readout outputs)
+   * - tt_025C_1v80
+     - +4.294 ns (scan outputs)
+     - +2.866 ns (scan outputs)
+     - +0.291 ns (readout outputs)
+   * - ff_n40C_1v95
+     - +4.683 ns (scan outputs)
+     - +3.255 ns (scan outputs)
+     - +0.159 ns (readout outputs)
+
+Shift and capture modes have the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore about 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.245 ns at ss, 0.137 ns at tt and 0.090 ns at ff). On the outputs they differ by at most 0.160 ns, in either direction.
 
 Timing models against the budgets
 ---------------------------------
 
-The hand-off holds each model's port arcs to the budgets, counted from the mean at the pin of that corner. For an input, the setup arc plus the maximum input delay must fit in the period less the setup uncertainty, and the minimum input delay must cover the hold arc plus the hold uncertainty. For an output, the clock-to-output plus the maximum output delay must fit in the period less the setup uncertainty, and the early clock-to-output plus the minimum output delay must cover the hold uncertainty. The arcs are read at an ideal clock edge, at the worst data transition up to the pins' limit of 0.75 ns, and with 10 fF on outputs. The table gives the margin of the worst port in each group, setup and hold, at ss, tt and ff.
+The hand-off holds each model's port arcs to the budgets, counted from the mean at the pin of that corner. For an input, the setup arc plus the maximum input delay must fit in the period less the setup uncertainty, and the minimum input delay must cover the hold arc plus the hold uncertainty. For an output, the clock-to-output plus the maximum output delay must fit in the period less the setup uncertainty, and the early clock-to-output plus the minimum output delay must cover the hold uncertainty. The arcs are read at an ideal clock edge, at the worst data transition up to the pins' limit of 0.75 ns, and with 10 fF on outputs. The table gives the margin of the worst port in each group, setup and hold, at ss, tt and ff. The setup margins of the ``core_clk`` groups are 1.428 ns lower at 3.2 GS/s. The ring groups and every hold margin are the same at both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 22 26 26 26
 
    * - Group
-     - Setup margin, ss / tt / ff (ns)
+     - Setup margin at 2.8 GS/s, ss / tt / ff (ns)
+     - Setup margin at 3.2 GS/s, ss / tt / ff (ns)
      - Hold margin, ss / tt / ff (ns)
    * - Lanes (inputs)
-     - 3.585 / 4.941 / 5.454
-     - 0.466 / 0.265 / 0.147
+     - 3.463 / 4.901 / 5.425
+     - 2.035 / 3.473 / 3.997
+     - 0.534 / 0.257 / 0.138
    * - Trigger and timestamp (outputs)
-     - 3.111 / 4.282 / 4.678
-     - 1.604 / 0.798 / 0.479
+     - 3.926 / 4.641 / 4.917
+     - 2.498 / 3.213 / 3.489
+     - 1.118 / 0.572 / 0.352
    * - Readout, ``rd_ready``
-     - 1.811 / 3.756 / 4.661
-     - 1.010 / 0.443 / 0.240
+     - 2.895 / 4.268 / 4.846
+     - 1.467 / 2.840 / 3.418
+     - 0.724 / 0.318 / 0.187
    * - Readout, outputs
-     - 4.070 / 5.044 / 5.353
-     - 1.221 / 0.606 / 0.368
+     - 4.587 / 5.263 / 5.526
+     - 3.159 / 3.835 / 4.098
+     - 0.928 / 0.448 / 0.263
    * - Ring, inputs
-     - 21.780 / 24.849 / 26.077
-     - 1.049 / 0.560 / 0.338
+     - 22.086 / 25.179 / 26.405
+     - 22.086 / 25.179 / 26.405
+     - 0.515 / 0.242 / 0.130
    * - Ring, outputs
-     - 25.671 / 26.991 / 27.536
-     - 2.275 / 1.192 / 0.742
+     - 26.191 / 27.302 / 27.746
+     - 26.191 / 27.302 / 27.746
+     - 1.115 / 0.560 / 0.343
    * - Scan, inputs
-     - 4.233 / 5.237 / 5.662
-     - 0.590 / 0.273 / 0.170
+     - 3.929 / 5.105 / 5.559
+     - 2.501 / 3.677 / 4.131
+     - 0.530 / 0.251 / 0.130
    * - Scan, outputs
-     - 3.173 / 4.258 / 4.668
-     - 0.966 / 0.469 / 0.279
+     - 3.647 / 4.486 / 4.808
+     - 2.219 / 3.058 / 3.380
+     - 0.789 / 0.358 / 0.200
 
-The thinnest margins are hold at ff on the lanes (0.147 ns at ``lane_data[150]``) and on the scan inputs (0.170 ns at ``scan_in[0]``). Timed on the routed block with the model's own constraints, the hold slack at ff is +0.089 ns on the scan inputs and +0.080 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the project's constraints assume, they rise to +0.205 ns and +0.193 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+The thinnest setup margin is 1.467 ns, on ``rd_ready`` at ss in the 3.2 GS/s grade. The thinnest margins overall are hold at ff on the ring inputs (0.130 ns at ``ring_in_data[0]``) and on the scan inputs (0.130 ns at ``scan_in[5]``), with the lanes next (0.138 ns at ``lane_data[175]``). Timed on the routed block with the model's own constraints, the hold slack at ff is +0.091 ns on the ring inputs, +0.066 ns on the scan inputs and +0.067 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the project's constraints assume, they rise to +0.218 ns, +0.261 ns and +0.219 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
 
-The flow's ECO on the routed design repairs hold at the inputs. Its first step times the block without a port driver, as the models are timed, and with the fast corner alone loaded, because sign-off times one corner at a time. It puts a delay cell behind the input buffer of every input with less than 0.04 ns of hold at ff, and places the cell at the middle of the buffer's loads. On this layout that was 47 inputs (41 ``lane_data`` bits and 6 ``scan_in`` bits, the worst ``scan_in[1]`` at -0.058 ns), which received 39 ``sky130_fd_sc_hd__buf_1`` and 8 ``sky130_fd_sc_hd__dlygate4sd1_1`` cells. The second step then repairs slew and load on the extracted wires at ss and ff.
+The flow's ECO on the routed design repairs hold at the inputs. Its first step times the block without a port driver, as the models are timed, and with the fast corner alone loaded, because sign-off times one corner at a time. It puts a delay cell behind the input buffer of every input with less than 0.04 ns of hold at ff, and places the cell at the middle of the buffer's loads. On this layout that was four inputs (``lane_data[171]``, ``lane_data[172]``, ``scan_in[5]`` and ``scan_in[6]``), with the worst, ``scan_in[5]``, at -0.004 ns. Each received a ``sky130_fd_sc_hd__buf_1`` cell. The second step then repairs slew and load on the extracted wires at ss and ff. On this layout it found no violation.
 
 Resets
 ------
@@ -282,7 +330,7 @@ Every flop is a scan flop, and the clock gates take ``scan_en`` on their test en
      - Pins
    * - 0 to 7
      - ``core_clk``
-     - 1,086 or 1,087
+     - 1,087 or 1,088
      - ``scan_in[k]`` and ``scan_out[k]`` beside lane *k* on the south edge. The core flops are sorted from west to east and cut into eight equal counts
    * - 8
      - ``ring_clk``
