@@ -3,7 +3,7 @@ Meridian-ACQ integration notes
 
 Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 60,076 standard cells besides fill, tap and decap cells. The block comes in two speed grades from one layout. It runs a core clock of 87.5 MHz in the 2.8 GS/s grade or 100 MHz in the 3.2 GS/s grade, and a ring clock of 20 MHz in both. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from ``make handoff`` on the layout of release 2.0 for both grades, and the sign-off figures from its sign-off runs, run 029 for the 2.8 GS/s grade and run 030 for the 3.2 GS/s grade. The layout is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022 and 025). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from ``make handoff`` on the layout of release 2.0 for both grades, and the sign-off figures from its record runs, run 029 for the 2.8 GS/s grade and run 030 for the 3.2 GS/s grade, which its release runs 031 and 032 repeat from a clean checkout of commit ``900d6b6``. The layout is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022 and 025). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
