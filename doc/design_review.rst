@@ -102,3 +102,78 @@ A second review read the plan and the requirements again, after the RTL was buil
      - high
      - The core leaves reset asking for its configuration. The ring side withdraws any unacknowledged request, copies the registers again and answers with a fresh apply, and the core takes only that answer. Commands are refused until it has executed.
      - Bench run ``test=core_reset``: ``core_rst_n`` falls 5 ns after an APPLY frame with slice map M0 is accepted, and M1 is written during the reset with ``core_clk`` stopped. The reset is released with the clock still stopped, and the core then runs at 397.3 ns, about an eighth of the ring clock's rate, until the automatic APPLY and a CLEAR have completed. Every later trigger, timestamp and readout is checked against the model under M1
+
+Release 2.1 review
+------------------
+
+The spare cells, the revision field and the metal-only ECO flow changed the plan, which was reviewed again against the requirements alone by reviewers who had no part in it. Each finding came with a failing case worked on the release 2.0 layout, and each fix is in the plan's section "Spare cells and revision".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The clock of the nearest control register picked one ring group of 64, so the ring domain had two spare flops. A new read-write configuration bit needs four flops across ``ring_clk`` and ``core_clk``, and 335 of the 666 ring flops lay more than 200 um from that group.
+     - high
+     - Each clock gets its own groups (54 on ``core_clk``, 10 on ``ring_clk``), and the ECO stage takes the nearest free spare on the clock that the fix needs. A fix is planned as up to three flops in both domains and ten gates.
+     - Spare report of run 034: groups and distances per unit and clock
+   * - S2
+     - The testbench checks the whole ID word (``0x4D41_0001``), so the revision bump to ``0x02`` fails the bench and gate-level runs of the ECO's own sign-off.
+     - high
+     - The testbench stays as it is. A revision ECO carries a test patch with the new expected ID, which make applies to a copy.
+     - ECO trial, run 035: bench and gate-level runs with the test patch
+   * - S3
+     - Registers of buses of at most 16 bits, counted by their last index, took the decimator's per-sample arrays (851 registers) as control logic and left out the configuration and status buses of 152 and 203 bits. The clustering then put 18 groups on the decimator and none on the ring node or the status path.
+     - medium
+     - A bus is named without the indices below the top-level instance, so a per-sample array counts as one wide bus. Every register of the ring node and of the configuration and status units counts as control.
+     - Spare report of run 034: control registers and distances per unit
+   * - S4
+     - The floorplan check counts every scan flop as chained, so 128 spare flops off the chains fail it on every landing. Created before the stitching, clocked spares are chained anyway.
+     - medium
+     - The spares are created ahead of the stitching, with ``SCE`` on ``scan_en``, and stitched with the other flops. A spare flop that an ECO uses is then already tested by scan.
+     - CI check of the floorplan and scan targets, and the scan shift simulation on run 034
+   * - S5
+     - The floorplan's tie fanout repair replaces every tie cell by one per load, named after the load, so the revision wrapper's cells would be gone before the ECO looks for them.
+     - medium
+     - The floorplan hook sets the eight revision tie cells dont_touch before the repair.
+     - Floorplan log of run 034 (8 revision tie cells kept) and the spare report, which finds them in the routed database
+   * - S6
+     - The flow's ECO steps route incrementally over the whole design, which moves neighbouring wires and the clock trunk, and the [frozen] table as planned compares no wires.
+     - medium
+     - The metal-only ECO stage routes the changed nets in a session where every other net is held as a special net, and splices their wiring back. The ECO configuration keeps the clock tree too, and the stage compares every other net's wiring with the release.
+     - ECO trial, run 035: nets routed again, wiring comparison, taps and port registers before and after
+   * - S7
+     - A rerouted ECO net can break an antenna rule again, and the base flow mends antennas with new diodes, which a metal-only change cannot add.
+     - medium
+     - Each group carries a ``diode_2``.
+     - ECO trial, run 035: antenna check
+   * - S8
+     - The trunk's row is chosen at the clock tree stage from the mean height of the clock's loads, which then include the spare flops, so a fixed group could stand where a trunk buffer goes.
+     - low
+     - The spare step finds the row by the same rule before it adds the spares and keeps 20 um on each side free.
+     - Run 034: trunk row against the keep-out band
+   * - S9
+     - A metal-only ECO that makes a hold miss has no cell to mend it with.
+     - low
+     - Each group carries a ``dlygate4sd3_1``.
+     - ECO trial, run 035: hold at ff
+   * - S10
+     - 28% of the control registers sit behind clock gates, so a spare flop clocked like its nearest register could run on a gated clock.
+     - low
+     - The clock is traced through the clock gates to ``core_clk`` or ``ring_clk``, and the spare flops are connected to that port's net before the tree is built.
+     - Spare list of run 034 (clock of each flop)
+   * - S11
+     - The nearest free spare is chosen at run time, so a rebuild on a changed base, or a second ECO on the release, could pick other spares than the masks that were made.
+     - low
+     - The stage records the spares that it chose, a list may name a spare instance, and a later ECO starts from the database of the one before.
+     - ECO trial, run 035: spares chosen
+   * - S12
+     - 147 control registers reset to 1, and the groups hold only ``sdfrtp`` flops.
+     - low
+     - None. An ``sdfrtp_1`` between two inverters of the same group serves.
+     - No test. The reason stands in the fix

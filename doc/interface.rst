@@ -240,7 +240,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no 
    * - 0x00
      - ID
      - RO
-     - ``0x4D41_0001``
+     - ``0x4D41_0001``. Bits 7:0 are the block's revision, which a metal-only release may change. Bits 31:8 are fixed
    * - 0x01
      - COMMAND
      - WO

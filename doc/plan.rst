@@ -250,6 +250,60 @@ The power grid has met1 rails, met4 vertical and met5 horizontal straps, and met
 
 Scan flops replace the flops after the floorplan (``sdfrtp`` for flops with reset, ``sdfxtp`` for the rest) and are stitched by location after global placement. Chains 0 to 7 cover the core domain: the core flops are sorted along x and cut into eight equal counts, because the middle third holds far more flops than an end eighth. Chain 8 is the ring domain. No chain ends on a synchronizer's first stage. ``sdlclkp`` clock gates take ``scan_en`` on their test enable.
 
+Spare cells and revision
+------------------------
+
+The block carries spare cells in its base layers, so that a fault found after the masks are made can be mended by a change of metal and via layers alone. None of them serves today's function. They are chosen for the changes that the control logic would need, in the ring node, the register and status path, the command transfer, the trigger control, the record controller, the readout and the lane units, and not for the 256-bit datapath, whose width no spare pool could follow.
+
+Each group holds the 18 cells below, 158.9 um2 in all. A new flag needs a flop and a gate, a counter bit a flop, an XOR and a carry gate, a new state a flop and an AND-OR-invert or OR-AND-invert, a gated condition a NAND or NOR, and a select a multiplexer. The flops are of the kind that the control registers use. The buffer drives a new net across a unit, the delay cell mends a hold miss that an ECO makes, and the diode mends an antenna fault on a rerouted net, since a metal-only change can add neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sdfrtp_1``
+     - 2
+     - flag, state or counter bit
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - gated condition
+   * - ``inv_2``
+     - 2
+     - inversion, polarity
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - next-state term
+   * - ``mux2_1``
+     - 2
+     - select, hold
+   * - ``xor2_1``, ``xnor2_1``
+     - 1 each
+     - counter bit, compare
+   * - ``buf_4``
+     - 1
+     - new net across a unit
+   * - ``dlygate4sd3_1``
+     - 1
+     - hold
+   * - ``diode_2``
+     - 1
+     - antenna
+   * - ``conb_1``
+     - 1
+     - ties the group's inputs
+
+The plan provides for up to about 16 metal-only fixes in one revision, each of up to three flops, possibly in both clock domains, and up to ten gates within about 200 um of the registers that it touches. A new sticky status flag, for example, takes a flop in ``status_sticky`` and one in ``snapshot`` on ``core_clk``, one in ``view`` on ``ring_clk``, and about nine gates. That needs groups near every cluster of control registers, of both domains, rather than a large pool in one place. 64 groups are placed, 54 on ``core_clk`` and 10 on ``ring_clk``, 1,152 cells and 10,170 um2, or 1.6% of the 637,800 um2 of placed standard cells of release 2.0 (fill, decap and tap cells not counted). The outline stays as it is.
+
+The groups are created in the layout after global placement, so that synthesis, coverage and mutants never see them, and they are placed by query. The control registers are the registers of buses of at most 16 bits, every register of the ring node and the configuration and status units, and the registers at the ``trig_*``, ``ts_*`` and ``rd_*`` ports. Those of each clock, traced through the clock gates to ``core_clk`` or ``ring_clk``, are clustered into that clock's groups, so that groups lie denser near the control units. A group is placed at its cluster's centre, moved to the nearest free rows outside the clock trunk's row band, the channel mouths, the channels between the macros and the macros' halos, and fixed there. Combinational spares and the tie nets are set dont_touch. The spare flops stay free of dont_touch, because the tree builder cannot connect a dont_touch flop, and their fixed placement keeps them in place.
+
+Every input is tied through the group's ``conb_1`` (``RESET_B`` high, the others low), so that a metal change frees it, and every logic output is open. The spare flops are clocked by their group's clock, so that the tree builder hangs them on a leaf of the right domain. An ECO that uses one then changes nothing in the tree, and its hold is timed against the leaf that already clocks it. The cost is one flop's clock pin on a leaf for each of the 128 spare flops. They are created ahead of the scan chains and stitched into them with the other flops, with ``SCE`` on ``scan_en``, so that a spare flop that an ECO puts into use is already tested by scan. The gates that an ECO uses are tested only through the flops around them.
+
+The ID register's low byte is the block's revision. Each of its eight bits comes from a ``conb_1`` behind the ``revision_tie`` wrapper, whose ``HI`` or ``LO`` output is wired to the read path. The cells are kept through synthesis and layout (dont_touch from the floorplan on, ahead of the tie fanout repair), and placement puts them beside the ring node's register read multiplexer that they feed. A new revision moves a bit's wire from one output to the other in metal. The value is ``0x01``. The testbench checks the whole ID word, so a revision ECO also carries a test patch with the new value.
+
+A metal-only ECO keeps the base layers of the released layout. Its connection changes are written as a list beside its RTL patch, because no tool derives a metal-only patch from RTL. The ECO stage applies the list to the released routed design on the nearest free spare of each kind and clock, or on a spare that the list names, frees the spare's tie connections, and routes only the changed nets, with every other wire held. It records the spares that it chose, and a later ECO starts from the database of the one before. Its own sign-off configuration keeps the base layers, pins, pin order, outline and clock tree of the release and proves the result equal to the patched RTL.
+
 RTL freeze
 ----------
 
