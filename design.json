@@ -17,6 +17,7 @@
     "rtl/readout_unit.sv",
     "rtl/register_mux.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_tie.sv",
     "rtl/ring_node.sv",
     "rtl/sample_crossbar.sv",
     "rtl/sram_bank.sv",

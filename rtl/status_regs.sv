@@ -74,7 +74,7 @@ module status_regs (
   localparam logic [6:0] ADDRESS_DESCRIPTOR1 = 7'h05;
   localparam logic [6:0] ADDRESS_DESCRIPTOR2 = 7'h06;
   localparam logic [6:0] ADDRESS_DESCRIPTOR3 = 7'h07;
-  localparam logic [31:0] IDENTIFIER = 32'h4D41_0001;
+  localparam logic [23:0] IDENTIFIER = 24'h4D41_00;
 
   logic       core_running;
   logic [4:0] status_sticky;
@@ -97,6 +97,14 @@ module status_regs (
   logic       core_running_ring;
   logic       core_shown;
   logic       status_busy;
+  logic [7:0] revision;
+
+  // Take the revision from tie cells that metal can rewire
+  revision_tie #(
+    .VALUE(8'h01)
+  ) u_revision (
+    .value(revision)
+  );
 
   // Mark core out of reset
   always_ff @(posedge core_clock or negedge core_reset_n) begin
@@ -240,7 +248,7 @@ module status_regs (
     status_hit = 1'b1;
     status_read_data = 32'd0;
     case (register_address)
-      ADDRESS_ID: status_read_data = IDENTIFIER;
+      ADDRESS_ID: status_read_data = {IDENTIFIER, revision};
       ADDRESS_STATUS: begin
         status_read_data[0] = ~core_shown;
         status_read_data[1] = status_busy;
