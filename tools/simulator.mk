@@ -5,7 +5,7 @@ BENCH_TESTS ?= workload align trigger decimation record_limits stop readout ring
 BENCH_PERIOD ?= 11.428
 BENCH_SEED ?= 1
 BENCH_RTL := $(sort $(wildcard rtl/*.sv))
-BENCH_MODELS := tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_fd_sc_hd__dfrtp_1.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+BENCH_MODELS := tb/models/sky130_fd_sc_hd__sdlclkp_1.v tb/models/sky130_fd_sc_hd__dfrtp_1.v tb/models/sky130_fd_sc_hd__conb_1.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_SOURCES := tb/meridian_tb_pkg.sv tb/meridian_acq_tb.sv
 
 .PHONY: bench-cases bench-build bench bench-poppy
