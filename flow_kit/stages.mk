@@ -34,7 +34,7 @@ endef
 flow_copy = $(foreach file,$(1),cp $(FLOW_RESULTS)/$(file) $(FLOW_BUILD)/$(file);)
 
 .PHONY: floorplan place placed-def placed-picture place-report cts clock-report grt route finish \
-  routed-picture route-report flow-clean FORCE
+  routed-picture route-report spare-report flow-clean FORCE
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/placed.odb
@@ -246,6 +246,24 @@ $(FLOW_BUILD)/clock_wires.txt: $(FLOW_BUILD)/final.def $(FLOW_SPEF) $(FLOW_BUILD
 	  --estimate $(corner)=$(FLOW_BUILD)/4_cts_clock_$(corner).spef) > $@.new
 	@mv $@.new $@
 	@cat $@
+
+# Check the spare cells of the routed design against their places at creation
+# A block with spares sets FLOW_SPARES, and its placement hook writes spares.txt.
+SPARE_REPORT = $(FLOW_KIT)/scripts/spare_report.tcl
+$(FLOW_BUILD)/spare_report.txt: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/spares.txt $(FLOW_SPEF) $(SPARE_REPORT) \
+  $(FLOW_KIT)/spare_common.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(abspath $(SPARE_REPORT)) RUN_LOG_NAME_STEM=6_spare_report \
+	  SPARE_REPORT_DB=$(abspath $<) SPARE_LIST=$(abspath $(FLOW_BUILD)/spares.txt) SPARE_REPORT_FILE=$(abspath $@).new \
+	  SPARE_REPORT_SDC=$(abspath $(FLOW_SDC)) SPARE_REPORT_SPEF=$(abspath $(FLOW_BUILD))/final_typical.spef \
+	  TYPICAL_LIB_FILES="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(abspath $(wildcard $(dir $(FLOW_TECH))*.lib))" > /dev/null
+	@mv $@.new $@
+	@cat $@
+
+spare-report: $(FLOW_BUILD)/spare_report.txt
+ifdef FLOW_SPARES
+route-report: $(FLOW_BUILD)/spare_report.txt
+endif
 
 # Draw the routed design
 routed-picture: $(FLOW_BUILD)/routed.png
