@@ -47,7 +47,25 @@ export PLACE_DENSITY = 0.50
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(MERIDIAN_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MERIDIAN_FLOW)/global_place_hooks.tcl
+export FLOW_KIT_DIR = $(MERIDIAN_ROOT)/flow_kit
+
+# Spare cells
+# Groups of control-logic spares go into the layout after global placement, near the control
+# registers and ahead of the scan chains, so that a later fix can be made in metal alone. The ring
+# domain gets groups of its own, since its registers are few but carry the register path.
+export SPARE_GROUP_CELLS = sky130_fd_sc_hd__sdfrtp_1 2 sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nor2_1 2 \
+  sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__a21oi_1 1 sky130_fd_sc_hd__o21ai_1 1 sky130_fd_sc_hd__mux2_1 2 \
+  sky130_fd_sc_hd__xor2_1 1 sky130_fd_sc_hd__xnor2_1 1 sky130_fd_sc_hd__buf_4 1 sky130_fd_sc_hd__dlygate4sd3_1 1 \
+  sky130_fd_sc_hd__diode_2 1
+export SPARE_GROUPS = core_clk 54 ring_clk 10
+export SPARE_TIE_CELL = sky130_fd_sc_hd__conb_1
+export SPARE_HIGH_PINS = RESET_B SET_B
+export SPARE_SCAN_ENABLE = SCE scan_en SCD
+export SPARE_CONTROL_WIDTH = 16
+export SPARE_CONTROL_UNITS = u_ring_node u_config u_status
+export SPARE_PORT_PATTERNS = trig_* ts_* rd_*
+export SPARE_KEEP_OUT =
 export PRE_DETAIL_PLACE_TCL = $(MERIDIAN_FLOW)/tie_padding.tcl
 
 ## Clock tree

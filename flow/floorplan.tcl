@@ -111,6 +111,17 @@ dict for {index inst} $bank_of {
   puts [format "floorplan: bank %d %s at (%.2f, %.2f) R0" $index [$inst getName] $x $y]
 }
 
+# Keep the revision tie cells
+# Each bit's tie cell must survive the tie fanout repair, so that metal alone can set the revision.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match "*u_revision.*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_ties
+  }
+}
+puts "floorplan: $revision_ties revision tie cells kept"
+
 # Keep logic out of the channel mouths
 # Soft blockages still admit the buffers that repair places later.
 set mouth 40.0

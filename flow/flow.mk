@@ -7,16 +7,18 @@ FLOW_CLOCK = core_clk
 
 # Hook scripts that each stage's stamp covers
 FLOW_FLOORPLAN_FILES = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl feed_points.tcl)
-FLOW_PLACE_FILES = $(addprefix $(FLOW_SOURCE)/,scan_stitch.tcl tie_padding.tcl)
+FLOW_PLACE_FILES = $(addprefix $(FLOW_SOURCE)/,global_place_hooks.tcl scan_stitch.tcl tie_padding.tcl) \
+  $(addprefix $(FLOW_KIT)/,spare_cells.tcl spare_common.tcl)
 FLOW_CTS_FILES = $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl clock_balance.tcl cts_repair.tcl tie_padding.tcl) \
   $(CLOCK_ESTIMATE_TCL)
 FLOW_ROUTE_FILES = $(addprefix $(FLOW_SOURCE)/,route_layers.tcl route_repair.tcl tie_padding.tcl)
 FLOW_PLACE_REPORT = $(FLOW_SOURCE)/place_report.tcl
 FLOW_PLACE_REPORT_FILES = $(FLOW_SOURCE)/route_layers.tcl
 
-# Feed points and scan chains, which the hooks write beside the results
+# Feed points, scan chains and spare cells, which the hooks write beside the results
 FLOW_FLOORPLAN_OUTPUTS = power_sources.toml
-FLOW_PLACE_OUTPUTS = scan_chains.txt
+FLOW_PLACE_OUTPUTS = scan_chains.txt spares.txt
+FLOW_SPARES = 1
 
 # Hook messages shown after the clock tree
 FLOW_CTS_MESSAGES = ^clock_trunk:\|^clock_estimate:\|^clock_balance: [^r]\|^cts_repair:
