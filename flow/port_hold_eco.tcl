@@ -78,6 +78,18 @@ dict for {name before} $short {
   incr index
 }
 
+# Repair the register paths that miss hold at fast on the extracted wires
+# Hold is repaired before routing on estimated wires. With the clock nets above the leaves on met4
+# and met5, the routed clock moved one write unit path to 4 ps short at fast, which no step
+# before routing could see.
+set register_margin 0.02
+set register_hold [worst_slack -min]
+if {$register_hold < $register_margin} {
+  repair_timing -hold -hold_margin $register_margin
+}
+puts [format "port_hold_eco: register hold %+.3f ns at fast before repair, %+.3f ns after" $register_hold \
+  [worst_slack -min]]
+
 # Legalise and route the delay cells
 eco_finish 7_port_hold
 orfs_write_db $::env(RESULTS_DIR)/7_port_hold.odb

@@ -11,6 +11,12 @@ set_global_routing_layer_adjustment met1 0.20
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3-$::env(MAX_ROUTING_LAYER) 0.0
 
+# Route the clock nets above the leaves on met4 and met5
+# Left to choose, the router gave the trunk's west half slower layers than its east half, so the
+# taps spread 0.155 ns at ss with equal wire lengths. On met5, at about a tenth of met3's
+# resistance, a trunk segment depends far less on its layer.
+set_routing_layers -clock met4-met5
+
 # Keep signal wires off met5 over the SRAMs
 # Extraction sees no metal under met5 over a macro, so the wires that crossed a bank there came out
 # at about two thirds of the estimate's capacitance. The power straps over the macros stay.
