@@ -82,14 +82,14 @@ proc spare_control_registers {block width patterns units} {
 }
 
 # Check that a net carries nothing but the scan chain from its driver
-# Buffers that repair put on the chain are followed.
+# Buffers that repair put on the chain are followed, up to a chain of eight.
 proc spare_scan_only {net driver {depth 0}} {
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver || [[$iterm getMTerm] getName] eq "SCD"} {
       continue
     }
     set pins [spare_signal_iterms [$iterm getInst]]
-    if {$depth > 3 || [llength $pins] != 2} {
+    if {$depth > 8 || [llength $pins] != 2} {
       return 0
     }
     foreach other $pins {
