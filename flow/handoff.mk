@@ -47,7 +47,7 @@ HANDOFF_PORTS = $(HANDOFF_DIR)/ports
 HANDOFF_WRITE = python3 $(FLOW_SOURCE)/handoff_write.py
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib $(HANDOFF_BASE)_$(corner).spef) \
-  $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_BASE)_$(scene).sdc)
+  $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_BASE)_$(scene).sdc) $(HANDOFF_BASE)_spares.txt
 
 # Time the ports at a corner (corner, constraints, report, log)
 handoff_ports = HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(call handoff_liberty,$(1))" \
@@ -62,6 +62,15 @@ handoff_ports = HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(call handoff_liberty,$(1)
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views in $(HANDOFF_DIR)"
 	@ls -l $(HANDOFF_VIEWS)
+
+# Map the spare cells for ECOs at chip level
+# The map is written only once the spare report has found every spare where it was created.
+$(HANDOFF_BASE)_spares.txt: $(FLOW_BUILD)/spare_report.txt $(FLOW_BUILD)/spares.txt
+	@mkdir -p $(@D)
+	@grep -q " 0 missing, 0 moved or resized, 0 not fixed in the layout" $< || \
+	  { echo "handoff: the spare report finds spares changed, see $<"; exit 1; }
+	awk 'BEGIN { print "# Spare cells of $(HANDOFF_TOP): instance, cell, x and y of the centre in um, clock of a flop, group" } \
+	  !/^#/ { print $$2, $$3, $$4, $$5, $$6, $$1 }' $(FLOW_BUILD)/spares.txt > $@
 
 # Stamp each view's inputs
 $(HANDOFF_STAMPS)/gds.sha: FORCE $(FLOW_BUILD)/final.gds
