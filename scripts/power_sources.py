@@ -7,7 +7,7 @@ import tomllib
 from pathlib import Path
 
 FEED_POINTS = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow/power_sources.toml")
-CONFIG = Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/meridian_acq.toml")
+CONFIG = Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/meridian_acq.settings.toml")
 
 
 def block(net, points):

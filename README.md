@@ -96,7 +96,7 @@ Open:
 - The clock report after the tree and the routed one differ by more than 0.1 ns on 72 of the 420 port registers at ss (worst 0.132 ns, lane 0's inputs); at tt and ff they agree within 0.1 ns. The channel clock nets detour round the macros (run 023), but the port registers keep 84 ps of the 300 ps bound at ss, so release 2.0 gives them no route of their own. Holding all clock nets to met3 and met4 was worse in run 023; holding the nets above the leaves to met4 and met5 halved the registers beyond 0.1 ns to 37 (run 033).
 - The layout's logic sits in a wedge at the south middle, and the lane units are not held under their pins, because the placer draws them to their loads; at 10 ns the lane pins still keep +2.067 ns routed, so the input stage was not moved (runs 007 and 028).
 - Hold at the inputs without a port driver is still mended after routing, by delay cells on 4 inputs on this layout.
-- The locked limits give clock periods for the functional and shift modes only. Capture mode takes its period and uncertainty from an entry in `signoff/meridian_acq.toml`, the same as shift mode's (run 020).
+- The locked limits give clock periods for the functional and shift modes only. Capture mode takes its period and uncertainty from an entry in `signoff/meridian_acq.settings.toml`, the same as shift mode's (run 020).
 - One drawn mutant survives, the missing reset of `issued_valid`, a register that is loaded on every clock (runs 029 and 030).
 - A decimator whose first stage ends in carry-save rows was tried for the 3.2 GS/s grade and left out, since the testbench does not run its changed paths at a ratio of 8 or average at a ratio of 4 (run 028).
 - The correctable lane skew is 2 words, because `DESKEW_DEPTH` is at its lower limit of 4 to come nearest the planned size (run 001).
