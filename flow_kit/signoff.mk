@@ -18,7 +18,8 @@ CI_STEPS ?= tech synth signoff-ci place signoff-early
 .PHONY: signoff signoff-early signoff-bench signoff-quick signoff-ci ci
 
 # Whole sign-off
-# Every step runs even after a failure, so that one run lists all that is open.
+# Every step runs even after a failure, so that one run lists all that is open. Each metal-only ECO
+# in eco/ is then built on the released layout and judged by its own configuration.
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
@@ -28,6 +29,10 @@ signoff:
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: $$script"; \
 	  $(MAKE) --no-print-directory $$script || { failed=1; echo "signoff: $$script failed"; }; \
+	done; \
+	for eco in $(ECO_NAMES); do \
+	  echo "signoff: ECO $$eco"; \
+	  $(MAKE) --no-print-directory eco-signoff ECO=$$eco || { failed=1; echo "signoff: ECO $$eco failed"; }; \
 	done; \
 	exit $$failed
 
@@ -61,3 +66,6 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Metal-only ECOs
+include $(FLOW_KIT)/eco.mk

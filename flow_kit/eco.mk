@@ -1,0 +1,137 @@
+# Metal-only ECOs
+
+# ECO folders
+# ECO=NAME selects eco/NAME. A make signoff builds and judges every folder of ECO_ROOT.
+ECO_ROOT ?= eco
+ECO_NAMES ?= $(notdir $(patsubst %/,%,$(wildcard $(ECO_ROOT)/*/)))
+ECO_RTL ?= rtl
+ECO_TESTS ?= tb
+ECO_TEMPLATE ?= $(FLOW_KIT)/eco_signoff_template.toml
+ECO_FILES = connections.txt rtl.patch test.patch signoff.toml
+
+ECO_SOURCE = $(ECO_ROOT)/$(ECO)
+ECO_BUILD = $(BUILD)/eco/$(ECO)
+ECO_DESIGN = $(ECO_BUILD)/design.json
+ECO_CONFIG = $(ECO_SOURCE)/signoff.toml
+
+# Released layout that the ECO starts from
+ECO_BASE ?= $(FLOW_BUILD)
+
+.PHONY: eco-new eco-check eco-copy eco-synth eco-layout eco-signoff eco-bench
+
+# Start an ECO folder from the template
+eco-new:
+	@test -n "$(ECO)" || { echo "eco: name the new ECO with ECO=NAME"; exit 1; }
+	@test ! -e $(ECO_SOURCE) || { echo "eco: $(ECO_SOURCE) exists"; exit 1; }
+	@mkdir -p $(ECO_SOURCE)
+	sed -e 's/@TOP@/$(TOP)/g' -e 's/@ECO@/$(ECO)/g' $(ECO_TEMPLATE) > $(ECO_SOURCE)/signoff.toml
+	touch $(ECO_SOURCE)/rtl.patch $(ECO_SOURCE)/test.patch
+	echo "# Connection changes of $(ECO)" > $(ECO_SOURCE)/connections.txt
+
+eco-check:
+	@test -n "$(ECO)" || { echo "eco: name the ECO with ECO=NAME ($(or $(ECO_NAMES),none in $(ECO_ROOT)))"; exit 1; }
+	@for file in $(ECO_FILES); do \
+	  test -f $(ECO_SOURCE)/$$file || { echo "eco: $(ECO_SOURCE)/$$file is missing"; exit 1; }; \
+	done
+
+# Patch copies of the RTL and the testbench
+# The patches are applied to copies, because the released RTL and testbench must keep building the
+# released layout. Fuzz, a rejected hunk or a file outside the copied folder stops the copy, and a
+# file that a patch creates is added at the end of its list in the copy's design description.
+define ECO_COPY_SCRIPT
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+design_file, copy, rtl, tests, rtl_patch, test_patch = sys.argv[1:]
+copy = Path(copy)
+
+
+def touched(patch):
+    lines = patch.read_text().splitlines()
+    for old, new in zip(lines, lines[1:]):
+        if old.startswith("--- ") and new.startswith("+++ "):
+            names = [line[4:].split("\t")[0].strip() for line in (old, new)]
+            yield [None if name == "/dev/null" else name.split("/", 1)[-1] for name in names]
+
+
+def inside(name, folder):
+    return name == folder or name.startswith(folder + "/")
+
+
+changes = {rtl: ([], []), tests: ([], [])}
+for patch, folder in ((Path(rtl_patch), rtl), (Path(test_patch), tests)):
+    if not patch.read_text().strip():
+        print(f"eco: {patch} is empty")
+        continue
+    created, deleted = changes[folder]
+    for old, new in touched(patch):
+        for name in (old, new):
+            if name is not None and not inside(name, folder):
+                sys.exit(f"eco: {patch} changes {name}, outside {folder}/")
+        if old is None:
+            created.append(new)
+        if new is None:
+            deleted.append(old)
+    print(f"eco: applying {patch}")
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--fuzz=0", "--no-backup-if-mismatch",
+                             "--reject-file=-", "-d", str(copy), "-i", str(patch.resolve())],
+                            capture_output=True, text=True)
+    print(result.stdout + result.stderr, end="")
+    if result.returncode != 0:
+        sys.exit(f"eco: {patch} does not apply exactly to {folder}/")
+
+
+def moved(names, folder, sources=False):
+    created, deleted = changes[folder]
+    kept = [name for name in names or [] if name not in deleted]
+    if sources:
+        kept += [name for name in created if name.endswith((".sv", ".v")) and name not in kept]
+    return [str(copy / name) if inside(name, folder) else name for name in kept]
+
+
+design = json.loads(Path(design_file).read_text())
+design["files"] = moved(design["files"], rtl, sources=True)
+design["inc"] = moved(design.get("inc"), rtl)
+bench = design.get("bench") or {}
+bench["files"] = moved(bench.get("files"), tests, sources=True)
+for key in ("inc", "data"):
+    if key in bench:
+        bench[key] = moved(bench[key], tests)
+(copy / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+print(f"eco: wrote {copy / 'design.json'}")
+endef
+export ECO_COPY_SCRIPT
+
+eco-copy: eco-check
+	@echo "eco: copying $(ECO_RTL)/ and $(ECO_TESTS)/ into $(ECO_BUILD)"
+	@rm -rf $(ECO_BUILD)/$(ECO_RTL) $(ECO_BUILD)/$(ECO_TESTS) $(ECO_DESIGN)
+	@mkdir -p $(ECO_BUILD)
+	@cp -RL --parents $(ECO_RTL) $(ECO_TESTS) $(ECO_BUILD)/
+	@python3 -c "$$ECO_COPY_SCRIPT" $(DESIGN) $(ECO_BUILD) $(ECO_RTL) $(ECO_TESTS) \
+	  $(ECO_SOURCE)/rtl.patch $(ECO_SOURCE)/test.patch
+
+# Synthesize the patched RTL with the block's own rule
+eco-synth: eco-copy
+	$(MAKE) --no-print-directory synth DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_BUILD)/synth
+
+# Apply the connection changes to the released layout
+eco-layout: eco-check $(ECO_BASE)/final.def $(ECO_BASE)/final.odb $(FLOW_TECH)
+	$(MAKE) --no-print-directory metal-eco ECO_LIST=$(ECO_SOURCE)/connections.txt ECO_BASE=$(ECO_BASE) \
+	  ECO_OUT=$(ECO_BUILD)/flow
+
+# Sign-off of the ECO at the grade
+ECO_SIGNOFF_OUT = $(BUILD)/signoff_eco_$(ECO)$(GRADE_SUFFIX)
+ECO_SIGNOFF_RUN = signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_DEFINES) -D build=$(BUILD) -D base=$(ECO_BASE)
+
+eco-signoff: eco-synth eco-layout
+	@echo "eco: checks of $(ECO) into $(ECO_SIGNOFF_OUT)/full"
+	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/full
+
+# Design description and patched testbench
+eco-bench: eco-copy
+	$(ECO_SIGNOFF_RUN) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/bench
+
+# Physical ECO stage
+-include $(FLOW_KIT)/metal_eco.mk
