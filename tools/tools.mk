@@ -7,6 +7,11 @@ PNR_EXE ?= /usr/local/bin/laypnr
 OPENROAD_EXE ?= $(PNR_EXE)
 export OPENROAD_EXE
 
+# Detailed route options of the metal-only ECO stage
+# The router's -bridge_antennas cures an antenna fault with metal alone, where its default would add
+# a diode or a repeater, which the stage refuses.
+ECO_DETAILED_ROUTE_ARGS ?= -bridge_antennas
+
 # Hook that prices the clock tree by the extraction rules
 export CLOCK_ESTIMATE_TCL ?= $(abspath tools/clock_estimate.tcl)
 
