@@ -30,6 +30,12 @@ Contents
      - Report of the routed design at both corners on the extracted wires, and pictures of the placed and routed design
    * - ``fill_layers.py``, ``gds_final.py``
      - Metal fill on the PDK's fill layers, and the pin shapes copied to the drawing datatype in the GDS
+   * - ``spare_cells.tcl``, ``spare_common.tcl``, ``scripts/spare_report.tcl``
+     - Spare cell groups placed after global placement, and their report on the routed design
+   * - ``metal_eco.mk``, ``metal_eco.tcl``, ``metal_eco_route.tcl``, ``metal_eco_def.py``
+     - The metal-only ECO stage on a released routed design
+   * - ``eco.mk``, ``eco_signoff_template.toml``
+     - Targets that build and judge a metal-only ECO in ``eco/NAME``, and the pattern of its sign-off configuration
    * - ``checks.mk`` and ``scripts/``
      - Setup margin at synthesis and at each stage, RC correlation of the pre-route estimate with extraction, clock report, clock agreement between the tree stage and the routed design, clock wires by level and layer, content stamps
    * - ``signoff.mk``
@@ -171,9 +177,35 @@ The last lines of your ``PRE_CTS_TCL`` begin the pricing, and your ``POST_CTS_TC
 
 The repair after the tree keeps the same pricing, since the router's default estimate model follows the rules once they are read. Timed on the layer RC alone, Meridian-ACQ's tree stage read 0.25 ns more setup slack at 10 ns than on the rules (run 027).
 
-``corners.mk`` sets ``CLOCK_ESTIMATE_RULES``, and ``tools/tools.mk`` sets ``CLOCK_ESTIMATE_TCL``. The ``cts`` target fails when the stage's log does not show the pricing. Do not balance the clock again on the global routes. That estimate misjudged the taps' means by up to 0.27 ns, and its pads clocked the lanes next to the trunk 0.2 ns early. The router chooses the clock's layers itself: the tree nets route 93% on met3 and met4 and the leaf nets 85% on met1 and met2. Holding all clock nets to met3 and met4 left the worst port register 0.06 to 0.08 ns further from the mean, so the kit does not.
+``corners.mk`` sets ``CLOCK_ESTIMATE_RULES``, and ``tools/tools.mk`` sets ``CLOCK_ESTIMATE_TCL``. The ``cts`` target fails when the stage's log does not show the pricing. Do not balance the clock again on the global routes. That estimate misjudged the taps' means by up to 0.27 ns, and its pads clocked the lanes next to the trunk 0.2 ns early. Holding all clock nets to met3 and met4 left the worst port register 0.06 to 0.08 ns further from the mean (run 023). Left to choose, the router gave the west half of Meridian-ACQ's trunk slower layers than its east half, and the taps spread 0.155 ns at ss. Its route hook therefore holds the clock nets above the leaves to met4 and met5 (``set_routing_layers -clock met4-met5``), which brought the routed taps to 0.106 ns (runs 033 and 034). The leaves keep the router's choice.
 
 To check your tree at its own stage, run ``make clock-report``. It times ss, tt and ff on the same pricing, each with its own RC set, and the port registers should stand within 0.300 ns of the mean and the taps within 0.150 ns at ss. ``make route-report`` then compares the routed clock with it, register by register, in ``build/flow/clock_agreement.txt``, and lists the clock nets' length on each layer, with their extracted and estimated resistance and capacitance, in ``build/flow/clock_wires.txt``. Each clock's insertion delay, the buffers on the clock nets and the clock power at tt are in ``build/flow/clock_figures.txt``.
+
+Spare cells
+~~~~~~~~~~~
+
+``spare_cells.tcl`` puts groups of spare cells into the layout after global placement, ahead of the scan stitching, so that a later fix can be made in metal alone. Source it from your ``POST_GLOBAL_PLACE_TCL`` before the stitching, with these settings in the Place section of ``config.mk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Meaning
+   * - ``SPARE_GROUP_CELLS``
+     - Cell and count pairs of one group
+   * - ``SPARE_GROUPS``
+     - Clock port and number of groups for each clock, whose flops that port clocks
+   * - ``SPARE_TIE_CELL``, ``SPARE_HIGH_PINS``
+     - The tie cell with both outputs that ties each group's inputs, and the input pins that it ties high
+   * - ``SPARE_SCAN_ENABLE``
+     - The spare flops' scan enable pin, the port that drives it, and their scan data pin, which the stitching connects
+   * - ``SPARE_CONTROL_WIDTH``, ``SPARE_CONTROL_UNITS``, ``SPARE_PORT_PATTERNS``
+     - What counts as a control register: registers of buses up to this width, every register of these top-level instances, and the registers at these ports
+   * - ``SPARE_KEEP_OUT``
+     - Boxes in um that stay free of spares, beside the macros, their halos and channels, the soft blockages and the clock trunk's row band, which the script finds itself
+
+Each clock's control registers, traced through the clock gates to their port, are clustered into that clock's groups, so the groups follow the control logic. A group is placed in the free rows nearest its cluster's centre and fixed there. The combinational spares and the tie nets are dont_touch, and the flops are left free of it, because the tree builder cannot connect a dont_touch flop. Set ``FLOW_SPARES`` in ``flow.mk`` and add ``spares.txt`` to ``FLOW_PLACE_OUTPUTS``. ``make route-report`` then writes ``build/flow/spare_report.txt``, which fails when a spare is missing, moved, resized or no longer fixed, and gives the spares' kinds, area, utilization with and without them, the distance from each unit's control registers to the nearest group, and their power at tt.
 
 Constraints
 ~~~~~~~~~~~
@@ -216,6 +248,96 @@ Copy ``flow_kit/signoff_template.toml`` to ``signoff/TOP.toml`` and replace ever
      - One entry for each group of clock domain crossings
 
 Port budgets and clocks come from the limits file, and entries that your SDCs need beyond it go into ``signoff/TOP.toml``. The template does not parse until the feed points are in, so ``signoff validate signoff/TOP.toml`` shows whether any placeholder is left.
+
+Metal-only ECO
+--------------
+
+A metal-only ECO changes a released layout in its metal and via layers alone, on the spare cells and tie cells that its base layers already hold. No tool derives such a change from RTL, so you write its connection changes as a list, beside the RTL patch that states the same change. ``metal_eco.mk`` applies the list to the release's routed database, takes the nearest free spare cells, frees their tie connections, routes only the changed nets with every other wire held, fills the metal again and writes the final views:
+
+.. code-block:: sh
+
+   make metal-eco ECO_LIST=eco/rev02/connections.txt ECO_BASE=build/flow ECO_OUT=build/eco/rev02/flow FLOW_CORES=8
+
+``ECO_BASE`` holds the release's ``final.odb``, ``final.def`` and ``final.sdc``. It can be ``build/flow`` or the output folder of an earlier ECO, which a later ECO then starts from. The stage reads the release and never rebuilds it. It takes about a minute, and three with the fill and the GDS. ``eco/README.rst`` describes how an ECO folder is laid out and built and judged with ``make eco-signoff``.
+
+Connection list
+~~~~~~~~~~~~~~~
+
+Each line holds one command, and ``#`` starts a comment. Cells, pins and nets are named as in the DEF, with bus brackets escaped or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Does
+   * - ``spare LABEL CELL near INSTANCE ...``
+     - Takes the free spare of this cell (``nand2_1`` or the full name) nearest to the centre of the named cells, and names it ``LABEL``. A spare flop is taken on the clock of the named flops.
+   * - ``spare LABEL INSTANCE``
+     - Takes the named spare, which must be free
+   * - ``connect TARGET/PIN NET``
+     - Connects a pin of a cell or of a label to an existing net, or to a new net written ``new:NAME``. A pin that is on another net leaves it.
+   * - ``disconnect TARGET/PIN``
+     - Leaves the pin open
+
+A spare is free while its inputs, other than its clock and scan pins, are on tie nets, and its outputs are open or carry a scan chain alone. An input that you connect leaves its tie net, and the inputs that you don't mention stay tied. When an output that carries a scan chain alone, such as a spare flop's ``Q``, moves to another net, the chain's pins move with it, so that the chain stays whole. A net that is left without pins is removed. The example below changes Meridian-ACQ's revision from 0x01 to 0x02 and replaces a flop of the ring node by a spare flop. The old flop keeps its place on its chain through a net of its own:
+
+.. code-block:: text
+
+   disconnect u_status.u_revision.bit_tie[0].u_tie/HI
+   connect u_status.u_revision.bit_tie[0].u_tie/LO _2813_
+   disconnect u_status.u_revision.bit_tie[1].u_tie/LO
+   connect u_status.u_revision.bit_tie[1].u_tie/HI _2816_
+
+   spare flag sdfrtp_1 near u_ring_node.frame_here$_DFFE_PP0P_
+   connect flag/D u_ring_node._0446_
+   connect flag/RESET_B net14025
+   connect u_ring_node.frame_here$_DFFE_PP0P_/Q new:frame_here_scan
+   connect u_ring_node.input_valid$_DFF_PP0_/SCD frame_here_scan
+   connect flag/Q _2043_
+
+The stage stops before anything is routed if the list has an unknown command, cell, pin, net or label. It also stops for a kind of spare that the layout lacks or has no free one of, an input left open, a net with inputs and no driver, or a net with two drivers, and it lists every such error at once. It records the spares that it took in its report. Name them in the list (``spare LABEL INSTANCE``) once the masks of a revision are made, so that a rebuild can never take others.
+
+Routing and checks
+~~~~~~~~~~~~~~~~~~
+
+The router moves the wires of ordinary nets to make way, the clock trunk's included, whatever their wire type or dont_touch. A scratch session therefore reads the release's DEF, turns every other net into special wiring, and routes the changed nets alone. Wires of a non-default rule are held grown by the rule's extra spacing. The new wiring is then written into the release's database. The metal fill is made again by the flow's fill step, so it changes only near the new wires. The stage fails unless every check below passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Passes when
+   * - Detailed route
+     - No violation touches a changed net. Faults among the held wiring, which the grown wires cause, are listed but not counted.
+   * - ``check_drc`` on the patched wiring
+     - It finds no violation that the release does not have
+   * - Non-default spacing
+     - No new wire lies within a rule's spacing of a wire of that rule
+   * - Antennas
+     - No more nets violate than in the release
+   * - DEF comparison, before and after the fill
+     - No cell is added, removed, moved or resized, every other net keeps its connections and wiring, the changed nets are wired as routed, and pins, vias, rules, blockages and supplies are unchanged. The fill that changed is reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Output in ``ECO_OUT``
+     - Contains
+   * - ``eco_report.txt``
+     - Spares used with place and distances, tie pins freed, scan chains carried along, nets changed and routed again with their wire length, and the checks
+   * - ``eco.odb``, ``eco.def``, ``eco.v``
+     - The patched layout before the fill
+   * - ``final.odb``, ``final.def``, ``final.v``, ``final.sdc``, ``final.gds``
+     - The final views, as the flow writes them
+   * - ``compare.txt``, ``metal_eco.log``, ``work/``
+     - The comparison with the release's final DEF, the log, and the scratch route with its edits
+
+``ECO_ROUTING_LAYERS`` (``met1-met5``) sets the routing layers, and ``ECO_DETAILED_ROUTE_ARGS`` adds options to the detailed route. ``tools/tools.mk`` sets the latter, so that antennas are cured by metal alone. A cure that adds a cell stops the stage. Timing and hold repair inside a metal-only ECO use spare cells alone, written into the list like any other change: each group holds a delay cell for hold and a diode for an antenna.
+
+The ECO's sign-off configuration, from ``eco_signoff_template.toml``, includes your locked limits and your block's settings file, so that the ECO is held to what the release is held to. Its ``[frozen]`` table starts from the release's routed DEF and keeps ports, base layers, clock tree, pins, pin order and outline, and the sign-off command proves the layout equal to the resynthesized patched RTL. Your project writes no check of its own for these.
 
 Targets
 -------
