@@ -28,10 +28,19 @@ Views
      - Parasitics with coupling, extracted with the PDK's OpenRCX rules at max, nominal and min RC for ss, tt and ff
    * - ``meridian_acq_MODE_CORNER.sdc``
      - The block's constraints for functional (``func``), scan shift (``shift``) or scan capture (``capture``) mode at one corner, with the port delays resolved against that corner's clock arrival. The functional files carry the folder's grade. They source nothing
+   * - ``meridian_acq_spares.txt``
+     - Map of the spare cells: instance, cell, centre in um, the clock of each spare flop, and its group. It is written only when the routed database holds every spare where it was created
 
 Each timing model is written in a session that loads only its own corner, because with several corners loaded every model takes the slow corner's clock-to-output. The constraints for the models are the grade's functional ones without ``set_driving_cell``, so that the port driver's delay is not counted into the arcs and again at the top. ``scan_en`` is left free, so that ``scan_en`` and ``scan_in`` have arcs. ``test_mode`` is held at 0 and is the only port without an arc. The models include the clock insertion delay of each clock port and the block's own derates (5% on cells and wires, 10% on the SRAMs). A derate that you apply to the block's cell at the top therefore counts on top of these.
 
 No port arc of the models passes through an SRAM, because every port meets a register inside the block. The minimum period and pulse width of ``core_clk`` in the models include the macros' paths, and are estimates like every timing figure of the macros.
+
+Metal-only changes
+------------------
+
+The block's base layers hold 64 groups of spare cells for changes of its control logic, 54 on ``core_clk`` and 10 on ``ring_clk``. Each group has two ``sdfrtp_1`` flops on their group's clock tree and on the scan chains, two each of ``nand2_1``, ``nor2_1``, ``inv_2`` and ``mux2_1``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``buf_4``, ``dlygate4sd3_1`` and ``diode_2``, and a ``conb_1`` that ties every input (``RESET_B`` high, the others low). Their outputs are open, apart from the flops' scan chain. The map in the views gives each one. The ID register's bits 7:0 are the block's revision, driven by eight tie cells (``u_status.u_revision.bit_tie[N].u_tie``) whose ``HI`` or ``LO`` output carries the bit, so a new revision is a change of metal alone.
+
+A metal-only change of this block is made and judged in its own folder ``eco/NAME/``, beside the released RTL and scripts, which stay as they are. You write the RTL patch, the matching test patch if the ID or another checked value changes, and the list of connection changes. ``make eco-signoff ECO=NAME`` applies the patches to copies, synthesizes the patched RTL, applies the list to the released routed database on spare cells with every other wire held, and runs the ECO's own sign-off configuration, which keeps the release's base layers, pins, pin order, outline and clock tree and proves the layout equal to the patched RTL. ``GRADE=3g2`` judges it at the 3.2 GS/s grade. The connection list and the stage are described in *sky130hd flow kit*, section "Metal-only ECO", and ``eco/README.rst`` gives the folder's layout. Its final views (``final.gds``, ``final.def``, ``final.v``) stand in ``build/eco/NAME/flow/``. Hand-off views of a metal-only revision have not been built yet; ``make handoff FLOW_BUILD=build/eco/NAME/flow HANDOFF_DIR=build/handoff_NAME`` is the intended command. A chip-level ECO that uses the block's spares needs the block's views again, since its netlist, SPEF and timing models change, while its LEF and pins stay.
 
 Outline and pins
 ----------------

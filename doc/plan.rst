@@ -244,7 +244,7 @@ The placer draws the lane units towards the middle of the south band rather than
 Clock, power and scan
 ---------------------
 
-``core_clk`` enters at the south middle and drives a placed, balanced binary trunk of ``clkbuf_16`` (middle, quarters, eighths) with matched wires, so that all eight taps arrive within 0.15 ns at ss. A chained trunk would clock the end lanes about 1.1 ns after the middle ones, against the 300 ps limit for port registers. The tree builder builds the leaves under each tap, with the SRAM clock pins balanced to the flops, and clock buffers between each tap and its tree bring the taps' mean arrivals within 0.15 ns of each other. The tree step prices its wires by the OpenRCX rules of ss, because the nets that climb the channels between the macros extract 20 to 50% above the layer-RC estimate, while the compact trees beside the trunk do not. On that pricing the port registers stand within -0.152 to +0.126 ns of the mean at ss before routing, and within -0.121 to +0.216 ns once routed and extracted, with no clock change after routing (run 028). The taps, 0.058 ns apart before routing, spread 0.155 ns once routed at ss, because the trunk's west half routes 0.1 ns slower against the estimate than its east half with the same lengths, so the layout misses the 0.15 ns by 5 ps at ss (run 028). ``ring_clk`` has its own small tree at the west end.
+``core_clk`` enters at the south middle and drives a placed, balanced binary trunk of ``clkbuf_16`` (middle, quarters, eighths) with matched wires, so that all eight taps arrive within 0.15 ns at ss. A chained trunk would clock the end lanes about 1.1 ns after the middle ones, against the 300 ps limit for port registers. The tree builder builds the leaves under each tap, with the SRAM clock pins balanced to the flops, and clock buffers between each tap and its tree bring the taps' mean arrivals within 0.15 ns of each other. The tree step prices its wires by the OpenRCX rules of ss, because the nets that climb the channels between the macros extract 20 to 50% above the layer-RC estimate, while the compact trees beside the trunk do not. On that pricing the port registers stand within -0.209 to +0.150 ns of the mean at ss before routing, and within -0.220 to +0.164 ns once routed and extracted, with no clock change after routing (run 034). The clock nets above the leaves are routed on met4 and met5. Left to choose, the router gave the trunk's west half slower layers than its east half, 0.1 ns slower against the estimate with the same lengths, and the taps spread 0.155 ns at ss (run 028). With the layer range the taps, 0.061 ns apart before routing, spread 0.106 ns once routed at ss (run 034). ``ring_clk`` has its own small tree at the west end.
 
 The power grid has met1 rails, met4 vertical and met5 horizontal straps, and met5 straps across every macro joined to its met4 ring. The block is fed at the ends of its met4 and met5 straps on the four edges. Static drop must stay within 3% per rail with 10 mW per SRAM.
 
