@@ -298,7 +298,7 @@ The plan provides for up to about 16 metal-only fixes in one revision, each of u
 
 The groups are created in the layout after global placement, so that synthesis, coverage and mutants never see them, and they are placed by query. The control registers are the registers of buses of at most 16 bits, every register of the ring node and the configuration and status units, and the registers at the ``trig_*``, ``ts_*`` and ``rd_*`` ports. Those of each clock, traced through the clock gates to ``core_clk`` or ``ring_clk``, are clustered into that clock's groups, so that groups lie denser near the control units. A group is placed at its cluster's centre, moved to the nearest free rows outside the clock trunk's row band, the channel mouths, the channels between the macros and the macros' halos, and fixed there. Combinational spares and the tie nets are set dont_touch. The spare flops stay free of dont_touch, because the tree builder cannot connect a dont_touch flop, and their fixed placement keeps them in place.
 
-Every input is tied through the group's ``conb_1`` (``RESET_B`` high, the others low), so that a metal change frees it, and every logic output is open. The spare flops are clocked by their group's clock, so that the tree builder hangs them on a leaf of the right domain. An ECO that uses one then changes nothing in the tree, and its hold is timed against the leaf that already clocks it. The cost is one flop's clock pin on a leaf for each of the 128 spare flops. They are created ahead of the scan chains and stitched into them with the other flops, with ``SCE`` on ``scan_en``, so that a spare flop that an ECO puts into use is already tested by scan. The gates that an ECO uses are tested only through the flops around them.
+Every input is tied through the group's ``conb_1`` (``RESET_B`` high, the others low), so that a metal change frees it, and every logic output is open. The spare flops are clocked by their group's clock, so that the tree builder hangs them on a leaf of the right domain. An ECO that uses one then changes nothing in the tree, and its hold is timed against the leaf that already clocks it. The cost is one flop's clock pin on a leaf for each of the 128 spare flops, and the 1,152 spares draw 0.58 mW at tt with the default activity (run 034). They are created ahead of the scan chains and stitched into them with the other flops, with ``SCE`` on ``scan_en``, so that a spare flop that an ECO puts into use is already tested by scan. The gates that an ECO uses are tested only through the flops around them.
 
 The ID register's low byte is the block's revision. Each of its eight bits comes from a ``conb_1`` behind the ``revision_tie`` wrapper, whose ``HI`` or ``LO`` output is wired to the read path. The cells are kept through synthesis and layout (dont_touch from the floorplan on, ahead of the tie fanout repair), and placement puts them beside the ring node's register read multiplexer that they feed. A new revision moves a bit's wire from one output to the other in metal. The value is ``0x01``. The testbench checks the whole ID word, so a revision ECO also carries a test patch with the new value.
 
