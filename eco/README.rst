@@ -42,6 +42,8 @@ Each target takes ``ECO=NAME`` and works in ``build/eco/NAME/``:
      - Synthesizes the patched RTL into ``synth/`` with the rule of ``make synth``
    * - ``eco-layout``
      - Applies ``connections.txt`` to the released layout in ``build/flow/`` and writes the patched layout to ``flow/`` (``final.def``, ``final.odb``, ``final.v``, ``final.gds``)
+   * - ``eco-clock-report``
+     - Extracts the patched layout and reports its clock taps and port registers at ss, tt and ff into ``clock.txt``, to compare with the release's ``build/flow/final_clock.txt``
    * - ``eco-bench``
      - Runs the sign-off's design and testbench checks on the patched copies, into ``build/signoff_eco_NAME/bench``
    * - ``eco-signoff``

@@ -17,7 +17,7 @@ ECO_CONFIG = $(ECO_SOURCE)/signoff.toml
 # Released layout that the ECO starts from
 ECO_BASE ?= $(FLOW_BUILD)
 
-.PHONY: eco-new eco-check eco-copy eco-synth eco-layout eco-signoff eco-bench
+.PHONY: eco-new eco-check eco-copy eco-synth eco-layout eco-signoff eco-bench eco-clock-report
 
 # Start an ECO folder from the template
 eco-new:
@@ -128,6 +128,16 @@ ECO_SIGNOFF_RUN = signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_DEFINES) -D 
 eco-signoff: eco-synth eco-layout
 	@echo "eco: checks of $(ECO) into $(ECO_SIGNOFF_OUT)/full"
 	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/full
+
+# Time the ECO's clock taps and port registers at ss, tt and ff, as the route report does for the release
+eco-clock-report: eco-layout
+	@mkdir -p $(FLOW_BUILD)
+	@$(call flow_extract,$(ECO_BUILD)/flow/final.def,eco_$(ECO),typical)
+	$(foreach corner,slow typical fast,$(call clock_report_run,$(ECO_BUILD)/flow/final.odb,eco_$(ECO),$(corner),$(abspath \
+	  $(FLOW_BUILD))/eco_$(ECO)_$(corner).spef);)
+	@cat $(foreach corner,slow typical fast,$(FLOW_LOGS)/eco_$(ECO)_clock_$(corner).log) | grep "^clock_report:" \
+	  > $(ECO_BUILD)/clock.txt
+	@grep "tap spread\|port registers from\|PASS\|FAIL" $(ECO_BUILD)/clock.txt
 
 # Design description and patched testbench
 eco-bench: eco-copy
