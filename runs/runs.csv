@@ -57,3 +57,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 033,route,+1.334,0,-0.004,,0,2913017,"trial, not in release 2.0: clock nets above the leaves held to met4 and met5: routed taps 0.108/0.071/0.045 ns at ss/tt/ff (release 0.155/0.101/0.065), port registers -0.140..+0.184 ns at ss; one write unit hold path at ff -0.004 ns"
 031,signoff,+2.828,0,+0.032,,0,2914130,"release 2.0 at 2.8 GS/s: plain make signoff from a clean checkout of 900d6b6: SIGNOFF PASS, 30 checks with record; stage margins +3.524/+2.710/+2.780/+2.850; own checks pass but the RC correlation (237 and 206 of 500 nets, 2 and 52 of 100 paths)"
 032,signoff,+1.400,0,+0.032,,0,2914130,"release 2.0 at 3.2 GS/s: plain make signoff-3g2 from a clean checkout of 900d6b6: SIGNOFF PASS, 30 checks with record; stage margins +2.096/+1.280/+1.350/+1.420 at 10 ns; 219.8 mW, IR 0.86/0.81%; own checks pass but the RC correlation (237 and 206 of 500 nets, 2 and 8 of 100 paths) and the testbench at 10 ns (6 of 12 runs late on the locked cases' ring deadlines)"
+034,route,+1.053,0,+0.064,,0,2922076,"release 2.1 layout: revision tie cells, 64 spare groups (1,152 cells, 1.57% of cell area), clock nets above the leaves on met4 and met5, register hold repair after routing; taps 0.106/0.066/0.040 ns at ss/tt/ff (release 2.0 0.155/0.101/0.065); stage margins met at both grades (routed +0.880 ns at 10 ns, +2.300 at 11.428)"
+036,signoff,+2.403,0,+0.064,,0,2922076,"release 2.1 layout recorded at 2.8 GS/s: make signoff --record from a clean checkout of 2cc244d; its first sign-off run was killed for memory beside a third run and was run again on the same build: SIGNOFF PASS, 29 checks; RC correlation fails as listed"
+037,signoff,+0.975,0,+0.064,,0,2922076,"release 2.1 layout recorded at 3.2 GS/s: make signoff-3g2 --record from a clean checkout of 2cc244d: SIGNOFF PASS, 29 checks; 221.9 mW, IR 0.86/0.82%; RC correlation and the testbench at 10 ns fail as listed"

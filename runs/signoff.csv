@@ -2,32 +2,32 @@ name,figure,value
 meridian_acq,bench_readout_words_per_cycle,1
 meridian_acq,bench_samples_per_cycle,32
 meridian_acq,bench_trigger_latency_cycles,9
-meridian_acq,cell_area_um2,637822
+meridian_acq,cell_area_um2,645768
 meridian_acq,core_area_um2,6.02854e+06
 meridian_acq,die_area_um2,6.14705e+06
 meridian_acq,excepted_endpoints,38846
 meridian_acq,exceptions,24
-meridian_acq,hold_slack_ns,0.032429
+meridian_acq,hold_slack_ns,0.063522
 meridian_acq,max_delays_ns,61.428
 meridian_acq,period_ns,11.428
-meridian_acq,power_mw,202.719
-meridian_acq,setup_slack_ns,2.82809
-meridian_acq,synth_cells,41328
-meridian_acq,timed_endpoints,85520
-meridian_acq,wire_length_um,3.98611e+06
+meridian_acq,power_mw,204.587
+meridian_acq,setup_slack_ns,2.40302
+meridian_acq,synth_cells,41351
+meridian_acq,timed_endpoints,85904
+meridian_acq,wire_length_um,3.96381e+06
 meridian_acq_3g2,bench_readout_words_per_cycle,1
 meridian_acq_3g2,bench_samples_per_cycle,32
 meridian_acq_3g2,bench_trigger_latency_cycles,9
-meridian_acq_3g2,cell_area_um2,637822
+meridian_acq_3g2,cell_area_um2,645768
 meridian_acq_3g2,core_area_um2,6.02854e+06
 meridian_acq_3g2,die_area_um2,6.14705e+06
 meridian_acq_3g2,excepted_endpoints,38846
 meridian_acq_3g2,exceptions,24
-meridian_acq_3g2,hold_slack_ns,0.032429
+meridian_acq_3g2,hold_slack_ns,0.063522
 meridian_acq_3g2,max_delays_ns,60
 meridian_acq_3g2,period_ns,10
-meridian_acq_3g2,power_mw,219.791
-meridian_acq_3g2,setup_slack_ns,1.40009
-meridian_acq_3g2,synth_cells,41328
-meridian_acq_3g2,timed_endpoints,85520
-meridian_acq_3g2,wire_length_um,3.98611e+06
+meridian_acq_3g2,power_mw,221.921
+meridian_acq_3g2,setup_slack_ns,0.975021
+meridian_acq_3g2,synth_cells,41351
+meridian_acq_3g2,timed_endpoints,85904
+meridian_acq_3g2,wire_length_um,3.96381e+06
