@@ -289,14 +289,14 @@ A spare is free while its inputs, other than its clock and scan pins, are on tie
    disconnect u_status.u_revision.bit_tie[1].u_tie/LO
    connect u_status.u_revision.bit_tie[1].u_tie/HI _2816_
 
-   spare flag sdfrtp_1 near u_ring_node.frame_here$_DFFE_PP0P_
-   connect flag/D u_ring_node._0446_
-   connect flag/RESET_B net14025
-   connect u_ring_node.frame_here$_DFFE_PP0P_/Q new:frame_here_scan
-   connect u_ring_node.input_valid$_DFF_PP0_/SCD frame_here_scan
-   connect flag/Q _2043_
+   spare flag sdfrtp_1 near u_ring_node.read_upper[22]$_DFFE_PP0P_
+   connect flag/D u_ring_node._0395_
+   connect flag/RESET_B net14046
+   connect u_ring_node.read_upper[22]$_DFFE_PP0P_/Q new:read_upper_22_scan
+   connect u_status.view[100]$_DFFE_PP0P_/SCD read_upper_22_scan
+   connect flag/Q u_ring_node.read_upper[22]
 
-The stage stops before anything is routed if the list has an unknown command, cell, pin, net or label. It also stops for a kind of spare that the layout lacks or has no free one of, an input left open, a net with inputs and no driver, or a net with two drivers, and it lists every such error at once. It records the spares that it took in its report. Name them in the list (``spare LABEL INSTANCE``) once the masks of a revision are made, so that a rebuild can never take others.
+The stage stops before anything is routed if the list has an unknown command, cell, pin, net or label. It also stops for a kind of spare that the layout lacks or has no free one of, an input left open, a net with inputs and no driver, or a net with two drivers, and it lists every such error at once. It records the spares that it took in its report. The stage does not time the change: count the new wire's load on its driver, since a spare 100 um away overloaded a small gate in Meridian-ACQ's first trial (run 035), and use a spare buffer of the driver's own group where the wire is long. Name them in the list (``spare LABEL INSTANCE``) once the masks of a revision are made, so that a rebuild can never take others.
 
 Routing and checks
 ~~~~~~~~~~~~~~~~~~
