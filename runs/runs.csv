@@ -60,6 +60,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 034,route,+1.053,0,+0.064,,0,2922076,"release 2.1 layout: revision tie cells, 64 spare groups (1,152 cells, 1.57% of cell area), clock nets above the leaves on met4 and met5, register hold repair after routing; taps 0.106/0.066/0.040 ns at ss/tt/ff (release 2.0 0.155/0.101/0.065); stage margins met at both grades (routed +0.880 ns at 10 ns, +2.300 at 11.428)"
 036,signoff,+2.403,0,+0.064,,0,2922076,"release 2.1 layout recorded at 2.8 GS/s: make signoff --record from a clean checkout of 2cc244d; its first sign-off run was killed for memory beside a third run and was run again on the same build: SIGNOFF PASS, 29 checks; RC correlation fails as listed"
 037,signoff,+0.975,0,+0.064,,0,2922076,"release 2.1 layout recorded at 3.2 GS/s: make signoff-3g2 --record from a clean checkout of 2cc244d: SIGNOFF PASS, 29 checks; 221.9 mW, IR 0.86/0.82%; RC correlation and the testbench at 10 ns fail as listed"
-035,signoff,+2.403,0,+0.064,,0,2922076,"metal-only ECO trial on release 2.1, not released: revision 0x02, a ring node gate and flop taken over by spares of group 18; frozen: 0 cells added, removed, resized or moved, 13 nets routed again, every other net and the clock trunk identical; SIGNOFF PASS at 2.8 GS/s (30 checks); at 3.2 GS/s a first list failed electrical (a small gate driving 112 um to a spare 101 um away), and the second list's run left DRC out"
+035,signoff,+2.403,0,+0.064,,0,2922076,"metal-only ECO trial on release 2.1, not released: revision 0x02, a ring node gate and flop taken over by spares of group 18; frozen: 0 cells added, removed, resized or moved, 13 nets routed again, every other net and the clock trunk identical; SIGNOFF PASS at 2.8 GS/s (30 checks); at 3.2 GS/s a first list failed electrical (a small gate driving 112 um to a spare 101 um away), and the second list's run there passed every check it ran but left DRC out (SIGNOFF PARTIAL)"
 038,signoff,+2.403,0,+0.064,,0,2922076,"release 2.1 at 2.8 GS/s: plain make signoff from a clean checkout of 2df51d1; its sign-off run was killed for memory beside other runs and was run again on the same build: SIGNOFF PASS, 30 checks with record; own checks pass but the RC correlation (222 and 188 of 500 nets, 0 and 62 of 100 paths)"
 039,signoff,+0.975,0,+0.064,,0,2922076,"release 2.1 at 3.2 GS/s: plain make signoff-3g2 from a clean checkout of 2df51d1: SIGNOFF PASS, 30 checks with record; RC correlation and the testbench at 10 ns fail as listed"

@@ -84,7 +84,7 @@ Closed:
 - Floorplan, scan (nine chains, the spare flops among them), clock trunk, placement, spare cells, routing with met5 kept clear of signal wires over the SRAMs and the clock nets above the leaves on met4 and met5, the input and register hold and limit ECO, fill and GDS, with every stage meeting its setup margin at both grades and sign-off passing timing in all three modes at ss, tt and ff, electrical limits, clocks, crossings, power, IR drop, DRC and LVS at both grades (runs 036 to 039).
 - The clock taps within 0.15 ns at ss, tt and ff once routed (0.106, 0.066 and 0.040 ns), and the port registers within 300 ps of the mean at every corner from the clock tree alone, with no clock change after routing (run 034).
 - Spare cells: 64 groups, kinds chosen from the control logic's likely changes, 1.57% of the placed cell area, placed by query near the control registers of each clock, fixed, tied and stitched into the scan chains, and found in the routed database where they were created (spare report, run 034). The revision's tie cells stay through synthesis and layout beside the ring node's read multiplexer.
-- The metal-only ECO flow: the kit's stage, which applies a connection list on spare cells with every other wire held, the ECO sign-off template with its `[frozen]` table, and `make eco-signoff`. The trial of run 035 (revision `0x02`, a gate and a flop of the ring node on spares) kept every cell, every other net and the clock trunk of the release, and its files were kept with the run record, not in `eco/`.
+- The metal-only ECO flow: the kit's stage, which applies a connection list on spare cells with every other wire held, the ECO sign-off template with its `[frozen]` table, and `make eco-signoff`. The trial of run 035 (revision `0x02`, a gate and a flop of the ring node on spares) kept every cell, every other net and the clock trunk of the release and gave SIGNOFF PASS at 2.8 GS/s, and its files were kept with the run record, not in `eco/`.
 - The 3.2 GS/s grade from the same layout: its own constraints, sign-off configuration, record, hand-off views and stage margins, and the plan's budget for both grades (`doc/plan.rst`).
 - Hold at the inputs without a port driver, checked and repaired after routing, and shown by the hand-off's timing-model check for both grades.
 - Scan capture mode: the test procedure is stated in `doc/plan.rst` and `doc/integration.rst`, and sign-off times the mode with setup and hold positive at ss, tt and ff (run 020).
@@ -100,7 +100,7 @@ Open:
 - Setup at 10 ns fell from +1.400 to +0.975 ns: the hold repair after the tree found 885 endpoints where release 2.0's found 485 and put 2.8 ns of delay cells on lane 0's inputs, which are now the worst paths. The cause inside the tree was not traced (run 034).
 - Spares reach most control registers within 160 um (median 21 to 55 um by unit, 130 um in the readout), but the readout's and write unit's bank flags and clock gates in the channel between the macro rows, and bank 6's flags in the north band, lie 380 to 500 um from a group (run 034).
 - The register hold repair after routing found nothing to repair in this layout (+0.044 ns before it), so that step is in place but not exercised.
-- The metal-only ECO trial was judged at both grades on a copy of the release's views (run 035). A metal-only revision's hand-off views have not been built.
+- The metal-only ECO trial was judged on a copy of the release's views (run 035): SIGNOFF PASS at 2.8 GS/s, and at 3.2 GS/s every check but the DRC deck passed (SIGNOFF PARTIAL, DRC not run at that grade on the same GDS). Its first list failed electrical at 3.2 GS/s, where a small gate drove a spare 101 um away; the stage does not time a change, so a fix must count the new wire's load. A metal-only revision's hand-off views have not been built.
 - The layout's logic sits in a wedge at the south middle, and the lane units are not held under their pins, because the placer draws them to their loads (runs 007 and 028).
 - Hold at the inputs without a port driver is still mended after routing, by a delay cell on one input (`scan_in[5]`) on this layout.
 - The locked limits give clock periods for the functional and shift modes only. Capture mode takes its period and uncertainty from an entry in `signoff/meridian_acq.settings.toml`, the same as shift mode's (run 020).
