@@ -23,7 +23,7 @@ Since release 2.0:
 
 ## Targets and results
 
-The figures come from runs 038 and 039, plain `make signoff THREADS=8 FLOW_CORES=8` and `make signoff-3g2 THREADS=8 FLOW_CORES=8` from a clean checkout of commit `2df51d1` (release 2.1), unless another run is named. Runs 036 and 037 recorded the same layout with `--record`, and their figures are those in `runs/signoff.csv`. A release is a commit that holds its own record, and its release runs are plain sign-offs from a clean checkout of it. Every run is listed in `runs/runs.csv`, with a record in `runs/`. Figures that touch the SRAMs rest on the macro's typical-only timing view with a 10% derate, and its power on the assumed 10 mW, so they are estimates.
+The figures come from runs 038 and 039, plain `make signoff THREADS=8 FLOW_CORES=8` and `make signoff-3g2 THREADS=8 FLOW_CORES=8` from a clean checkout of commit `2df51d1` (release 2.1), unless another run is named. In run 038 the kernel killed the sign-off command for lack of memory while other runs shared the machine, and the command was run again on the same build. Runs 036 and 037 recorded the same layout with `--record`, and their figures are those in `runs/signoff.csv`. A release is a commit that holds its own record, and its release runs are plain sign-offs from a clean checkout of it. Every run is listed in `runs/runs.csv`, with a record in `runs/`. Figures that touch the SRAMs rest on the macro's typical-only timing view with a 10% derate, and its power on the assumed 10 mW, so they are estimates.
 
 | Target | 2.8 GS/s: specification | 2.8 GS/s: result | 3.2 GS/s: target | 3.2 GS/s: result |
 |---|---|---|---|---|
