@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""DEF helper of the metal-only ECO"""
+"""DEF steps of the metal-only ECO"""
 
 import argparse
 import re
