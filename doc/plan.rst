@@ -304,6 +304,58 @@ The ID register's low byte is the block's revision. Each of its eight bits comes
 
 A metal-only ECO keeps the base layers of the released layout. Its connection changes are written as a list beside its RTL patch, because no tool derives a metal-only patch from RTL. The ECO stage applies the list to the released routed design on the nearest free spare of each kind and clock, or on a spare that the list names, frees the spare's tie connections, and routes only the changed nets, with every other wire held. It records the spares that it chose, and a later ECO starts from the database of the one before. Its own sign-off configuration keeps the base layers, pins, pin order, outline and clock tree of the release and proves the result equal to the patched RTL.
 
+Revision 0x02: level crossed
+----------------------------
+
+Revision ``0x02`` adds STATUS bit 22, level crossed, as a metal-only change on release 2.1's base layers. It tells the host whether the programmed level and hysteresis see the signal at all, with no record armed. The flag is a core sticky flag like apply refused or deskew error. It is set at the end of every core cycle in which ``trig_valid`` is high, whether or not a record is armed or running, and it is cleared by the CLEAR command and by the core reset. A flag that is set in the cycle in which a CLEAR takes effect stays set, as for the other sticky flags, so a crossing is never lost. It is kept through a ring reset, and it reaches the ring side through the status snapshot, so a STATUS read after command busy falls, or after a snapshot taken after the crossing, shows it. While STATUS bit 0 is set every core field reads 0, this bit included.
+
+Because the core ignores the lanes until the automatic APPLY after a core reset has executed, ``trig_valid`` stays low in that time, and no crossing can set the flag while the core waits for its configuration. An APPLY that disables the trigger stops ``trig_valid`` from the cycle after it takes effect, and leaves the flag as it stands. Revision ``0x01`` reads bit 22 as 0.
+
+In the RTL the change is four lines of ``status_regs``: a ``level_sticky`` register beside ``status_sticky``, a ``level_crossed`` field at the top of the snapshot structure, so that every existing snapshot and view bit keeps its index, its read at STATUS bit 22 under the same condition as bit 21, and the revision ``0x02``. ``meridian_acq`` connects ``trig_valid`` to it. The change is kept as a patch in ``eco/level_crossed/``, and ``rtl/`` stays at release 2.1.
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+The three new registers and their logic are built from spare cells of five groups, and two revision tie cells move a wire each. No cell is added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Group, clock
+     - Inputs taken from
+   * - ``trig_valid`` carried to the status unit
+     - ``buf_4``, ``buf_4``, ``buf_4``
+     - 46, 45 and 47, ``core_clk``
+     - the ``trig_valid`` register's output, 78 um from group 46, before its port buffer
+   * - ``level_sticky``
+     - ``a21oi_1``, ``inv_2``, ``sdfrtp_1``
+     - 15, ``core_clk``
+     - the repeated ``trig_valid``, the inverted CLEAR pulse that the other sticky flags use (258 um), the core reset
+   * - ``snapshot.level_crossed``
+     - ``mux2_1``, ``sdfrtp_1``
+     - 15, ``core_clk``
+     - the snapshot capture strobe (47 um), the core reset
+   * - ``view.level_crossed``
+     - ``mux2_1``, ``sdfrtp_1``
+     - 18, ``ring_clk``
+     - the snapshot bit (135 um), the view copy strobe (57 um), the ring reset
+   * - STATUS bit 22 into the ring node's read register
+     - ``a21oi_1``, ``inv_2``
+     - 18, ``ring_clk``
+     - the view bit, the STATUS read enable of bits 2 to 21 (65 um), the bit 22 read multiplexer (12 um)
+   * - Revision ``0x02``
+     - none
+     - tie cells of ID bits 0 and 1
+     - bit 0 moves from ``HI`` to ``LO``, bit 1 from ``LO`` to ``HI``
+
+The ``trig_valid`` register sits at the north edge beside its port, and the status unit at the south edge, about 1,800 um away. A ``sdfrtp_1`` output cannot drive that wire within the 0.75 ns slew limit, and a long branch would load the port register, so the flag takes the signal through a ``buf_4`` beside the register and two more on the way, each driving about 500 to 770 um. The sticky logic sits beside the snapshot registers, where the snapshot strobe and the CLEAR pulse are near. At the 3.2 GS/s grade's 10 ns the path from ``trig_valid`` through the three buffers and the next-state gate takes about 2 ns at ss, and every other new path is shorter. The snapshot to view path is the existing qualified crossing, and the read path runs on ``ring_clk`` at 50 ns. A hold miss is not expected, because every new path starts at a register output and passes at least one gate, and each group holds a delay cell for one.
+
+The spare flops keep their clock leaves and their places on the scan chains. Each flop's output now carries its function and the chain, so scan shift is unchanged and its hold can only grow, and the new gates and registers become observable through the chains in capture mode.
+
+Within the plan's provision of about 16 fixes a revision, this change uses 12 spares of five groups, three flops and nine gates. Groups 45, 46 and 47 keep every cell but their buffer. Group 15 keeps its second ``mux2_1`` and ``inv_2``, both NAND and NOR gates, the ``o21ai_1``, the XOR cells, the buffer, the delay cell and the diode, and group 18 the same and its second flop. The stage's report names each spare used and what is left in each group.
+
 RTL freeze
 ----------
 

@@ -1,0 +1,1 @@
+# Connection changes of level_crossed
