@@ -96,9 +96,6 @@ Clock before and after
 Sign-off
 --------
 
-Sign-off
---------
-
 The ECO's configuration (``signoff.toml`` here) includes the locked limits and the block's settings,
 and its ``[frozen]`` table starts from the release's final DEF and keeps ports, base layers, clock
 tree, pins, pin order and outline. At 2.8 GS/s, with ``--record`` so that the ECO's own record rows

@@ -44,7 +44,12 @@ Power at tt with the workload is 204.6 mW (release 2.0: 202.7), of which 118.8 m
 within 0.220 ns of the mean, and the ``core_clk`` insertion delay is 4.909 ns at ss. Sign-off counts
 41,218 logic cells of 41,351 synthesized (the eight revision tie cells among them), 61,810 placed
 cells and 49.5% utilization. Coverage is 99.5% of lines and 97.3% of branches, and the mutants 100%
-and 95% in control logic, the known ``issued_valid`` survivor.
+and 95% in control logic, the known ``issued_valid`` survivor. The 120 markers that the router's
+``check_drc`` reports on this layout (run 035) are shorts between the met5 power straps (``VPWR``
+and ``VGND``) over the SRAM macros and the met5 routing obstructions that ``flow/route_layers.tcl``
+puts over each macro to keep signal wires off met5 there, and sign-off's DRC deck passes them,
+because an obstruction exists only in the database as a routing keep-out and is not drawn in the
+GDS, so the deck, which checks drawn layers, sees only the straps, and they meet its rules.
 
 The project's own checks after the command's first run: synthesis timing, floorplan (28 of 28),
 scan shift (9 chains), the four-state reset check and the stage margins (+3.557, +2.520, +2.710,
