@@ -64,13 +64,20 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 # Map the spare cells for ECOs at chip level
-# The map is written only once the spare report has found every spare where it was created.
+# The map is written only once the spare report has found every spare where it was created. A
+# metal-only ECO brings its own map, with the spares that it used.
+ifdef HANDOFF_SPARE_MAP
+$(HANDOFF_BASE)_spares.txt: $(HANDOFF_SPARE_MAP)
+	@mkdir -p $(@D)
+	cp $< $@
+else
 $(HANDOFF_BASE)_spares.txt: $(FLOW_BUILD)/spare_report.txt $(FLOW_BUILD)/spares.txt
 	@mkdir -p $(@D)
 	@grep -q " 0 missing, 0 moved or resized, 0 not fixed in the layout" $< || \
 	  { echo "handoff: the spare report finds spares changed, see $<"; exit 1; }
 	awk 'BEGIN { print "# Spare cells of $(HANDOFF_TOP): instance, cell, x and y of the centre in um, clock of a flop, group" } \
 	  !/^#/ { print $$2, $$3, $$4, $$5, $$6, $$1 }' $(FLOW_BUILD)/spares.txt > $@
+endif
 
 # Stamp each view's inputs
 $(HANDOFF_STAMPS)/gds.sha: FORCE $(FLOW_BUILD)/final.gds
@@ -213,3 +220,18 @@ handoff-check:
 	done
 
 FORCE:
+
+# Hand-off views of a metal-only ECO
+# The views are written by this file alone, so that no rule of the flow can touch the ECO's layout.
+ECO_HANDOFF_DIR = $(BUILD)/eco/$(ECO)/handoff$(GRADE_SUFFIX)
+ECO_SPARE_MAP = $(BUILD)/eco/$(ECO)/spare_map.txt
+
+.PHONY: eco-handoff
+eco-handoff: eco-layout
+	python3 $(FLOW_KIT)/eco_spare_map.py $(FLOW_BUILD)/spares.txt $(BUILD)/eco/$(ECO)/flow/final.def \
+	  --report $(BUILD)/eco/$(ECO)/flow/eco_report.txt --top $(HANDOFF_TOP) > $(ECO_SPARE_MAP).new
+	@mv $(ECO_SPARE_MAP).new $(ECO_SPARE_MAP)
+	@tail -1 $(ECO_SPARE_MAP)
+	$(MAKE) --no-print-directory -f $(FLOW_SOURCE)/handoff.mk handoff BUILD=$(BUILD) THREADS=$(THREADS) \
+	  FLOW_BUILD=$(BUILD)/eco/$(ECO)/flow HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_FUNC_SDC=$(GRADE_SDC) \
+	  HANDOFF_SPARE_MAP=$(ECO_SPARE_MAP)
