@@ -24,6 +24,9 @@ GRADE_SUFFIX = $(if $(filter 3g2,$(GRADE)),_3g2)
 GRADE_SDC = constraints/func$(GRADE_SUFFIX).sdc
 GRADE_PERIOD = $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' $(GRADE_SDC))
 LAYOUT_SDC = constraints/func_3g2.sdc
+
+# Grades that a metal-only ECO's changed nets are timed at
+ECO_NET_GRADES = 2g8 3g2
 SYNTH_SDC = $(LAYOUT_SDC)
 FLOW_SDC = $(LAYOUT_SDC)
 

@@ -34,8 +34,8 @@ Contents
      - Spare cell groups placed after global placement, and their report on the routed design
    * - ``metal_eco.mk``, ``metal_eco.tcl``, ``metal_eco_route.tcl``, ``metal_eco_def.py``
      - The metal-only ECO stage on a released routed design
-   * - ``eco.mk``, ``eco_signoff_template.toml``
-     - Targets that build and judge a metal-only ECO in ``eco/NAME``, and the pattern of its sign-off configuration
+   * - ``eco.mk``, ``eco_net_report.tcl``, ``eco_signoff_template.toml``
+     - Targets that build and judge a metal-only ECO in ``eco/NAME``, the report of its changed nets, and the pattern of its sign-off configuration
    * - ``checks.mk`` and ``scripts/``
      - Setup margin at synthesis and at each stage, RC correlation of the pre-route estimate with extraction, clock report, clock agreement between the tree stage and the routed design, clock wires by level and layer, content stamps
    * - ``signoff.mk``
@@ -296,7 +296,7 @@ A spare is free while its inputs, other than its clock and scan pins, are on tie
    connect u_status.view[100]$_DFFE_PP0P_/SCD read_upper_22_scan
    connect flag/Q u_ring_node.read_upper[22]
 
-The stage stops before anything is routed if the list has an unknown command, cell, pin, net or label. It also stops for a kind of spare that the layout lacks or has no free one of, an input left open, a net with inputs and no driver, or a net with two drivers, and it lists every such error at once. It records the spares that it took in its report. The stage does not time the change: count the new wire's load on its driver, since a spare 100 um away overloaded a small gate in Meridian-ACQ's first trial (run 035), and use a spare buffer of the driver's own group where the wire is long. Name them in the list (``spare LABEL INSTANCE``) once the masks of a revision are made, so that a rebuild can never take others.
+The stage stops before anything is routed if the list has an unknown command, cell, pin, net or label. It also stops for a kind of spare that the layout lacks or has no free one of, an input left open, a net with inputs and no driver, or a net with two drivers, and it lists every such error at once. It records the spares that it took in its report. The stage does not time the change (see `Changed nets`_): count the new wire's load on its driver, since a spare 100 um away overloaded a small gate in Meridian-ACQ's first trial (run 035), and use a spare buffer of the driver's own group where the wire is long. Name them in the list (``spare LABEL INSTANCE``) once the masks of a revision are made, so that a rebuild can never take others.
 
 Routing and checks
 ~~~~~~~~~~~~~~~~~~
@@ -338,6 +338,11 @@ The router moves the wires of ordinary nets to make way, the clock trunk's inclu
 ``ECO_ROUTING_LAYERS`` (``met1-met5``) sets the routing layers, and ``ECO_DETAILED_ROUTE_ARGS`` adds options to the detailed route. ``tools/tools.mk`` sets the latter, so that antennas are cured by metal alone. A cure that adds a cell stops the stage. Timing and hold repair inside a metal-only ECO use spare cells alone, written into the list like any other change: each group holds a delay cell for hold and a diode for an antenna.
 
 The ECO's sign-off configuration, from ``eco_signoff_template.toml``, includes your locked limits and your block's settings file, so that the ECO is held to what the release is held to. Its ``[frozen]`` table starts from the release's routed DEF and keeps ports, base layers, clock tree, pins, pin order and outline, and the sign-off command proves the layout equal to the resynthesized patched RTL. Your project writes no check of its own for these.
+
+Changed nets
+~~~~~~~~~~~~
+
+Before the long sign-off run, you can judge a connection list in about two minutes with ``make eco-net-report ECO=NAME``, which ``eco-signoff`` runs first. It extracts the patched layout as sign-off does and times it in one session for each corner and grade: ss and ff at each grade that ``ECO_NET_GRADES`` names (the block's ``GRADE`` by default, and ``2g8 3g2`` in Meridian-ACQ's ``Makefile``), with the SDC that ``GRADE_SDC`` names for the grade. ``build/eco/NAME/net_report.txt`` gives each changed net its driver, loads and routed length, its worst slew and capacitance against their limits, and the worst setup and hold slack through it, followed by every pin's figures and a summary line for each check. Once the report is written, the target fails if a limit is exceeded, a slack is negative or a net cannot be measured. A net with no timed path through it, such as a tie net, is shown as ``unconstrained``, and the timer does not check the load of a constant net. Scan enable is left free, as in the flow's other reports, so a scan chain net that the ECO moves gets a hold slack. The first list of Meridian-ACQ's trial, whose spare flop stood about 100 um from the small gate that drives it, fails here with 1.62 ns of slew (limit 0.75 ns) and 29.4 fF (limit 26.6 fF), as sign-off found. The sign-off command remains the judge.
 
 Targets
 -------

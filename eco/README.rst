@@ -42,12 +42,14 @@ Each target takes ``ECO=NAME`` and works in ``build/eco/NAME/``:
      - Synthesizes the patched RTL into ``synth/`` with the rule of ``make synth``
    * - ``eco-layout``
      - Applies ``connections.txt`` to the released layout in ``build/flow/`` and writes the patched layout to ``flow/`` (``final.def``, ``final.odb``, ``final.v``, ``final.gds``)
+   * - ``eco-net-report``
+     - Extracts the patched layout and times it at ss and ff at both grades' clock periods, and writes ``net_report.txt`` with a row for each net that the connection list changed: driver, loads, routed length, worst slew and capacitance against their limits, and the worst setup and hold slack through the net. It fails after writing the report when a limit or a slack is missed, or a net cannot be measured.
    * - ``eco-clock-report``
      - Extracts the patched layout and reports its clock taps and port registers at ss, tt and ff into ``clock.txt``, to compare with the release's ``build/flow/final_clock.txt``
    * - ``eco-bench``
      - Runs the sign-off's design and testbench checks on the patched copies, into ``build/signoff_eco_NAME/bench``
    * - ``eco-signoff``
-     - Builds all of the above and runs the whole sign-off of the ECO into ``build/signoff_eco_NAME/full``
+     - Builds the patched layout, its netlist and its net report, and runs the whole sign-off of the ECO into ``build/signoff_eco_NAME/full`` once the net report passes
 
 ``GRADE=3g2`` judges the ECO at the 3.2 GS/s grade, under the name ``meridian_acq_eco_NAME_3g2`` and into ``build/signoff_eco_NAME_3g2/``. ``make signoff`` and ``make signoff-3g2`` build and judge every folder in ``eco/`` after the block itself, so a trial ECO must not stay in a release commit. With no folder in ``eco/`` they judge the block alone.
 

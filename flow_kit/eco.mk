@@ -17,7 +17,7 @@ ECO_CONFIG = $(ECO_SOURCE)/signoff.toml
 # Released layout that the ECO starts from
 ECO_BASE ?= $(FLOW_BUILD)
 
-.PHONY: eco-new eco-check eco-copy eco-synth eco-layout eco-signoff eco-bench eco-clock-report
+.PHONY: eco-new eco-check eco-copy eco-synth eco-layout eco-signoff eco-bench eco-clock-report eco-net-report
 
 # Start an ECO folder from the template
 eco-new:
@@ -125,7 +125,7 @@ eco-layout: eco-check $(ECO_BASE)/final.def $(ECO_BASE)/final.odb $(FLOW_TECH)
 ECO_SIGNOFF_OUT = $(BUILD)/signoff_eco_$(ECO)$(GRADE_SUFFIX)
 ECO_SIGNOFF_RUN = signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_DEFINES) -D build=$(BUILD) -D base=$(ECO_BASE)
 
-eco-signoff: eco-synth eco-layout
+eco-signoff: eco-synth eco-layout eco-net-report
 	@echo "eco: checks of $(ECO) into $(ECO_SIGNOFF_OUT)/full"
 	$(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/full
 
@@ -138,6 +138,51 @@ eco-clock-report: eco-layout
 	@cat $(foreach corner,slow typical fast,$(FLOW_LOGS)/eco_$(ECO)_clock_$(corner).log) | grep "^clock_report:" \
 	  > $(ECO_BUILD)/clock.txt
 	@grep "tap spread\|port registers from\|PASS\|FAIL" $(ECO_BUILD)/clock.txt
+
+# Report the changed nets at ss and ff, at every grade
+# Each session loads one corner with one grade's constraints, so the sessions run side by side,
+# each on its share of the flow's cores. A grade is timed with the SDC that GRADE_SDC names for it.
+ECO_NET_GRADES ?= $(GRADE)
+ECO_NET_CORNERS = slow fast
+ECO_NET_SCRIPT = $(FLOW_KIT)/eco_net_report.tcl
+ECO_NET_REPORT = $(ECO_BUILD)/net_report.txt
+ECO_NET_WORK = $(ECO_BUILD)/net_report
+ECO_NET_CHANGED = $(ECO_BUILD)/flow/work/changed_nets.txt
+ECO_NET_REMOVED = $(ECO_BUILD)/flow/work/removed_nets.txt
+eco_net_sdc = $(foreach GRADE,$(1),$(GRADE_SDC))
+eco_net_file = $(ECO_NET_WORK)/$(1)_$(2).txt
+eco_net_log = $(FLOW_LOGS)/eco_$(ECO)_nets_$(1)_$(2).log
+eco_net_each = $(foreach grade,$(ECO_NET_GRADES),$(foreach corner,$(ECO_NET_CORNERS),$(call $(1),$(grade),$(corner))))
+ECO_NET_SDCS = $(foreach grade,$(ECO_NET_GRADES),$(call eco_net_sdc,$(grade)))
+ECO_NET_THREADS = $(shell expr $(FLOW_CORES) / $(words $(call eco_net_each,eco_net_file)) \| 1)
+eco_net_run = $(FLOW_ORFS) NUM_CORES=$(ECO_NET_THREADS) run RUN_SCRIPT=$(abspath $(ECO_NET_SCRIPT)) \
+  RUN_LOG_NAME_STEM=eco_$(ECO)_nets_$(1)_$(2) ECO_NET_DB=$(abspath $(ECO_BUILD)/flow/final.odb) ECO_NET_GRADE=$(1) \
+  ECO_NET_CORNER=$(2) ECO_NET_SDC=$(call eco_net_sdc,$(1)) ECO_NET_SPEF=$(abspath $(FLOW_BUILD))/eco_$(ECO)_$(2).spef \
+  ECO_NET_LIST=$(abspath $(ECO_NET_CHANGED)) ECO_NET_OUT=$(abspath $(call eco_net_file,$(1),$(2))) > /dev/null 2>&1 &
+eco_net_session = $(1) $(2) $(call eco_net_file,$(1),$(2)) $(call eco_net_log,$(1),$(2))
+
+$(ECO_NET_WORK)/inputs.sha: FORCE eco-layout
+	@$(STAMP) $@ --text "$(ECO_NET_GRADES) $(ECO_NET_CORNERS) $(ECO_NET_SDCS)" \
+	  $(addprefix $(ECO_BUILD)/flow/,final.def final.odb) $(ECO_NET_CHANGED) $(ECO_NET_REMOVED) $(ECO_NET_SDCS) \
+	  $(FLOW_KIT)/derates.tcl $(SIGNOFF_SDC_HELPER) $(ECO_NET_SCRIPT) $(FLOW_KIT)/extract.tcl $(FLOW_KIT)/corners.mk \
+	  $(TECH_DIR)/inputs.sha $(TECH_OUTPUTS)
+
+# Extract, time every session at once, and write the report
+# The report is written whole even when a net fails, and eco-net-report judges it.
+$(ECO_NET_REPORT): $(ECO_NET_WORK)/inputs.sha
+	@echo "eco: changed nets of $(ECO), grades $(ECO_NET_GRADES) at $(ECO_NET_CORNERS)"
+	@mkdir -p $(FLOW_BUILD) $(ECO_NET_WORK)
+	@rm -f $(call eco_net_each,eco_net_file)
+	@$(call flow_extract,$(ECO_BUILD)/flow/final.def,eco_$(ECO))
+	@$(call eco_net_each,eco_net_run) wait
+	@cat $(call eco_net_each,eco_net_log) | grep "^eco_net_report:" || true
+	@ECO_NET_TITLE="$(ECO)" ECO_NET_LAYOUT=$(ECO_BUILD)/flow/final.def ECO_NET_LIST=$(ECO_NET_CHANGED) \
+	  ECO_NET_REMOVED=$(ECO_NET_REMOVED) ECO_NET_REPORT=$@ ECO_NET_SESSIONS="$(call eco_net_each,eco_net_session)" \
+	  tclsh $(ECO_NET_SCRIPT)
+
+eco-net-report: $(ECO_NET_REPORT)
+	@sed -n '/^Summary$$/,$$p' $< | tail -n +2
+	@tail -1 $< | grep -q "^net_report: PASS" || { echo "eco: the changed nets of $(ECO) fail, see $<"; exit 1; }
 
 # Design description and patched testbench
 eco-bench: eco-copy
