@@ -168,6 +168,13 @@ proc read_names {file} {
   return $names
 }
 
+# Add a fault to a net's entry
+proc add_fault {name text} {
+  upvar data data
+  set faults [expr {[dict exists $data $name faults] ? [dict get $data $name faults] : {}}]
+  dict set data $name faults [list {*}$faults $text]
+}
+
 proc table {stream headers rows left} {
   set widths [lmap header $headers {string length $header}]
   foreach row $rows {
@@ -192,6 +199,7 @@ set removed [expr {[file exists $::env(ECO_NET_REMOVED)] ? [read_names $::env(EC
 set grades {}
 set corners {}
 set data {}
+set idle {}
 set lost {}
 set general {}
 set labels {}
@@ -245,15 +253,15 @@ foreach {grade corner file log} $::env(ECO_NET_SESSIONS) {
       }
       parasitics {
         lassign $values name pin
-        dict lappend data $name faults "no parasitics at $pin at [dict get $labels $corner]"
+        add_fault $name "no parasitics at $pin at [dict get $labels $corner]"
       }
       unmeasured {
         lassign $values name measured count
-        dict lappend data $name faults "slew reported at $measured of $count pins for $grade at [dict get $labels $corner]"
+        add_fault $name "slew reported at $measured of $count pins for $grade at [dict get $labels $corner]"
       }
       unparsed {
         lassign $values name line
-        dict lappend data $name faults "unparsed line '$line' of the limit report for $grade at [dict get $labels $corner]"
+        add_fault $name "unparsed line '$line' of the limit report for $grade at [dict get $labels $corner]"
       }
       slew - capacitance {
         lassign $values name pin limit value
@@ -314,6 +322,17 @@ foreach name $names {
   if {![llength $drivers]} {
     set driver none
     lappend faults "no driver"
+  }
+
+  # A net left with its driver alone, such as a freed tie net, has nothing to time
+  if {$loads == 0 && [llength $drivers]} {
+    set faults [lsearch -all -inline -not -glob $faults "no parasitics at *"]
+    if {![llength $faults]} {
+      lappend untimed $name
+      lappend idle $name
+      lappend rows [list $name $driver 0 $length {*}[lrepeat [expr {[llength $checks] + 2}] -] "drives nothing"]
+      continue
+    }
   }
   if {$length eq "none"} {
     lappend faults "no routed wire"
@@ -494,7 +513,7 @@ dict for {check items} $summary {
   set others [lmap item $items {expr {[string is double -strict [lindex $item 0]] ? [continue] : [lindex $item 1]}}]
   set slack_check [expr {$check ni {slew capacitance}}]
   set line "$check: [llength $measured] nets [expr {$slack_check ? "timed" : "measured"}]"
-  set failed [expr {[llength $measured] + [llength $others] < [llength $names] || ![llength $names]}]
+  set failed [expr {[llength $measured] + [llength $others] + [llength $idle] < [llength $names] || ![llength $names]}]
   if {[llength $measured]} {
     lassign [lindex [lsort -real -index 0 $measured] 0] margin name text
     if {$slack_check} {
@@ -509,6 +528,9 @@ dict for {check items} $summary {
   if {[llength $others]} {
     append line ", [llength $others] [expr {$slack_check ? "with no timed path" : \
       "unchecked by the timer, with a constant or limitless driver"}] ([join $others {, }])"
+  }
+  if {[llength $idle]} {
+    append line ", [llength $idle] driving nothing ([join $idle {, }])"
   }
   puts $stream "$line, [expr {$failed ? "FAIL" : "PASS"}]"
 }
