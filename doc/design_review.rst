@@ -177,3 +177,53 @@ The spare cells, the revision field and the metal-only ECO flow changed the plan
      - low
      - None. An ``sdfrtp_1`` between two inverters of the same group serves.
      - No test. The reason stands in the fix
+
+Release 2.2 review
+------------------
+
+Revision ``0x02`` (STATUS bit 22, level crossed, as a metal-only change) was reviewed before its connection list was written, against the requirements and the changed plan, by two reviewers who had no part in it. One worked the function through the patched RTL in simulation at 11.428 ns and 10 ns (ordinary traffic, the trigger disabled, ARM with a forced record and readout, CLEAR in mid-traffic and against a ``trig_valid`` pulse, an APPLY that disables the trigger, core and ring resets in mid-traffic, a CLEAR in the first frame after a core reset, the snapshot handshake). The other worked the metal plan through release 2.1's routed netlist and parasitics (each net's signal and polarity, the distances from the spares, slew and capacitance at ss, setup at both periods, hold at ff, scan, crossings, the frozen and equivalence checks). Each finding came with a failing case, and each fix is in the plan's section "Revision 0x02: level crossed" or in the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With an empty test patch the patched design fails the released testbench on the ID in the ring, core reset and ring reset runs, and no check reads STATUS bit 22, so the new logic is untested and its mutants cannot be killed.
+     - high
+     - The test patch expects ``0x4D41_0002`` and adds seven checks of the flag to the ring, core reset and ring reset runs.
+     - ECO bench, gate-level, coverage and mutant checks in the ECO's sign-off (runs 040, 041), and the fail-once runs of the new checks (run 040's record)
+   * - L2
+     - The plan did not say in which cycle a CLEAR acts. Read against the core's decision to execute, a crossing whose ``trig_valid`` falls in that cycle is cleared, although the plan promised it stays set, and the interface gave no offset to place a crossing against a CLEAR.
+     - medium
+     - The interface defines the execute cycle as the cycle at whose end the command takes effect, one after the decision, and gives the offset of 4 cycles from an ARM's execute cycle to the ``trig_valid`` of a crossing in ``record_start_word``, with the effect of marker gaps.
+     - Testbench check of a CLEAR sent with an ARM, with the crossing stepped from 2 cycles before to 2 cycles after the execute cycle
+   * - L3
+     - An APPLY that disables the trigger does not stop ``trig_valid`` from the next cycle: words already at the trigger keep the old settings, a crossing can set the flag up to three cycles after the execute cycle, and APPLY with CLEAR in one write leaves the flag set.
+     - medium
+     - Plan and interface say so, with a row in the table of where requests meet. No RTL change.
+     - Testbench checks of the flag with the trigger disabled, which clear it in a later write
+   * - L4
+     - The interface still gave ID ``0x4D41_0001``, no bit 22 and none of the rows that the change needs.
+     - low
+     - The interface gives the ID, bit 22 with the revisions that have it, the execute cycle and the three rows.
+     - No test. The ID and bit 22 are read by the testbench checks of L1
+   * - L5
+     - The new registers are spare instances, and the crossing entry names ``u_status.snapshot`` and ``u_status.view`` by instance or output net, so the new snapshot to view crossing would be unlisted and the crossings check would fail.
+     - medium
+     - The connection list gives the new registers' outputs the names that synthesis gives the patched RTL (``u_status.level_sticky``, ``u_status.snapshot[152]``, ``u_status.view[152]``). No entry is added to the settings.
+     - Crossings check in the ECO's sign-off (runs 040, 041)
+   * - L6
+     - With three buffers the last leg of the ``trig_valid`` wire runs 768 um through the south band, where the release's long nets carry 0.2 to 0.26 fF/um, which puts its slew at 0.76 to 0.85 ns at ss against the 0.75 ns limit.
+     - medium
+     - A fourth buffer (group 28) splits the leg. The routed legs are 510, 638, 409 and 383 um, with slews of 0.40 to 0.62 ns.
+     - The stage's changed-net report and sign-off's electrical check (runs 040, 041)
+   * - L7
+     - The plan gave about 2 ns for the path from the ``trig_valid`` register to the flag, where the stages add up to 3.5 to 4 ns at ss, with 0.7 ns of setup.
+     - low
+     - The plan gives about 4 ns and the setup.
+     - The changed-net report: +5.204 ns of setup at 10 ns at ss through the buffered wire

@@ -240,7 +240,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no 
    * - 0x00
      - ID
      - RO
-     - ``0x4D41_0001``. Bits 7:0 are the block's revision, which a metal-only release may change. Bits 31:8 are fixed
+     - ``0x4D41_0002`` (revision ``0x02``, release 2.2). Bits 7:0 are the block's revision, which a metal-only release may change, and bits 31:8 are fixed. Revision ``0x01`` (release 2.1) reads ``0x4D41_0001``
    * - 0x01
      - COMMAND
      - WO
@@ -248,7 +248,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no 
    * - 0x02
      - STATUS
      - RO
-     - Bit 0 core in reset, 1 command busy, 2 all lanes locked, 3 deskew locked, 6:4 record state (0 idle, 1 prefill, 2 waiting for trigger, 3 post-trigger, 4 complete), 7 readout active, 8 record valid, 9 core configured. Sticky: 16 apply refused, 17 arm refused, 18 read refused, 19 command overrun, 20 deskew error, 21 readout abandoned
+     - Bit 0 core in reset, 1 command busy, 2 all lanes locked, 3 deskew locked, 6:4 record state (0 idle, 1 prefill, 2 waiting for trigger, 3 post-trigger, 4 complete), 7 readout active, 8 record valid, 9 core configured. Sticky: 16 apply refused, 17 arm refused, 18 read refused, 19 command overrun, 20 deskew error, 21 readout abandoned, 22 level crossed (revision ``0x02`` and later, 0 in revision ``0x01``)
    * - 0x03
      - LANE_STATUS
      - RO
@@ -298,12 +298,16 @@ The RW registers take effect in the core only through an APPLY. Their values rea
 
 Sticky flags are cleared by the CLEAR command. Core flags are also cleared by the core reset, and command overrun by the ring reset.
 
+Level crossed (STATUS bit 22, from revision ``0x02``) is set in every core cycle in which ``trig_valid`` is high, whether or not a record is armed or running, so it tells you whether the programmed level and hysteresis see the signal at all. Like the other core flags it reaches STATUS through the status snapshot, and it is kept through a ring reset. While the core waits for its configuration after a core reset, it ignores the lanes, so no crossing can set the flag before the automatic APPLY has executed. Revision ``0x01`` reads the bit as 0.
+
 Commands
 ~~~~~~~~
 
-A write to COMMAND starts one command transfer to the core. The RW registers are copied into an apply image first, and the core uses the image only when APPLY is set. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy, while the core is in reset, or while the core waits for its configuration after a reset, is refused: it has no effect, the frame returns the error bit and command overrun is set. A COMMAND write with no command bit set is accepted and does nothing.
+A write to COMMAND starts one command transfer to the core. The RW registers are copied into an apply image first, and the core uses the image only when APPLY is set. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. At the end of that core cycle, the execute cycle, CLEAR clears the sticky flags and REALIGN, STOP, ARM and READ take effect. An APPLY loads its configuration one cycle earlier, so that the other commands of the same write already use it. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy, while the core is in reset, or while the core waits for its configuration after a reset, is refused: it has no effect, the frame returns the error bit and command overrun is set. A COMMAND write with no command bit set is accepted and does nothing.
 
 STATUS bit 1 also stays high after a command until a status snapshot taken after the command has reached the ring side, so a STATUS read after bit 1 falls shows the command's effect. With ``core_clk`` at 87.5 MHz the snapshot repeats every 6 to 8 ``ring_clk`` cycles, and with a slower core clock it repeats less often. Until the first snapshot after a reset has arrived, STATUS bit 0 reads 1 and the core fields read 0.
+
+The execute cycle can be found from the ports with an ARM, because its record starts at a known word. ``trig_valid`` of a crossing in word ``record_start_word`` is high exactly 4 core cycles after the ARM's execute cycle. A crossing in word ``record_start_word`` - *k* has its ``trig_valid`` *k* cycles earlier, and a marker word between the two, which leaves a gap in the sample stream, moves it one cycle further. Send CLEAR with the ARM in one write to place a crossing against a CLEAR.
 
 An APPLY with ``post`` = 0, ``pre`` + ``post`` > 511, mode 3 or shift > 8 is refused: the old configuration stays and apply refused is set. The trigger settings and the slice map take effect at once. The decimation and the pre and post counts take effect at the next ARM.
 
@@ -365,6 +369,12 @@ Where requests meet
      - The command is withdrawn if it has not executed, and the core starts with the automatic APPLY of the RW registers as they stand after the reset
    * - APPLY while the trigger is armed
      - The trigger is disarmed. The next fire needs a below sample under the new settings
+   * - CLEAR and a ``trig_valid`` pulse in the same core cycle (the CLEAR's execute cycle)
+     - Level crossed stays set, like every sticky flag raised in the cycle of a CLEAR. A pulse one cycle before the execute cycle is cleared
+   * - APPLY that disables the trigger
+     - Words that reached the trigger up to the execute cycle keep the old settings, so ``trig_valid`` can still be high in the execute cycle and the three cycles after it and set level crossed. A CLEAR in the same write can therefore leave the flag set. After it, nothing sets the flag until the trigger is enabled again, and a CLEAR in a later write leaves it clear
+   * - Core reset with level crossed set
+     - The flag is cleared. STATUS reads 0 in every core field, this bit included, until bit 0 falls, and the flag stays clear until a crossing after the automatic APPLY
    * - A frame cut by a ring reset
      - Dropped: not executed, and its remaining bytes are not forwarded
    * - Write and read of one SRAM address

@@ -307,16 +307,16 @@ A metal-only ECO keeps the base layers of the released layout. Its connection ch
 Revision 0x02: level crossed
 ----------------------------
 
-Revision ``0x02`` adds STATUS bit 22, level crossed, as a metal-only change on release 2.1's base layers. It tells the host whether the programmed level and hysteresis see the signal at all, with no record armed. The flag is a core sticky flag like apply refused or deskew error. It is set at the end of every core cycle in which ``trig_valid`` is high, whether or not a record is armed or running, and it is cleared by the CLEAR command and by the core reset. A flag that is set in the cycle in which a CLEAR takes effect stays set, as for the other sticky flags, so a crossing is never lost. It is kept through a ring reset, and it reaches the ring side through the status snapshot, so a STATUS read after command busy falls, or after a snapshot taken after the crossing, shows it. While STATUS bit 0 is set every core field reads 0, this bit included.
+Revision ``0x02`` adds STATUS bit 22, level crossed, as a metal-only change on release 2.1's base layers. It tells the host whether the programmed level and hysteresis see the signal at all, with no record armed. The flag is a core sticky flag like apply refused or deskew error. It is set at the end of every core cycle in which ``trig_valid`` is high, whether or not a record is armed or running, and it is cleared by the CLEAR command and by the core reset. A CLEAR takes effect at the end of its execute cycle, one cycle after the core decides to execute, and a ``trig_valid`` in the execute cycle itself sets the flag again, as for the other sticky flags, so a crossing after the clear is never lost. The interface defines the execute cycle and gives the offset of 4 cycles from an ARM's execute cycle to the ``trig_valid`` of a crossing in its first record word, so that a host, and the testbench, can place a crossing against a CLEAR sent with an ARM. It is kept through a ring reset, and it reaches the ring side through the status snapshot, so a STATUS read after command busy falls, or after a snapshot taken after the crossing, shows it. While STATUS bit 0 is set every core field reads 0, this bit included.
 
-Because the core ignores the lanes until the automatic APPLY after a core reset has executed, ``trig_valid`` stays low in that time, and no crossing can set the flag while the core waits for its configuration. An APPLY that disables the trigger stops ``trig_valid`` from the cycle after it takes effect, and leaves the flag as it stands. Revision ``0x01`` reads bit 22 as 0.
+Because the core ignores the lanes until the automatic APPLY after a core reset has executed, ``trig_valid`` stays low in that time, and no crossing can set the flag while the core waits for its configuration. An APPLY that disables the trigger does not stop ``trig_valid`` at once. Words that reached the trigger up to the execute cycle keep the old settings, and their ``trig_valid`` can follow up to three cycles later and set the flag, so a CLEAR sent with that APPLY can leave the flag set, and a CLEAR in a later write clears it for good. Revision ``0x01`` reads bit 22 as 0.
 
-In the RTL the change is four lines of ``status_regs``: a ``level_sticky`` register beside ``status_sticky``, a ``level_crossed`` field at the top of the snapshot structure, so that every existing snapshot and view bit keeps its index, its read at STATUS bit 22 under the same condition as bit 21, and the revision ``0x02``. ``meridian_acq`` connects ``trig_valid`` to it. The change is kept as a patch in ``eco/level_crossed/``, and ``rtl/`` stays at release 2.1.
+In the RTL the change is four lines of ``status_regs``: a ``level_sticky`` register beside ``status_sticky``, a ``level_crossed`` field at the top of the snapshot structure, so that every existing snapshot and view bit keeps its index, its read at STATUS bit 22 under the same condition as bit 21, and the revision ``0x02``. ``meridian_acq`` connects ``trig_valid`` to it. The change is kept as a patch in ``eco/level_crossed/``, and ``rtl/`` stays at release 2.1. A test patch sets the expected ID to ``0x4D41_0002`` and adds the flag's checks to the ring, core reset and ring reset runs, since the testbench already has the twelve runs that sign-off allows. The interface gains the ID, STATUS bit 22, the execute cycle and three rows of its table of where requests meet.
 
 The change in metal
 ~~~~~~~~~~~~~~~~~~~
 
-The three new registers and their logic are built from spare cells of five groups, and two revision tie cells move a wire each. No cell is added, removed, moved or resized.
+The three new registers and their logic are built from spare cells of six groups, and two revision tie cells move a wire each. No cell is added, removed, moved or resized.
 
 .. list-table::
    :header-rows: 1
@@ -326,13 +326,13 @@ The three new registers and their logic are built from spare cells of five group
      - Group, clock
      - Inputs taken from
    * - ``trig_valid`` carried to the status unit
-     - ``buf_4``, ``buf_4``, ``buf_4``
-     - 46, 45 and 47, ``core_clk``
+     - ``buf_4``, ``buf_4``, ``buf_4``, ``buf_4``
+     - 46, 45, 47 and 28
      - the ``trig_valid`` register's output, 78 um from group 46, before its port buffer
    * - ``level_sticky``
      - ``a21oi_1``, ``inv_2``, ``sdfrtp_1``
      - 15, ``core_clk``
-     - the repeated ``trig_valid``, the inverted CLEAR pulse that the other sticky flags use (258 um), the core reset
+     - the repeated ``trig_valid``, the inverted CLEAR pulse that the lane sticky flags use (47 um), the core reset
    * - ``snapshot.level_crossed``
      - ``mux2_1``, ``sdfrtp_1``
      - 15, ``core_clk``
@@ -350,11 +350,11 @@ The three new registers and their logic are built from spare cells of five group
      - tie cells of ID bits 0 and 1
      - bit 0 moves from ``HI`` to ``LO``, bit 1 from ``LO`` to ``HI``
 
-The ``trig_valid`` register sits at the north edge beside its port, and the status unit at the south edge, about 1,800 um away. A ``sdfrtp_1`` output cannot drive that wire within the 0.75 ns slew limit, and a long branch would load the port register, so the flag takes the signal through a ``buf_4`` beside the register and two more on the way, each driving about 500 to 770 um. The sticky logic sits beside the snapshot registers, where the snapshot strobe and the CLEAR pulse are near. At the 3.2 GS/s grade's 10 ns the path from ``trig_valid`` through the three buffers and the next-state gate takes about 2 ns at ss, and every other new path is shorter. The snapshot to view path is the existing qualified crossing, and the read path runs on ``ring_clk`` at 50 ns. A hold miss is not expected, because every new path starts at a register output and passes at least one gate, and each group holds a delay cell for one.
+The ``trig_valid`` register sits at the north edge beside its port, and the status unit at the south edge, about 1,800 um away. A ``sdfrtp_1`` output cannot drive that wire within the 0.75 ns slew limit, and a long branch would load the port register, so the flag takes the signal through a ``buf_4`` beside the register and three more on the way, each driving about 380 to 550 um. With three buffers the last leg would be 768 um through the crowded south band, where the release's long nets carry 0.2 to 0.26 fF/um, and its slew at ss would reach the limit. The sticky logic sits beside the snapshot registers, where the snapshot strobe and the CLEAR pulse are near. At ss the path from the ``trig_valid`` register's clock through the four buffers and the next-state gates to the flag's input takes about 4 ns, and the flag's setup 0.7 ns more, which leaves more than 4 ns at the 3.2 GS/s grade's 10 ns. Every other new path is shorter. The snapshot to view path is a crossing of the existing qualified scheme, and the read path runs on ``ring_clk`` at 50 ns. The new registers' output nets take the names that synthesis gives the patched RTL (``u_status.level_sticky``, ``u_status.snapshot[152]`` and ``u_status.view[152]``), so that the sign-off settings' crossing entry, which names registers by instance or output net, covers the new bit, and the equivalence check matches the registers by name. A hold miss is not expected, because every new path starts at a register output and passes at least one gate, and each group holds a delay cell for one.
 
 The spare flops keep their clock leaves and their places on the scan chains. Each flop's output now carries its function and the chain, so scan shift is unchanged and its hold can only grow, and the new gates and registers become observable through the chains in capture mode.
 
-Within the plan's provision of about 16 fixes a revision, this change uses 12 spares of five groups, three flops and nine gates. Groups 45, 46 and 47 keep every cell but their buffer. Group 15 keeps its second ``mux2_1`` and ``inv_2``, both NAND and NOR gates, the ``o21ai_1``, the XOR cells, the buffer, the delay cell and the diode, and group 18 the same and its second flop. The stage's report names each spare used and what is left in each group.
+Within the plan's provision of about 16 fixes a revision, this change uses 13 spares of six groups, three flops and ten gates. Groups 28, 45, 46 and 47 keep every cell but their buffer. Group 15 keeps its second ``mux2_1`` and ``inv_2``, both NAND and NOR gates, the ``o21ai_1``, the XOR cells, the buffer, the delay cell and the diode, and group 18 the same and its second flop. The stage's report names each spare used and what is left in each group.
 
 RTL freeze
 ----------
