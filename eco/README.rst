@@ -48,6 +48,12 @@ Each target takes ``ECO=NAME`` and works in ``build/eco/NAME/``:
      - Extracts the patched layout and reports its clock taps and port registers at ss, tt and ff into ``clock.txt``, to compare with the release's ``build/flow/final_clock.txt``
    * - ``eco-bench``
      - Runs the sign-off's design and testbench checks on the patched copies, into ``build/signoff_eco_NAME/bench``
+   * - ``eco-bench-all``
+     - Runs ``eco-bench`` for every folder in ``eco/``. CI runs it, so the patched testbench of a released revision is run on every landing
+   * - ``eco-bench-grade``
+     - Runs the patched testbench at the core period of ``GRADE``, into ``build/eco/NAME/bench_3g2`` at the 3.2 GS/s grade
+   * - ``eco-handoff``
+     - Writes the hand-off views of the patched layout into ``build/eco/NAME/handoff`` (``handoff_3g2`` with ``GRADE=3g2``) by the rules of ``make handoff``, with the spare map after the change: each spare's state, the function of each used spare, and the free cells of each group
    * - ``eco-signoff``
      - Builds the patched layout, its netlist and its net report, and runs the whole sign-off of the ECO into ``build/signoff_eco_NAME/full`` once the net report passes
 

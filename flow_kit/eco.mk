@@ -17,7 +17,8 @@ ECO_CONFIG = $(ECO_SOURCE)/signoff.toml
 # Released layout that the ECO starts from
 ECO_BASE ?= $(FLOW_BUILD)
 
-.PHONY: eco-new eco-check eco-copy eco-synth eco-layout eco-signoff eco-bench eco-clock-report eco-net-report
+.PHONY: eco-new eco-check eco-copy eco-synth eco-layout eco-signoff eco-bench eco-bench-all eco-clock-report \
+  eco-net-report
 
 # Start an ECO folder from the template
 eco-new:
@@ -187,6 +188,16 @@ eco-net-report: $(ECO_NET_REPORT)
 # Design description and patched testbench
 eco-bench: eco-copy
 	$(ECO_SIGNOFF_RUN) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/bench
+
+# Patched testbench of every ECO folder
+# Each folder runs even after another fails, so that one run lists every failing ECO.
+eco-bench-all:
+	@failed=0; \
+	for eco in $(ECO_NAMES); do \
+	  echo "eco: testbench of $$eco"; \
+	  $(MAKE) --no-print-directory eco-bench ECO=$$eco || { failed=1; echo "eco: testbench of $$eco failed"; }; \
+	done; \
+	exit $$failed
 
 # Physical ECO stage
 -include $(FLOW_KIT)/metal_eco.mk

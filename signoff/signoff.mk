@@ -10,8 +10,8 @@ SIGNOFF_SCRIPTS = synth-timing check-floorplan scan-shift reset-check stage-marg
 # Function checks of CI
 # Mutants joined once every bench run passed, and coverage at RTL freeze.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
-CI_STEPS = tech grade-sdc synth signoff-ci place placed-check equivalence-placed signoff-early check-floorplan \
-  margins-early-3g2
+CI_STEPS = tech grade-sdc synth signoff-ci eco-bench-all place placed-check equivalence-placed signoff-early \
+  check-floorplan margins-early-3g2
 
 include $(FLOW_KIT)/signoff.mk
 
@@ -19,7 +19,8 @@ PLACED_CHECK_DIR = $(BUILD)/placed_check
 PLACED_NETLIST = $(PLACED_CHECK_DIR)/$(TOP).v
 OPENROAD ?= openroad
 
-.PHONY: placed-check check-floorplan equivalence-placed signoff-3g2 grade-sdc margins-early-3g2 bench-grade
+.PHONY: placed-check check-floorplan equivalence-placed signoff-3g2 grade-sdc margins-early-3g2 bench-grade \
+  eco-bench-grade
 
 # Whole sign-off at the 3.2 GS/s grade
 signoff-3g2:
@@ -29,6 +30,12 @@ signoff-3g2:
 # Sign-off's bench check runs the testbench at its own default period, the 2.8 GS/s grade's.
 bench-grade:
 	$(MAKE) --no-print-directory bench BENCH_PERIOD=$(GRADE_PERIOD)
+
+# Patched testbench of an ECO at the grade's core period
+eco-bench-grade: eco-copy
+	$(MAKE) --no-print-directory bench BENCH_PERIOD=$(GRADE_PERIOD) BENCH_DIR=$(ECO_BUILD)/bench$(GRADE_SUFFIX) \
+	  BENCH_RTL="$$(ls $(ECO_BUILD)/$(ECO_RTL)/*.sv)" \
+	  BENCH_SOURCES="$(addprefix $(ECO_BUILD)/,$(BENCH_SOURCES))"
 
 # Synthesis and placement margins at the 3.2 GS/s grade
 margins-early-3g2:
