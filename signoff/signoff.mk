@@ -34,7 +34,7 @@ bench-grade:
 # Patched testbench of an ECO at the grade's core period
 eco-bench-grade: eco-copy
 	$(MAKE) --no-print-directory bench BENCH_PERIOD=$(GRADE_PERIOD) BENCH_DIR=$(ECO_BUILD)/bench$(GRADE_SUFFIX) \
-	  BENCH_RTL="$$(ls $(ECO_BUILD)/$(ECO_RTL)/*.sv)" \
+	  BENCH_RTL="$$(echo $(ECO_BUILD)/$(ECO_RTL)/*.sv)" \
 	  BENCH_SOURCES="$(addprefix $(ECO_BUILD)/,$(BENCH_SOURCES))"
 
 # Synthesis and placement margins at the 3.2 GS/s grade
