@@ -1,14 +1,16 @@
 Meridian-ACQ integration notes
 ==============================
 
-Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 60,076 standard cells besides fill, tap and decap cells. The block comes in two speed grades from one layout. It runs a core clock of 87.5 MHz in the 2.8 GS/s grade or 100 MHz in the 3.2 GS/s grade, and a ring clock of 20 MHz in both. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
+Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 61,810 standard cells besides fill, tap and decap cells, 1,152 of them spare cells. The block comes in two speed grades from one layout. It runs a core clock of 87.5 MHz in the 2.8 GS/s grade or 100 MHz in the 3.2 GS/s grade, and a ring clock of 20 MHz in both. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from ``make handoff`` on the layout of release 2.0 for both grades, and the sign-off figures from its record runs, run 029 for the 2.8 GS/s grade and run 030 for the 3.2 GS/s grade, which its release runs 031 and 032 repeat from a clean checkout of commit ``900d6b6``. The layout is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022 and 025). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from the hand-off views of revision ``0x02`` (release 2.2) at both grades, built with ``make eco-handoff ECO=level_crossed`` and ``make eco-handoff ECO=level_crossed GRADE=3g2``. The sign-off figures come from its ECO record runs, run 040 for the 2.8 GS/s grade and run 041 for the 3.2 GS/s grade. Both passed all 30 of their checks. Revision ``0x02`` is a metal-only change on the layout of release 2.1 (commit ``2df51d1``, run 034), which is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022, 025, 036 and 037), and at 10 ns only five of the twelve runs of revision ``0x02``'s testbench pass, since six miss ring deadlines that were set for 11.428 ns and the new core reset check cannot be made before the lanes lock (run 041, and *Meridian-ACQ*, section "Open"). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
 
-``make handoff`` builds the views of the 2.8 GS/s grade into ``build/handoff/``, and ``make handoff GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/handoff_3g2/``. Both start from the final database and GDS that ``make finish`` leaves in ``build/flow/``. The GDS, LEF, netlist and SPEF describe the same layout and are the same in both folders. The Liberty models and the functional constraints belong to one grade, and those of the 3.2 GS/s grade are derived from ``constraints/func_3g2.sdc``. The shift and capture constraints are the same for both grades. Take every view from the folder of the grade that you integrate. Each view is rebuilt only when the content of its inputs changes and is checked as it is written. ``make handoff-check`` repeats every check, and ``make handoff-check GRADE=3g2`` does the same for the 3.2 GS/s views.
+The chip integrates revision ``0x02``. ``make eco-handoff ECO=level_crossed`` builds its views of the 2.8 GS/s grade into ``build/eco/level_crossed/handoff/``, and ``make eco-handoff ECO=level_crossed GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/eco/level_crossed/handoff_3g2/``. Both start from the patched layout in ``build/eco/level_crossed/flow/``, which the command first builds from release 2.1's layout in ``build/flow/``. ``make handoff`` and ``make handoff GRADE=3g2`` still build the views of release 2.1 (revision ``0x01``) from the final database and GDS that ``make finish`` leaves in ``build/flow/``, into ``build/handoff/`` and ``build/handoff_3g2/``.
+
+The GDS, LEF, netlist, SPEF and Liberty models of a revision are the same in both folders, apart from the date line of each SPEF. The functional constraints belong to one grade, and those of the 3.2 GS/s grade are derived from ``constraints/func_3g2.sdc``. The shift and capture constraints are the same for both grades. Take every view from the folder of the grade that you integrate. Each view is rebuilt only when the content of its inputs changes and is checked as it is written, each timing model against the budgets of its folder's grade. ``make handoff-check HANDOFF_DIR=build/eco/level_crossed/handoff`` repeats every check on the views of revision ``0x02``, and ``make handoff-check GRADE=3g2 HANDOFF_DIR=build/eco/level_crossed/handoff_3g2`` on those of the 3.2 GS/s grade. Without ``HANDOFF_DIR`` it checks the views of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ Views
    * - ``meridian_acq_MODE_CORNER.sdc``
      - The block's constraints for functional (``func``), scan shift (``shift``) or scan capture (``capture``) mode at one corner, with the port delays resolved against that corner's clock arrival. The functional files carry the folder's grade. They source nothing
    * - ``meridian_acq_spares.txt``
-     - Map of the spare cells: instance, cell, centre in um, the clock of each spare flop, and its group. It is written only when the routed database holds every spare where it was created
+     - Map of the spare cells: instance, cell, centre in um, the clock of each spare flop, and its group. In release 2.1's views it lists every spare, tie cells included, and is written only when the routed database holds every spare where it was created. In the views of revision ``0x02`` it lists the 1,088 spares without their tie cells, adds each spare's state (``free`` or ``used``) and, for a used spare, the function that it serves (``level_flag``, for example), and ends with the free cells of each group by kind and the count of used and free spares. It is written only when every spare is found in the patched layout and the spares in use are exactly those that the ECO stage reports
 
 Each timing model is written in a session that loads only its own corner, because with several corners loaded every model takes the slow corner's clock-to-output. The constraints for the models are the grade's functional ones without ``set_driving_cell``, so that the port driver's delay is not counted into the arcs and again at the top. ``scan_en`` is left free, so that ``scan_en`` and ``scan_in`` have arcs. ``test_mode`` is held at 0 and is the only port without an arc. The models include the clock insertion delay of each clock port and the block's own derates (5% on cells and wires, 10% on the SRAMs). A derate that you apply to the block's cell at the top therefore counts on top of these.
 
@@ -38,9 +40,43 @@ No port arc of the models passes through an SRAM, because every port meets a reg
 Metal-only changes
 ------------------
 
-The block's base layers hold 64 groups of spare cells for changes of its control logic, 54 on ``core_clk`` and 10 on ``ring_clk``. Each group has two ``sdfrtp_1`` flops on their group's clock tree and on the scan chains, two each of ``nand2_1``, ``nor2_1``, ``inv_2`` and ``mux2_1``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``buf_4``, ``dlygate4sd3_1`` and ``diode_2``, and a ``conb_1`` that ties every input (``RESET_B`` high, the others low). Their outputs are open, apart from the flops' scan chain. The map in the views gives each one. The ID register's bits 7:0 are the block's revision, driven by eight tie cells (``u_status.u_revision.bit_tie[N].u_tie``) whose ``HI`` or ``LO`` output carries the bit, so a new revision is a change of metal alone.
+The block's base layers hold 64 groups of spare cells for changes of its control logic, 54 on ``core_clk`` and 10 on ``ring_clk``. Each group has two ``sdfrtp_1`` flops on their group's clock tree and on the scan chains, two each of ``nand2_1``, ``nor2_1``, ``inv_2`` and ``mux2_1``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``buf_4``, ``dlygate4sd3_1`` and ``diode_2``, and a ``conb_1`` that ties every input (``RESET_B`` high, the others low). In release 2.1 their outputs are open, apart from the flops' scan chain. The map in the views gives each one and, from revision ``0x02`` on, its use. The ID register's bits 7:0 are the block's revision, driven by eight tie cells (``u_status.u_revision.bit_tie[N].u_tie``) whose ``HI`` or ``LO`` output carries the bit, so a new revision is a change of metal alone.
 
-A metal-only change of this block is made and judged in its own folder ``eco/NAME/``, beside the released RTL and scripts, which stay as they are. You write the RTL patch, the matching test patch if the ID or another checked value changes, and the list of connection changes. ``make eco-signoff ECO=NAME`` applies the patches to copies, synthesizes the patched RTL, applies the list to the released routed database on spare cells with every other wire held, and runs the ECO's own sign-off configuration, which keeps the release's base layers, pins, pin order, outline and clock tree and proves the layout equal to the patched RTL. ``GRADE=3g2`` judges it at the 3.2 GS/s grade. The connection list and the stage are described in *sky130hd flow kit*, section "Metal-only ECO", and ``eco/README.rst`` gives the folder's layout. Its final views (``final.gds``, ``final.def``, ``final.v``) stand in ``build/eco/NAME/flow/``. Hand-off views of a metal-only revision have not been built yet; ``make handoff FLOW_BUILD=build/eco/NAME/flow HANDOFF_DIR=build/handoff_NAME`` is the intended command. A chip-level ECO that uses the block's spares needs the block's views again, since its netlist, SPEF and timing models change, while its LEF and pins stay.
+A metal-only change of this block is made and judged in its own folder ``eco/NAME/``, beside the released RTL and scripts, which stay as they are. You write the RTL patch, the matching test patch if the ID or another checked value changes, and the list of connection changes. ``make eco-signoff ECO=NAME`` applies the patches to copies, synthesizes the patched RTL, applies the list to the released routed database on spare cells with every other wire held, and runs the ECO's own sign-off configuration, which keeps the release's base layers, pins, pin order, outline and clock tree and proves the layout equal to the patched RTL. ``GRADE=3g2`` judges it at the 3.2 GS/s grade. The connection list and the stage are described in *sky130hd flow kit*, section "Metal-only ECO", and *Metal-only ECOs* gives the folder's layout. Its final views (``final.gds``, ``final.def``, ``final.v``) stand in ``build/eco/NAME/flow/``. ``make eco-handoff ECO=NAME`` builds the hand-off views of the patched layout, with its spare map, into ``build/eco/NAME/handoff/`` by the same rules and checks as ``make handoff``, and ``GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/eco/NAME/handoff_3g2/``. A chip-level ECO that uses the block's spares needs the block's views again, because its netlist, SPEF and timing models change, while its LEF and pins stay.
+
+Revision 0x02
+~~~~~~~~~~~~~
+
+Revision ``0x02`` (release 2.2) is the change ``level_crossed`` on release 2.1's base layers, and it is the revision that the chip integrates. Its ID register reads ``0x4D41_0002``. STATUS bit 22 is a new core sticky flag, level crossed, which ``trig_valid`` sets, which CLEAR and the core reset clear, and which a ring reset keeps. Revision ``0x01`` reads the bit as 0. The flag and its timing against a CLEAR are specified in *Meridian-ACQ interface*, sections "Registers" and "Where requests meet". No port, pin, abstract, outline or power connection changes.
+
+The change uses 13 spares of groups 15, 18, 28, 45, 46 and 47, three flops and ten gates, and moves the tie connections of ID bits 0 and 1. The ECO stage added, removed, moved or resized no cell, and found the 62,095 nets that the connection list does not name, the clock trunk among them, wired as released. It changed 36 nets, routing 31 of them again and removing 5, and redrew the metal fill on met2 to met5 around them. The spare map of the views marks the 13 spares as used, names the function of each, and ends with 13 spares used and 1,075 free of 1,088. Every view of both grades passed its checks as it was written, and again with ``make handoff-check``.
+
+A chip-level ECO that takes a chip from release 2.1 to revision ``0x02`` needs these views. The table compares them with the views of release 2.1, file by file, and holds for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Against release 2.1
+   * - ``meridian_acq.lef``
+     - Identical
+   * - ``meridian_acq.gds``
+     - The wires of the changed nets and the fill around them differ. Cells, pins and outline are as released
+   * - ``meridian_acq.v``
+     - The same 61,810 cells and eight macros. The 13 spares and two revision tie cells connect differently, with 13 new nets (among them ``u_status.level_sticky``, ``u_status.snapshot[152]`` and ``u_status.view[152]``) and 5 nets fewer
+   * - ``meridian_acq_CORNER.spef``
+     - 61,862 nets against 61,853, with 746.3, 687.2 and 613.8 pF in all at ss, tt and ff against 745.6, 686.5 and 613.2 pF
+   * - ``meridian_acq_CORNER.lib``
+     - The clock-to-output of ``trig_valid`` is later by 0.213 ns at ss, 0.108 ns at tt and 0.064 ns at ff (ideal clock edge, 10 fF), because the first new buffer loads its register. Every other arc and the minimum period of ``core_clk`` moved by 0.012 ns or less, the most on ``ring_in_data[6]`` at ss. ``ts_fraction[1]`` and ``ts_fraction[2]`` gained up to 0.5 fF of pin capacitance
+   * - ``meridian_acq_MODE_ss_100C_1v60.sdc``
+     - The ``ring_clk`` mean folded into the port delays moved from 2.070 to 2.072 ns
+   * - ``meridian_acq_MODE_tt_025C_1v80.sdc``
+     - The ``core_clk`` mean moved from 2.728 to 2.727 ns and the ``ring_clk`` mean from 1.184 to 1.185 ns
+   * - ``meridian_acq_MODE_ff_n40C_1v95.sdc``
+     - Identical
+   * - ``meridian_acq_spares.txt``
+     - The map of revision ``0x02`` described under "Views", with 13 spares in use
 
 Outline and pins
 ----------------
@@ -111,7 +147,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs
      - 26
      - 206
 
-The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.76% on ``VGND`` at the 2.8 GS/s grade (run 029), and 0.86% and 0.81% at the 3.2 GS/s grade (run 030), with the supply applied at the feed points, the testbench workload at the grade's clock and an assumed 10 mW per SRAM macro. The 10 mW is the specification's figure at either grade and is not scaled with the clock. Even if the whole drop grew with the clock, by 100/87.5, it would be 0.98% on ``VPWR`` at 3.2 GS/s, about a third of the limit. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.86% on ``VPWR`` and less 0.81% on ``VGND`` at the faster grade. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
+The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` at the 2.8 GS/s grade (run 040), and 0.86% and 0.82% at the 3.2 GS/s grade (run 041), the same as release 2.1 (runs 036 and 037), with the supply applied at the feed points, the testbench workload at the grade's clock and an assumed 10 mW per SRAM macro. The 10 mW is the specification's figure at either grade and is not scaled with the clock. Even if the whole drop grew with the clock, by 100/87.5, it would be 0.98% on ``VPWR`` at 3.2 GS/s, about a third of the limit. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.86% on ``VPWR`` and less 0.82% on ``VGND`` at the faster grade. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
 
 Clocks and clock latency
 ------------------------
@@ -148,27 +184,27 @@ The latency of a register is the arrival of the rising clock edge at its clock p
      - ``ring_clk`` mean, driven
      - ``ring_clk`` mean at the pin
    * - ss_100C_1v60
-     - 4.895 ns
-     - 4.681 to 5.481 ns
-     - 4.469 ns
-     - 2.212 ns
-     - 1.999 ns
+     - 4.910 ns
+     - 4.665 to 5.500 ns
+     - 4.470 ns
+     - 2.072 ns
+     - 1.952 ns
    * - tt_025C_1v80
-     - 2.726 ns
-     - 2.581 to 3.059 ns
-     - 2.509 ns
-     - 1.257 ns
-     - 1.143 ns
+     - 2.727 ns
+     - 2.609 to 3.063 ns
+     - 2.501 ns
+     - 1.185 ns
+     - 1.119 ns
    * - ff_n40C_1v95
-     - 1.807 ns
-     - 1.704 to 1.999 ns
-     - 1.669 ns
-     - 0.851 ns
-     - 0.776 ns
+     - 1.801 ns
+     - 1.711 to 2.012 ns
+     - 1.658 ns
+     - 0.805 ns
+     - 0.761 ns
 
-At ss the ``core_clk`` port registers lie between -0.121 and +0.216 ns of the mean, at tt between -0.080 and +0.135 ns and at ff between -0.058 and +0.099 ns. The clock tree alone keeps them all within the plan's 300 ps at every corner, with no clock change after routing. The earliest are lane input registers and the latest are readout input registers, at every corner. The ``ring_clk`` port registers lie within 0.012 ns of their mean at every corner. Sign-off extracts the block with the same OpenRCX rules and finds the largest offset on the same readout input register (``u_readout.stopping``), 0.216 ns after the mean at ss, 0.136 ns at tt and 0.099 ns at ff. That is inside its limit of 500 ps for a block with macros.
+At ss the ``core_clk`` port registers lie between -0.220 and +0.165 ns of the mean, at tt between -0.101 and +0.101 ns and at ff between -0.068 and +0.069 ns, within 1 ps of release 2.1 (run 034). The clock tree alone keeps them all within the plan's 300 ps at every corner, with no clock change after routing. At every corner the earliest is the readout input register ``u_readout.popped`` and the latest the readout output register ``u_readout.rd_data[0]``. The ``ring_clk`` port registers lie within 0.030 ns of their mean at ss, 0.016 ns at tt and 0.012 ns at ff. Sign-off extracts the block with the same OpenRCX rules, and its clock check in run 040 finds the same registers, with the largest offset 0.220 ns before the mean at ss (``u_readout.popped``), 0.101 ns at tt and 0.068 ns at ff. The register arrivals in the timing of run 041 are the same. That is inside sign-off's limit of 500 ps for a block with macros.
 
-The eight taps of the trunk arrive within 0.155 ns of each other at ss, 0.101 ns at tt and 0.065 ns at ff. At ss this misses the plan's 0.15 ns by 5 ps, and the flow's clock report marks it as a failure. The port register offsets above already include it.
+The eight taps of the trunk arrive within 0.106 ns of each other at ss, 0.065 ns at tt and 0.039 ns at ff, inside the plan's 0.15 ns at every corner, in the clock report of the patched layout (``make eco-clock-report ECO=level_crossed``). Release 2.1 had 0.106, 0.066 and 0.040 ns (run 034). The port register offsets above already include the spread.
 
 Port budgets
 ------------
@@ -217,7 +253,7 @@ Every port delay counts from the mean clock arrival at the block's registers. Ea
 
 In shift and capture mode every port has 20 ns outside the block on the 50 ns tester clocks, and the reset pins are bounded by 50 ns.
 
-The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 4.895 = 9.495 ns and the ``trig_*`` maximum output delay 5.7 - 4.895 = 0.805 ns, at both grades. One number cannot serve all corners, because the mean of ``core_clk`` falls from 4.895 ns at ss to 1.807 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
+The project's constraints give these budgets against the mean arrival, which the sign-off installation computes when they are read. The delivered constraints have the arrival folded in, so they stand alone. The hand-off check fails a delivered file that sources another file, runs anything but SDC commands, uses a variable that it does not set, or names a port, clock or cell that the block lacks. Each input delay is the budget plus the driven mean of its clock at that corner, and each output delay is the budget less it. At ss the ``lane_data`` maximum input delay is therefore 4.6 + 4.910 = 9.510 ns and the ``trig_*`` maximum output delay 5.7 - 4.910 = 0.790 ns, at both grades. One number cannot serve all corners, because the mean of ``core_clk`` falls from 4.910 ns at ss to 1.801 ns at ff. Use the file of the corner that you time, with the same corner's SPEF and Liberty. If you time the block in your own tool with a different driver on its clock pins, count the budgets from the mean at the pin instead and add your driver's delay.
 
 The hand-off timed the block with every delivered file of both grades. Every port group kept positive slack in all three modes. The table gives the worst slacks of the functional mode. The worst setup slacks at 3.2 GS/s are lower by 1.428 ns, the difference between the two periods, and hold is the same at both grades.
 
@@ -230,19 +266,19 @@ The hand-off timed the block with every delivered file of both grades. Every por
      - Worst setup, 3.2 GS/s
      - Worst hold, both grades
    * - ss_100C_1v60
-     - +3.071 ns (``rd_ready``)
-     - +1.643 ns (``rd_ready``)
-     - +0.647 ns (readout outputs)
+     - +2.648 ns (``lane_data``)
+     - +1.220 ns (``lane_data``)
+     - +0.426 ns (trigger outputs)
    * - tt_025C_1v80
-     - +4.294 ns (scan outputs)
-     - +2.866 ns (scan outputs)
-     - +0.291 ns (readout outputs)
+     - +4.126 ns (scan outputs)
+     - +2.698 ns (scan outputs)
+     - +0.200 ns (trigger outputs)
    * - ff_n40C_1v95
-     - +4.683 ns (scan outputs)
-     - +3.255 ns (scan outputs)
-     - +0.159 ns (readout outputs)
+     - +4.584 ns (scan outputs)
+     - +3.156 ns (scan outputs)
+     - +0.102 ns (trigger outputs)
 
-Shift and capture modes have the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore about 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.245 ns at ss, 0.137 ns at tt and 0.090 ns at ff). On the outputs they differ by at most 0.160 ns, in either direction.
+Shift and capture modes have the same worst hold slacks. Sign-off counts each budget from one reference register instead. It applies the 5% derate to that register's arrival, less the credit for the clock path that the register shares with each port register. On the inputs its slacks are therefore about 5% of the mean lower than those of the delivered files (for ``core_clk`` 0.246 ns at ss, 0.136 ns at tt and 0.090 ns at ff). On the outputs they differ by at most 0.159 ns, in either direction.
 
 Timing models against the budgets
 ---------------------------------
@@ -258,41 +294,41 @@ The hand-off holds each model's port arcs to the budgets, counted from the mean 
      - Setup margin at 3.2 GS/s, ss / tt / ff (ns)
      - Hold margin, ss / tt / ff (ns)
    * - Lanes (inputs)
-     - 3.463 / 4.901 / 5.425
-     - 2.035 / 3.473 / 3.997
-     - 0.534 / 0.257 / 0.138
+     - 2.437 / 4.308 / 5.025
+     - 1.009 / 2.880 / 3.597
+     - 0.621 / 0.289 / 0.160
    * - Trigger and timestamp (outputs)
-     - 3.926 / 4.641 / 4.917
-     - 2.498 / 3.213 / 3.489
-     - 1.118 / 0.572 / 0.352
+     - 4.124 / 4.746 / 4.988
+     - 2.696 / 3.318 / 3.560
+     - 0.691 / 0.345 / 0.198
    * - Readout, ``rd_ready``
-     - 2.895 / 4.268 / 4.846
-     - 1.467 / 2.840 / 3.418
-     - 0.724 / 0.318 / 0.187
+     - 2.439 / 4.093 / 4.784
+     - 1.011 / 2.665 / 3.356
+     - 1.143 / 0.545 / 0.320
    * - Readout, outputs
-     - 4.587 / 5.263 / 5.526
-     - 3.159 / 3.835 / 4.098
-     - 0.928 / 0.448 / 0.263
+     - 4.470 / 5.186 / 5.481
+     - 3.042 / 3.758 / 4.053
+     - 1.065 / 0.534 / 0.327
    * - Ring, inputs
-     - 22.086 / 25.179 / 26.405
-     - 22.086 / 25.179 / 26.405
-     - 0.515 / 0.242 / 0.130
+     - 20.349 / 24.259 / 25.758
+     - 20.349 / 24.259 / 25.758
+     - 0.527 / 0.247 / 0.130
    * - Ring, outputs
-     - 26.191 / 27.302 / 27.746
-     - 26.191 / 27.302 / 27.746
-     - 1.115 / 0.560 / 0.343
+     - 26.502 / 27.470 / 27.851
+     - 26.502 / 27.470 / 27.851
+     - 1.088 / 0.549 / 0.337
    * - Scan, inputs
-     - 3.929 / 5.105 / 5.559
-     - 2.501 / 3.677 / 4.131
-     - 0.530 / 0.251 / 0.130
+     - 3.920 / 5.071 / 5.528
+     - 2.492 / 3.643 / 4.100
+     - 0.549 / 0.270 / 0.152
    * - Scan, outputs
-     - 3.647 / 4.486 / 4.808
-     - 2.219 / 3.058 / 3.380
-     - 0.789 / 0.358 / 0.200
+     - 3.376 / 4.390 / 4.757
+     - 1.948 / 2.962 / 3.329
+     - 0.781 / 0.364 / 0.209
 
-The thinnest setup margin is 1.467 ns, on ``rd_ready`` at ss in the 3.2 GS/s grade. The thinnest margins overall are hold at ff on the ring inputs (0.130 ns at ``ring_in_data[0]``) and on the scan inputs (0.130 ns at ``scan_in[5]``), with the lanes next (0.138 ns at ``lane_data[175]``). Timed on the routed block with the model's own constraints, the hold slack at ff is +0.091 ns on the ring inputs, +0.066 ns on the scan inputs and +0.067 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the project's constraints assume, they rise to +0.218 ns, +0.261 ns and +0.219 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+The thinnest setup margin is 1.009 ns, on the lanes (``lane_data[17]``) at ss in the 3.2 GS/s grade, with ``rd_ready`` next at 1.011 ns. The thinnest margins overall are hold at ff on the ring inputs (0.130 ns at ``ring_in_data[0]``), then on the scan inputs (0.152 ns at ``scan_in[3]``) and the lanes (0.160 ns at ``lane_data[132]``). Timed on the routed block with the model's own constraints, the hold slack at ff is +0.092 ns on the ring inputs, +0.069 ns on the scan inputs and +0.077 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the delivered constraints assume, they rise to +0.220 ns, +0.251 ns and +0.203 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
 
-The flow's ECO on the routed design repairs hold at the inputs. Its first step times the block without a port driver, as the models are timed, and with the fast corner alone loaded, because sign-off times one corner at a time. It puts a delay cell behind the input buffer of every input with less than 0.04 ns of hold at ff, and places the cell at the middle of the buffer's loads. On this layout that was four inputs (``lane_data[171]``, ``lane_data[172]``, ``scan_in[5]`` and ``scan_in[6]``), with the worst, ``scan_in[5]``, at -0.004 ns. Each received a ``sky130_fd_sc_hd__buf_1`` cell. The second step then repairs slew and load on the extracted wires at ss and ff. On this layout it found no violation.
+The flow's ECO on the routed design repairs hold at the inputs. Its first step times the block without a port driver, as the models are timed, and with the fast corner alone loaded, because sign-off times one corner at a time. It puts a delay cell behind the input buffer of every input with less than 0.04 ns of hold at ff, and places the cell at the middle of the buffer's loads. On release 2.1's layout, which revision ``0x02`` keeps, the flow's log shows one such input, ``scan_in[5]`` at +0.039 ns, which received a ``sky130_fd_sc_hd__buf_1`` cell and rose to +0.086 ns. The second step then repairs slew and load on the extracted wires at ss and ff. On this layout it found no violation.
 
 Resets
 ------
@@ -327,7 +363,7 @@ Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.
 
 The constraints assume the following test procedure. Shift with both clocks pulsing together. Then give each pattern one capture pulse on one domain only, on ``core_clk`` or on ``ring_clk``, and never on both in the same capture cycle. Change ``scan_en`` only while both clocks are stopped. Within a domain, setup and hold are timed at the 50 ns tester period. Paths between the domains have no hold check in capture mode, because at the last shift edge, which both domains share, every flop takes its scan input, and no capture pulse of one domain meets a launch of the other. Their setup is bounded by one tester period with ``set_max_delay``. A tester program that pulses both clocks in one capture cycle is not covered by these constraints, and the patterns must then mask every flop that takes data from the other domain.
 
-Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location, and no chain holds flops of both clocks. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
+Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location, and no chain holds flops of both clocks. The 128 spare flops are on the chains, and the three that revision ``0x02`` uses keep their places. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -339,11 +375,11 @@ Every flop is a scan flop, and the clock gates take ``scan_en`` on their test en
      - Pins
    * - 0 to 7
      - ``core_clk``
-     - 1,087 or 1,088
+     - 1,100 or 1,101
      - ``scan_in[k]`` and ``scan_out[k]`` beside lane *k* on the south edge. The core flops are sorted from west to east and cut into eight equal counts
    * - 8
      - ``ring_clk``
-     - 666
+     - 686
      - ``scan_in[8]`` and ``scan_out[8]`` on the west edge
 
 Register ring
