@@ -342,7 +342,7 @@ The ECO's sign-off configuration, from ``eco_signoff_template.toml``, includes y
 Changed nets
 ~~~~~~~~~~~~
 
-Before the long sign-off run, you can judge a connection list in about two minutes with ``make eco-net-report ECO=NAME``, which ``eco-signoff`` runs first. It extracts the patched layout as sign-off does and times it in one session for each corner and grade: ss and ff at each grade that ``ECO_NET_GRADES`` names (the block's ``GRADE`` by default, and ``2g8 3g2`` in Meridian-ACQ's ``Makefile``), with the SDC that ``GRADE_SDC`` names for the grade. ``build/eco/NAME/net_report.txt`` gives each changed net its driver, loads and routed length, its worst slew and capacitance against their limits, and the worst setup and hold slack through it, followed by every pin's figures and a summary line for each check. Once the report is written, the target fails if a limit is exceeded, a slack is negative or a net cannot be measured. A net with no timed path through it, such as a tie net, is shown as ``unconstrained``, a net left with its driver alone, such as a tie net whose inputs were all taken, as ``drives nothing``, and the timer does not check the load of a constant net. Scan enable is left free, as in the flow's other reports, so a scan chain net that the ECO moves gets a hold slack. The first list of Meridian-ACQ's trial, whose spare flop stood about 100 um from the small gate that drives it, fails here with 1.62 ns of slew (limit 0.75 ns) and 29.4 fF (limit 26.6 fF), as sign-off found. The sign-off command remains the judge.
+Before the long sign-off run, you can judge a connection list in about two minutes with ``make eco-net-report ECO=NAME``, which ``eco-signoff`` runs first. It extracts the patched layout as sign-off does and times it in one session for each corner and grade: ss and ff at each grade that ``ECO_NET_GRADES`` names (the block's ``GRADE`` by default, and ``2g8 3g2`` in Meridian-ACQ's ``Makefile``), with the SDC that ``GRADE_SDC`` names for the grade. ``build/eco/NAME/net_report.txt`` gives each changed net its driver, loads and routed length, its worst slew and capacitance against their limits, and the worst setup and hold slack through it, followed by every pin's figures and a summary line for each check. Once the report is written, the target fails if a limit is exceeded, a slack is negative or a net cannot be measured. A net with no timed path through it, such as a tie net, is shown as ``unconstrained``, a net left with its driver alone, such as a tie net whose inputs were all taken, as ``drives nothing``, and the timer does not check the load of a constant net. Scan enable is left free, as in the flow's other reports, so a scan chain net that the ECO moves gets a hold slack. The first list of Meridian-ACQ's trial, whose spare flop stood about 100 um from the small gate that drives it, fails here with 1.62 ns of slew (limit 0.75 ns) and 29.4 fF (limit 26.6 fF), as sign-off found (run 040). The sign-off command remains the judge.
 
 Targets
 -------

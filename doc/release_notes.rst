@@ -13,7 +13,121 @@ The RTL was frozen at commit ``7dde3b8`` and has changed three times since. Comm
 took in the five cases of the second review of the plan (R11 to R15 in ``doc/design_review.rst``,
 run 013) before release 1.0. The 3.2 GS/s grade of release 2.0 changed the readout, the write unit
 and the trigger, with the placement report as the reason and no change of port, function or
-latency (runs 026 to 028). Release 2.1 added the revision's tie cells (review S2 and S5, run 034).
+latency (runs 026 to 028). Release 2.1 added the revision's tie cells (review S2 and S5, run 034). Release 2.2 changes the
+function by a patch in ``eco/level_crossed/`` on copies, and ``rtl/`` stays at release 2.1.
+
+Release 2.2
+-----------
+
+Release 2.2 is revision ``0x02``, the first functional change made in metal alone, on the base
+layers of release 2.1. It adds STATUS bit 22, level crossed, a core sticky flag that ``trig_valid``
+sets, and moves the ID to ``0x4D41_0002``. The release commit holds the records of the ECO at both
+grades. Runs 040 (2.8 GS/s) and 041 (3.2 GS/s) recorded it with ``make eco-signoff
+ECO=level_crossed`` and ``SIGNOFF_FLAGS=--record`` in a clean checkout of ``cd7267e``, on release
+2.1's layout rebuilt by make from the committed files (final DEF
+``bb763a5dd8be6eb0f9441b3b604e3a8b``, the release's). Both gave SIGNOFF PASS with every check run,
+DRC included. The release runs are a plain ``make signoff`` and ``make signoff-3g2`` from a clean
+checkout of the release commit, each of which judges the base and then the ECO.
+
+Changes
+~~~~~~~
+
+- ``eco/level_crossed/`` holds the change: the RTL patch (the flag in ``status_regs``, its snapshot
+  and view bits, its read at STATUS bit 22, and the revision), the test patch (the new ID and seven
+  checks of the flag in the ring, core reset and ring reset runs), the connection list on 13 named
+  spares of groups 15, 18, 28, 45, 46 and 47 with the revision moved on its tie cells, the
+  sign-off configuration from the kit's template and the ECO's targets. ``rtl/``, ``tb/`` and
+  ``tests/cases/`` stay at release 2.1.
+- The plan's section "Revision 0x02: level crossed" and the interface describe the flag, the
+  execute cycle of a command, the offset of 4 cycles from an ARM's execute cycle to the
+  ``trig_valid`` of a crossing in its first record word, and three new rows of the table of where
+  requests meet. The change was reviewed before its connection list was written (L1 to L7 in
+  *Design review*).
+- The flow kit reports each changed net of a metal-only ECO at ss and ff at both grades' periods
+  before sign-off (``make eco-net-report``), writes hand-off views of the patched layout with the
+  spare map after the change (``make eco-handoff``), and runs the patched testbench of every ECO
+  (``make eco-bench-all``, a CI step) and at a grade's period (``make eco-bench-grade``).
+- The README is short, and the release history is in these notes.
+
+Results
+~~~~~~~
+
+The figures come from runs 040 and 041. Figures that touch the SRAMs are estimates, as in release
+2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure and target
+     - 2.8 GS/s (run 040)
+     - 3.2 GS/s (run 041)
+   * - Sign-off, every check run
+     - SIGNOFF PASS, 30 checks, DRC 0
+     - SIGNOFF PASS, 30 checks, DRC 0
+   * - Cells added, removed, moved or resized, 0
+     - 0 of 492,644, and ports, base layers, clock tree, pins, pin order and outline unchanged
+     - the same layout, and the same frozen figures
+   * - Setup at ss, tt, ff in functional mode
+     - +2.403, +4.160, +4.436 ns
+     - +0.975, +2.749, +3.246 ns
+   * - Hold at ss, tt, ff in all three modes, at least 0
+     - +0.436, +0.156, +0.064 ns
+     - +0.436, +0.156, +0.064 ns
+   * - Stage margins, routed margin still met at the grade's period
+     - +2.403 ns at sign-off against 0, and the base's +3.557, +2.520, +2.710 ns before routing
+     - +0.975 ns at sign-off against 0, and the base's +2.129, +1.090, +1.280 ns before routing
+   * - Port registers within 300 ps, taps within 0.15 ns
+     - 0.220 ns at ss; taps 0.106, 0.065, 0.039 ns at ss, tt, ff (``make eco-clock-report``), as
+       release 2.1
+     - the same layout and clock
+   * - Equivalence with the patched RTL
+     - proved (``equiv`` and ``rtl``)
+     - proved
+   * - Changed nets at ss and ff at both periods
+     - 31 nets, worst slew 0.638 ns, setup +4.141 ns (11.428 ns) and +2.713 ns (10 ns) through the
+       ``trig_valid`` register's output, hold +0.224 ns at ff
+     - the same report
+   * - Testbench on the patched copies
+     - 12 of 12 runs, 5.9 s of RTL simulation; gate-level 24 of 24; coverage 99.5% of lines and
+       97.3% of branches; mutants 100% and 95%
+     - 12 of 12 runs at 11.428 ns; gate-level 24 of 24; coverage and mutants as at 2.8 GS/s. At
+       10 ns 5 of 12 runs pass (open)
+   * - Power at tt, workload
+     - 204.6 mW
+     - 221.9 mW
+   * - Static IR drop, 3% per rail
+     - 0.81% on ``VPWR``, 0.77% on ``VGND``
+     - 0.86% on ``VPWR``, 0.82% on ``VGND``
+   * - Spares, about 16 fixes a revision
+     - 13 used, 1,075 free of 1,088
+     - the same layout
+
+Each new check was seen to fail once (run 040): on release 2.1's RTL with the ID expectation left
+at ``0x4D41_0001`` every check that expects bit 22 set fails, and on patched copies without the
+clear by CLEAR, without the core reset, or set with the trigger disabled, the check that expects it
+clear fails. The changed-net report fails on the trial's first list (1.619 ns of slew against 0.75).
+Hand-off views of revision ``0x02`` were built at both grades and pass the hand-off checks
+(*Meridian-ACQ integration notes*, section "Revision 0x02").
+
+Open
+~~~~
+
+- The RC correlation and the testbench at 10 ns stay in ``signoff/pending``, with no new attempt,
+  since a metal-only release cannot change the base's estimate or the locked cases. On revision
+  ``0x02``'s patched testbench 5 of the 12 runs pass at 10 ns. The same six fail as in release 2.1,
+  and core_reset fails too, because its new check needs a STATUS read before the lanes lock again,
+  and at 10 ns the lanes lock first (run 041).
+- Release 2.1's open items stand, since the base layers are unchanged: setup at 10 ns after the
+  input hold repair (+0.975 ns, where release 2.0 had +1.400), spares 380 to 500 um from the bank
+  flags and the clock gates of the readout and write unit, and the tree's clock report against the
+  routed one at ss (47 of 423 port registers more than 0.1 ns apart).
+- The tests of the flag have limits: the first STATUS read after the second core reset of the
+  core_reset run already shows bit 0 clear, crossings are placed at one phase of the ring clock
+  against the core clock, and the four fail-once inputs are hand-made. No drawn mutant fell in the
+  new logic, and release 2.1's ``issued_valid`` survivor stands.
+- The first run 041 was killed by the kernel for lack of memory after its IR check, while run 040
+  and the hand-off views ran beside it, and was run again alone on the same build.
 
 Release 2.1
 -----------
