@@ -26,8 +26,12 @@ grades. Runs 040 (2.8 GS/s) and 041 (3.2 GS/s) recorded it with ``make eco-signo
 ECO=level_crossed`` and ``SIGNOFF_FLAGS=--record`` in a clean checkout of ``cd7267e``, on release
 2.1's layout rebuilt by make from the committed files (final DEF
 ``bb763a5dd8be6eb0f9441b3b604e3a8b``, the release's). Both gave SIGNOFF PASS with every check run,
-DRC included. The release runs are a plain ``make signoff`` and ``make signoff-3g2`` from a clean
-checkout of the release commit, each of which judges the base and then the ECO.
+DRC included. Release 2.2 is commit ``ab59ba6``, which holds those records. The release runs are 042
+and 043, a plain ``make signoff THREADS=8 FLOW_CORES=8`` and ``make signoff-3g2 THREADS=8
+FLOW_CORES=8`` from a clean checkout of ``ab59ba6``. Each built the base to release 2.1's final DEF
+and gave SIGNOFF PASS for the base (30 checks) and for the ECO (31 checks, DRC included), with the
+record check passing against runs 036, 037, 040 and 041. Both exit with status 2, because the
+project's RC correlation fails, and at 3.2 GS/s the testbench at 10 ns, as listed under Open.
 
 Changes
 ~~~~~~~

@@ -148,3 +148,9 @@ Open and unchecked
 - The bench places crossings with the offset of 4 cycles that the interface gives, at one phase of
   the ring clock against the core clock.
 - The four fail-once inputs are hand-made mutants of the new logic. No drawn mutant fell in it.
+- Stuck-at test coverage was not measured, since the block has no pattern generation. The three
+  new registers sit on the chains where their spare flops were, and the new gates lie between chain
+  flops, so the change is controllable and observable in capture mode by construction, but no
+  coverage figure is given. Hold through the three flops' output nets, which carry the chain, is
+  +0.284 ns or more at ff in the changed-net report, which leaves scan enable free so that shift
+  paths are timed too.

@@ -65,3 +65,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 039,signoff,+0.975,0,+0.064,,0,2922076,"release 2.1 at 3.2 GS/s: plain make signoff-3g2 from a clean checkout of 2df51d1: SIGNOFF PASS, 30 checks with record; RC correlation and the testbench at 10 ns fail as listed"
 040,signoff,+2.403,0,+0.064,,0,2922076,"release 2.2 recorded at 2.8 GS/s: make eco-signoff ECO=level_crossed --record in a clean checkout of cd7267e; base rebuilt to release 2.1's final DEF bb763a5d; metal-only change on 13 spares, 0 cells added, removed, moved or resized; net report PASS (31 nets); SIGNOFF PASS, 30 checks, DRC 0; fail-once runs of the new checks and the net report in runs/040-release-2.2-record-2g8/failonce"
 041,signoff,+0.975,0,+0.064,,0,2922076,"release 2.2 recorded at 3.2 GS/s on the build of run 040: signoff run of eco/level_crossed/signoff.toml at grade _3g2 with --record; the first attempt was killed for memory after its IR check beside run 040 and the hand-off builds, and was run again alone: SIGNOFF PASS, 30 checks, DRC 0, 221.9 mW; the patched testbench at 10 ns passes 5 of 12 (core_reset's new check cannot be made before the lanes lock)"
+042,signoff,+2.403,0,+0.064,,0,2922076,"release 2.2 at 2.8 GS/s: plain make signoff from a clean checkout of ab59ba6: base final DEF bb763a5d, SIGNOFF PASS (30 checks with record); ECO level_crossed rebuilt to the same patched DEF as run 040, SIGNOFF PASS (31 checks with record, DRC 0); own checks pass but the RC correlation (222 and 188 of 500 nets, 0 and 62 of 100 paths)"
+043,signoff,+0.975,0,+0.064,,0,2922076,"release 2.2 at 3.2 GS/s: plain make signoff-3g2 from a clean checkout of ab59ba6: base SIGNOFF PASS (30 checks with record); ECO SIGNOFF PASS (31 checks with record, DRC 0); RC correlation and the testbench at 10 ns fail as listed"

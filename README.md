@@ -8,7 +8,7 @@ Meridian-ACQ is the sample reassembly block of a digital-oscilloscope acquisitio
 
 ## Targets and results
 
-The results are release 2.2's (revision `0x02`), from its record runs 040 and 041, `make eco-signoff ECO=level_crossed` at each grade with `--record` (`THREADS=8 FLOW_CORES=8`) on commit `cd7267e`. The stage margins of the base layers are release 2.1's (runs 036 and 037), and the change is held to the routed margin by its own sign-off. Figures that involve the SRAMs are estimates, from the macro's typical-only timing view (derated by 10%) and an assumed 10 mW.
+The results are release 2.2's (revision `0x02`), from its record runs 040 and 041, `make eco-signoff ECO=level_crossed` at each grade with `--record` (`THREADS=8 FLOW_CORES=8`) on commit `cd7267e`. The release runs 042 and 043, a plain `make signoff` and `make signoff-3g2` from a clean checkout of the release commit `ab59ba6`, rebuilt the base to release 2.1's final DEF and gave SIGNOFF PASS for the base and for the change at each grade, with the record check passing. The stage margins of the base layers are release 2.1's (runs 036 and 037), and the change is held to the routed margin by its own sign-off. Figures that involve the SRAMs are estimates, from the macro's typical-only timing view (derated by 10%) and an assumed 10 mW.
 
 | Item | Target (3.2 GS/s where it differs) | 2.8 GS/s | 3.2 GS/s |
 |---|---|---|---|
@@ -36,7 +36,7 @@ A release is a commit that holds the sign-off record of its own layout, and its 
 
 | Release | Commit | Record runs | Release runs | Note |
 |---|---|---|---|---|
-| 2.2 | the commit that adds this row | 040, 041 | to be run | revision `0x02` on 2.1's base layers, records of `cd7267e` |
+| 2.2 | `ab59ba6` | 040, 041 | 042, 043 | revision `0x02` on 2.1's base layers, records of `cd7267e` |
 | 2.1 | `2df51d1` | 036, 037 | 038, 039 | records of `2cc244d` |
 | 2.0 | `900d6b6` | 029, 030 | 031, 032 | records of `9f6c51f` |
 | 1.2 | `a5c879a` | 024 | 025 | record of `4d324f5` |
