@@ -402,7 +402,7 @@ To apply a new configuration:
 After a core reset:
 
 1. Leave the RW registers as the block must start, because the block applies them as they stand. Writes during the reset land in them.
-2. Read STATUS until bit 0 (core in reset) and bit 1 are low and bit 9 (core configured) is high. COMMAND writes before then are refused and set bit 19 (command overrun).
+2. Read STATUS until bit 0 (core in reset) and bit 1 are low and bit 9 (core configured) is high. COMMAND writes before then are refused and set bit 19 (command overrun). If bit 16 (apply refused) is set instead of bit 9, the block refused the registers as they stand, stays unconfigured and passes no sample. Correct the RW registers and apply them as above.
 3. Send again any command that was in transfer when the reset began, because it was withdrawn. Lane lock, deskew, the record and the readout are lost, so arm a new record.
 
 After a ring reset the RW registers hold their reset values, while the core keeps its configuration. Write the RW registers again before the next APPLY, and before any core reset, which would apply them as they stand.

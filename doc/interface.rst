@@ -121,7 +121,7 @@ After alignment each word is decoded with running disparity. When a lane locks o
      - Anything else: an invalid code, a control symbol in a data position, K28.5 after symbol 0
      - Counts as a data word with invalid symbols decoded as 0x00, and sets the lane's code error flag
 
-A symbol that is valid but arrives at the wrong disparity sets the lane's disparity error flag.
+Symbols are decoded sub-block by sub-block. A symbol other than K28.5 is invalid when its 6b or 4b sub-block is in neither column of the 8b/10b data code table, or when it breaks the rule for D.x.7. An invalid symbol decodes as 0x00 and sets the lane's code error flag. A valid symbol decodes to its value, also when its two sub-blocks are not a pair from one column. Each sub-block that the running disparity forbids sets the lane's disparity error flag, within an invalid symbol too. The running disparity follows every sub-block as the 8b/10b standard gives it, through invalid symbols as well.
 
 Scrambling
 ~~~~~~~~~~
@@ -136,7 +136,7 @@ With the training check on (register TRAINING), the *n*-th data word after a mar
 Deskew
 ~~~~~~
 
-Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. To acquire, the buffer restarts each lane's write position at its marker, and opens a round only on a marker that follows at least ``DESKEW_DEPTH`` words without one, so the markers of one lane must be at least ``DESKEW_DEPTH`` + skew words apart (2 ``DESKEW_DEPTH`` - 2 at the largest skew). Once the deskew is locked, the write and read positions run free and any marker spacing is accepted. A lane that shows a second marker before every lane has shown one, or a later marker that does not leave together with the others, sets ``deskew_error`` and the deskew waits for the next round of markers. Marker words leave a gap in the sample stream.
+Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. To acquire, the buffer restarts each lane's write position at its marker, and opens a round only on a marker that follows at least ``DESKEW_DEPTH`` words without one, so the markers of one lane must be at least ``DESKEW_DEPTH`` + skew words apart (2 ``DESKEW_DEPTH`` - 2 at the largest skew). Once the deskew is locked, the write and read positions run free and any marker spacing is accepted. A lane that shows a second marker before every lane has shown one, a later marker that does not leave together with the others, or no marker where the others leave theirs, sets ``deskew_error`` and the deskew waits for the next round of markers. When the deskew unlocks, words still in its buffers are dropped, and words that have left them are delivered. Marker words leave a gap in the sample stream.
 
 Sample order
 ~~~~~~~~~~~~
@@ -150,7 +150,7 @@ Samples are unsigned 8-bit values. With the rising slope, a sample is *below* wh
 
 Each sample word is compared, checked for a fire and interpolated with one set of settings. A word that reached the trigger before the APPLY uses the old settings throughout, and every later word the new ones.
 
-For every sample word with at least one firing sample, ``trig_valid`` is high for one cycle with the first firing position. It follows the latest lane's word that holds the sample by at most 12 core cycles (10 in this design).
+For every sample word with at least one firing sample, ``trig_valid`` is high for one cycle with the first firing position. It follows the latest lane's word that holds the sample by at most 12 core cycles (10 in this design, 11 when the latest lane's word starts at bit offset 0).
 
 The timestamp follows 10 cycles later, for every crossing that ``trig_valid`` reports. A record takes at most one of them, and its descriptor names it by ``ts_word`` and ``ts_position`` (below). ``ts_word`` counts sample words since the core reset ended (the first is 0, and it wraps at 2^32). ``ts_fraction`` is floor(256 (x[i] - level) / (x[i] - x[i-1])) on the rising slope and floor(256 (level - x[i]) / (x[i-1] - x[i])) on the falling slope, where x[i-1] is sample 31 of the previous sample word when i is 0. The crossing then lies ``ts_fraction``/256 of a sample interval before sample ``ts_position``.
 
@@ -220,14 +220,14 @@ The ring node passes frames from ``ring_in_*`` to ``ring_out_*``. A frame is a r
      - Write data, or on a read the register value put in by the executing node
    * - 6
      - status
-     - Bit 0 done, bit 1 error (unknown address, write to a read-only register, or a refused command write), set by the executing node
+     - Bit 0 done, bit 1 error (unknown address, write to a read-only register, or a refused command write), set by the executing node, which writes 0 to bits 7:2
 
 The node executes a frame with hop 0 and response 0 only when the frame has exactly 7 bytes. Because the length is known only at the last byte, a frame of another length addressed to the node still leaves with the response bit set and, for a read, with register data in bytes 2 to 5. It is not executed, and its byte 6 and any later bytes pass unchanged, so its done bit stays 0.
 
 Registers
 ~~~~~~~~~
 
-Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no side effects.
+Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no side effects. A read of an unknown address returns 0 with the error bit.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no 
    * - 0x04
      - DESCRIPTOR0
      - RO
-     - Bits 8:0 T, 13:9 p, 17:14 decimation shift, 19:18 decimation mode, 20 forced, 21 valid, 26:22 ``trigger_input_position``
+     - Bits 8:0 T, 13:9 p, 17:14 decimation shift (the shift applied at the record's ARM, also in pass mode, where the record ignores it), 19:18 decimation mode, 20 forced, 21 valid, 26:22 ``trigger_input_position``
    * - 0x05
      - DESCRIPTOR1
      - RO
@@ -303,9 +303,13 @@ Level crossed (STATUS bit 22, from revision ``0x02``) is set in every core cycle
 Commands
 ~~~~~~~~
 
-A write to COMMAND starts one command transfer to the core. The RW registers are copied into an apply image first, and the core uses the image only when APPLY is set. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. At the end of that core cycle, the execute cycle, CLEAR clears the sticky flags and REALIGN, STOP, ARM and READ take effect. An APPLY loads its configuration one cycle earlier, so that the other commands of the same write already use it. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy, while the core is in reset, or while the core waits for its configuration after a reset, is refused: it has no effect, the frame returns the error bit and command overrun is set. A COMMAND write with no command bit set is accepted and does nothing.
+A write to COMMAND starts one command transfer to the core. The RW registers are copied into an apply image first, and the core uses the image only when APPLY is set. The core loads the image and the command bits, checks two core cycles later that the transfer is still standing, and then executes in one cycle: APPLY, then REALIGN, CLEAR, STOP, ARM and READ. At the end of that core cycle, the execute cycle, CLEAR clears the sticky flags and REALIGN, STOP, ARM and READ take effect. An APPLY loads its configuration one cycle earlier, so that the other commands of the same write already use it. Command busy stays high until the transfer has completed in both directions. A COMMAND write while busy, while the core is in reset, or while the core waits for its configuration after a reset, is refused: it has no effect, the frame returns the error bit and command overrun is set. A COMMAND write with no command bit set starts no transfer, so bit 1 stays low, but it is refused like any other COMMAND write in these three cases.
 
-STATUS bit 1 also stays high after a command until a status snapshot taken after the command has reached the ring side, so a STATUS read after bit 1 falls shows the command's effect. With ``core_clk`` at 87.5 MHz the snapshot repeats every 6 to 8 ``ring_clk`` cycles, and with a slower core clock it repeats less often. Until the first snapshot after a reset has arrived, STATUS bit 0 reads 1 and the core fields read 0.
+REALIGN clears every lane's lock and candidate offset and restarts the deskew. The lanes lock again on two commas and the deskew on the next round of markers, and words still in the deskew buffers are dropped.
+
+STATUS bit 1 also stays high after a command until a status snapshot taken after the command has reached the ring side, so a STATUS read after bit 1 falls shows the command's effect. With ``core_clk`` at 87.5 MHz the snapshot repeats every 6 to 8 ``ring_clk`` cycles, and with a slower core clock it repeats less often. Until the first snapshot after a reset has arrived, STATUS bit 0 reads 1 and the core fields read 0. After a ring reset, bit 1 stays high until the core has finished its side of a command that was in transfer.
+
+The snapshot takes every field in one core cycle, but the units report with lags. The record state and the descriptor show the crossing that a record takes one cycle after level crossed does, and with decimation only once the last input word of its output word has passed as well, up to 2^shift - 1 input words later, plus a cycle for each marker gap among them. Deskew locked falls at the end of a REALIGN's execute cycle, two cycles before the lane lock bits, and rises only after a round of markers once every lane is locked, so no snapshot shows deskew locked beside an unlocked lane. Apply refused is set at the end of the execute cycle, arm refused one cycle later and read refused two cycles later. Readout abandoned is set when the reads in flight have landed, at most 7 cycles after the end of the execute cycle.
 
 The execute cycle can be found from the ports with an ARM, because its record starts at a known word. ``trig_valid`` of a crossing in word ``record_start_word`` is high exactly 4 core cycles after the ARM's execute cycle. A crossing in word ``record_start_word`` - *k* has its ``trig_valid`` *k* cycles earlier, and a marker word between the two, which leaves a gap in the sample stream, moves it one cycle further. Send CLEAR with the ARM in one write to place a crossing against a CLEAR.
 
@@ -321,7 +325,7 @@ Resets
    * - Reset
      - Outcome
    * - ``core_rst_n``
-     - Clears every core register. Lane lock, deskew, the record, the readout and the applied configuration are lost. ``trig_valid``, ``ts_valid`` and ``rd_valid`` are low and ``rd_ready`` is ignored. The ring keeps forwarding frames, reads of core status return reset values with STATUS bit 0 set, and writes land in the RW registers. When the reset ends, the core asks for its configuration. The ring side withdraws a command that is still in transfer without having executed, copies the RW registers as they stand, and starts an APPLY by itself. The core executes no command until that APPLY arrives, and ignores the lanes until it has executed, so the core always starts with the RW registers as they stand after the reset. A command withdrawn this way has no effect
+     - Clears every core register. Lane lock, deskew, the record, the readout and the applied configuration are lost. ``trig_valid``, ``ts_valid`` and ``rd_valid`` are low and ``rd_ready`` is ignored. The ring keeps forwarding frames, reads of core status return reset values with STATUS bit 0 set, and writes land in the RW registers. When the reset ends, the core asks for its configuration. The ring side withdraws a command that is still in transfer without having executed, copies the RW registers as they stand, and starts an APPLY by itself. The core executes no command until that APPLY arrives, and ignores the lanes until it has executed, so the core always starts with the RW registers as they stand after the reset. If those registers would be refused, the automatic APPLY sets apply refused, and the core stays unconfigured (STATUS bit 9 clear) and passes no sample. It then takes commands, and a valid APPLY configures it. A command withdrawn this way has no effect
    * - ``ring_rst_n``
      - Clears the ring node, the RW registers and any command in transfer. The core keeps its applied configuration and keeps recording and reading out. The apply image is not cleared
 
@@ -338,6 +342,8 @@ The reset takes effect without a ``core_clk`` edge, so you can stop ``core_clk``
 
 ``core_clk`` can run at any rate up to 87.5 MHz (100 MHz in the 3.2 GS/s grade), with no lower limit, for example from a slow reference clock at bring-up. It can change its rate from one cycle to the next, as long as neither phase of a cycle is shorter than 5.714 ns (5.0 ns in the 3.2 GS/s grade). The automatic APPLY, every later command and the status snapshot complete at any such rate. Figures that are counted in core cycles stay as given, and the lanes carry one word per ``core_clk`` cycle at every rate.
 
+You must hold ``ring_rst_n`` low for at least two ``core_clk`` cycles, because a shorter ring reset during a command transfer can let the cut command execute and drop the next one.
+
 Where requests meet
 -------------------
 
@@ -349,10 +355,18 @@ Where requests meet
      - Outcome
    * - ARM while a readout is active
      - Refused, arm refused set. The readout goes on. Once a STOP has ended the bank reads and the reads in flight have landed, an ARM is accepted
+   * - ARM while recording (record state 1 to 3)
+     - A new record starts
    * - READ while recording (record state 1 to 3), or with no complete record
      - Refused, read refused set
+   * - READ while a readout is active
+     - Refused, read refused set. The readout goes on
+   * - ARM or READ whose execute cycle ends with the transfer that has ``rd_last``
+     - The readout still counts as active, so the command is refused. A READ is accepted if its execute cycle is the first cycle after that transfer or later, and an ARM if it is the second or later
    * - STOP while waiting for the trigger or in prefill
-     - Forced trigger at the next output word, position 0, forced flag set. ``pre_words`` is the number of words written before it, at most ``pre``
+     - Forced trigger, position 0, forced flag set, at the next output word that the record controller writes, with or without decimation. Its last input word can have reached the trigger up to 3 cycles before the execute cycle, so the word can hold samples that arrived before the STOP. ``trigger_word`` names it. ``pre_words`` is the number of words written before it, at most ``pre``
+   * - STOP in post-trigger (record state 3)
+     - No effect. The record completes
    * - STOP during a readout
      - No further reads. Once the reads in flight have landed, the word on offer stays until it transfers, the words behind it are dropped, and an end word with ``rd_last`` follows unless the word on offer was the last. Readout abandoned is set
    * - STOP when idle or complete, without a readout
@@ -362,7 +376,9 @@ Where requests meet
    * - Ring writes during a command transfer
      - Change only the RW registers. The transfer carries the image taken at the COMMAND write
    * - Ring reset during a command transfer
-     - If the core has not reached its execute point, nothing executes and the old configuration stays. Otherwise the command has executed and the handshake completes without the ring side
+     - If the core has not reached its execute point, nothing executes and the old configuration stays. Otherwise the command has executed and the handshake completes without the ring side. ``ring_rst_n`` must stay low for at least two ``core_clk`` cycles, because a shorter ring reset can let the cut command execute and drop the next one
+   * - Ring reset while the automatic APPLY after a core reset is in transfer
+     - If the core has not reached its execute point, the ring side starts the automatic APPLY again with the RW registers' reset values. Otherwise the APPLY has executed with the registers as they stood before the ring reset
    * - Core reset during a readout
      - The readout ends at once, ``rd_valid`` falls, nothing is flagged
    * - Core reset during a command transfer
@@ -371,6 +387,8 @@ Where requests meet
      - The trigger is disarmed. The next fire needs a below sample under the new settings
    * - CLEAR and a ``trig_valid`` pulse in the same core cycle (the CLEAR's execute cycle)
      - Level crossed stays set, like every sticky flag raised in the cycle of a CLEAR. A pulse one cycle before the execute cycle is cleared
+   * - CLEAR and a line error
+     - The lane's code, disparity or training flag is raised 3 cycles after the cycle that presents the last bits of its word. ``deskew_error`` is raised 4 cycles after the cycle that presents a lane's second marker of a round, and 6 cycles after the cycle that presents the latest lane's word of a round whose markers do not leave together. Each count is one cycle longer when that word starts at bit offset 0. A flag raised before the execute cycle is cleared, and one raised in it or later stays set
    * - APPLY that disables the trigger
      - Words that reached the trigger up to the execute cycle keep the old settings, so ``trig_valid`` can still be high in the execute cycle and the three cycles after it and set level crossed. A CLEAR in the same write can therefore leave the flag set. After it, nothing sets the flag until the trigger is enabled again, and a CLEAR in a later write leaves it clear
    * - Core reset with level crossed set

@@ -66,7 +66,7 @@ The requirement is at most 12 cycles from the latest lane's word to ``trig_valid
    * - n
      - Lane input register
    * - n+1
-     - Aligned word
+     - Aligned word, or at n+2 for a word that starts at bit offset 0, which moves every later register one edge later
    * - n+2
      - Decoded, descrambled and checked word
    * - n+3
@@ -84,7 +84,7 @@ The requirement is at most 12 cycles from the latest lane's word to ``trig_valid
    * - n+9
      - ``trig_valid`` and ``trig_position`` port registers
 
-That is 9 cycles after the capture edge, 10 after the word is presented. The testbench asserts the bound on every trigger.
+That is 9 cycles after the capture edge and 10 after the word is presented, or 10 and 11 when the latest lane's word starts at bit offset 0. Such a word is complete only once it has become the previous word, because the lane searches offsets 0 to 39 of the previous and the current word. The testbench asserts the bound on every trigger.
 
 Trigger tag and record
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +206,7 @@ A request can stand across a core reset, and its image was taken before the regi
 
 The answer synchronizer in the core is cleared by the reset, so the core counts the answer as low from its first cycle. The ring side drops the answer at the third ``ring_clk`` edge after the core reset begins, and only a core reset that lasts longer than that is sure to be answered afresh. A shorter one that lands between the ring side's copy and the core's load lets the core take the copy made before it. The minimum length of a core reset in *Meridian-ACQ interface*, section "Resets", covers this.
 
-Each handshake waits for the other side at every step, so the block does not depend on the ratio of the two clocks. ``core_clk`` can run far below ``ring_clk`` at bring-up and can stop during a core reset, within the limits of *Meridian-ACQ interface*, section "Resets". With a slow core clock the ring side takes several steps between two core edges. The answer level also keeps the ring side from withdrawing its own fresh request. Without it the request would fall one ring cycle after it rose, and a core clock of 40 MHz or less could not see it at the load and again two cycles later, so the automatic APPLY would never execute and every command would stay refused.
+Each handshake waits for the other side at every step, so the block does not depend on the ratio of the two clocks, as long as ``ring_rst_n`` stays low for the two ``core_clk`` cycles that *Meridian-ACQ interface*, section "Core clock and core reset", requires. ``core_clk`` can run far below ``ring_clk`` at bring-up and can stop during a core reset, within the limits of *Meridian-ACQ interface*, section "Resets". With a slow core clock the ring side takes several steps between two core edges. The answer level also keeps the ring side from withdrawing its own fresh request. Without it the request would fall one ring cycle after it rose, and a core clock of 40 MHz or less could not see it at the load and again two cycles later, so the automatic APPLY would never execute and every command would stay refused.
 
 Memories
 --------

@@ -17,7 +17,7 @@ The results are release 2.2's (revision `0x02`), from its record runs 040 and 04
 | Stage margins: synthesis, placement, clock tree, routed | 1.714, 1.143, 0.571, 0 ns (1.5, 1.0, 0.5, 0) | base +3.557, +2.520, +2.710, +2.300; change +2.403 | base +2.129, +1.090, +1.280, +0.880; change +0.975 |
 | Port budgets outside the block | lanes 4.6, `trig_*`/`ts_*` 5.7, `rd_*` 5.1, ring 20 ns | met | met |
 | Throughput | 32 samples per cycle | 32 | 32 |
-| Trigger flag at the north edge | at most 12 cycles | 9 | 9 |
+| Trigger flag at the north edge, after the latest lane's word | at most 12 cycles | 9 after its capture edge, 10 after it is presented, 11 when it starts at bit offset 0 | same |
 | Readout rate | one word per cycle | 1.0 | 1.0 |
 | Testbench at the grade's period | 12 of 12 runs pass | 12 of 12 | 5 of 12 (open) |
 | Utilization, die area | 45% at start, at most 6,150,000 um2 | 45.2% at start, 49.5% routed, 6,147,045 um2 | same layout |
