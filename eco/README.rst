@@ -18,6 +18,8 @@ Each ECO folder contains these files:
      - The testbench change as a unified diff against ``tb/``, which may be empty
    * - ``signoff.toml``
      - The ECO's sign-off configuration
+   * - ``base``
+     - Only in an ECO on an earlier revision: the name of that revision's folder, whose patched layout the ECO starts from. Its patches then hold the earlier revision's changes too, since they apply to ``rtl/`` and ``tb/``.
 
 Starting an ECO
 ---------------
@@ -41,7 +43,7 @@ Each target takes ``ECO=NAME`` and works in ``build/eco/NAME/``:
    * - ``eco-synth``
      - Synthesizes the patched RTL into ``synth/`` with the rule of ``make synth``
    * - ``eco-layout``
-     - Applies ``connections.txt`` to the released layout in ``build/flow/`` and writes the patched layout to ``flow/`` (``final.def``, ``final.odb``, ``final.v``, ``final.gds``)
+     - Applies ``connections.txt`` to the released layout in ``build/flow/``, or to the patched layout of the folder that ``base`` names, which it builds first, and writes the patched layout to ``flow/`` (``final.def``, ``final.odb``, ``final.v``, ``final.gds``)
    * - ``eco-net-report``
      - Extracts the patched layout and times it at ss and ff at both grades' clock periods, and writes ``net_report.txt`` with a row for each net that the connection list changed: driver, loads, routed length, worst slew and capacitance against their limits, and the worst setup and hold slack through the net. It fails after writing the report when a limit or a slack is missed, or a net cannot be measured.
    * - ``eco-clock-report``
@@ -64,6 +66,6 @@ Sign-off configuration
 
 The configuration includes the block's locked limits and the block's settings (macros, modes, clocks, ports, power and crossings), so the ECO is held to what the release is held to. It judges the patched layout, with the resynthesized patched RTL as its synthesized netlist, so that the equivalence check proves the layout against the changed function and the RTL check proves it against the patched RTL.
 
-Its ``[frozen]`` table starts from the released routed DEF and keeps the ports, the base layers (every cell, fill included, in its place), the clock tree's cells and sinks, the pins, their order on each edge, and the outline. A spare flop is already a sink of the tree, so using one changes nothing there. If an ECO must change something that the table keeps, you list it under ``except`` with a reason.
+Its ``[frozen]`` table starts from the routed DEF that the ECO starts from (``base``, which make passes) and keeps the ports, the base layers (every cell, fill included, in its place), the clock tree's cells and sinks, the pins, their order on each edge, and the outline. A spare flop is already a sink of the tree, so using one changes nothing there. If an ECO must change something that the table keeps, you list it under ``except`` with a reason.
 
 The ECO is judged under a name of its own, which keeps its record rows apart from the block's. You write them with a whole run, ``make eco-signoff ECO=NAME SIGNOFF_FLAGS=--record``, at each grade, and commit them with the ECO. Its open items go into the pending list under that name, as ``meridian_acq_eco_NAME*:CHECK`` for both grades. Note that a row under ``signoff:CHECK`` would stand for every ECO, because each configuration file is named ``signoff.toml``.

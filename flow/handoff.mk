@@ -229,7 +229,8 @@ ECO_SPARE_MAP = $(BUILD)/eco/$(ECO)/spare_map.txt
 .PHONY: eco-handoff
 eco-handoff: eco-layout
 	python3 $(FLOW_KIT)/eco_spare_map.py $(FLOW_BUILD)/spares.txt $(BUILD)/eco/$(ECO)/flow/final.def \
-	  --report $(BUILD)/eco/$(ECO)/flow/eco_report.txt --top $(HANDOFF_TOP) > $(ECO_SPARE_MAP).new
+	  $(foreach name,$(call eco_chain,$(ECO)),--report $(BUILD)/eco/$(name)/flow/eco_report.txt) --top $(HANDOFF_TOP) \
+	  > $(ECO_SPARE_MAP).new
 	@mv $(ECO_SPARE_MAP).new $(ECO_SPARE_MAP)
 	@tail -1 $(ECO_SPARE_MAP)
 	$(MAKE) --no-print-directory -f $(FLOW_SOURCE)/handoff.mk handoff BUILD=$(BUILD) THREADS=$(THREADS) \

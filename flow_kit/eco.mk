@@ -15,10 +15,15 @@ ECO_DESIGN = $(ECO_BUILD)/design.json
 ECO_CONFIG = $(ECO_SOURCE)/signoff.toml
 
 # Released layout that the ECO starts from
-ECO_BASE ?= $(FLOW_BUILD)
+# An ECO on an earlier revision names that revision's folder in its file base, and starts from its
+# patched layout, which make builds first.
+ECO_ON = $(strip $(if $(wildcard $(ECO_SOURCE)/base),$(file < $(ECO_SOURCE)/base)))
+ECO_BASE ?= $(if $(ECO_ON),$(BUILD)/eco/$(ECO_ON)/flow,$(FLOW_BUILD))
+ECO_BASE_VIEWS = $(if $(ECO_ON),eco-base,$(ECO_BASE)/final.def $(ECO_BASE)/final.odb)
+eco_chain = $(1) $(if $(wildcard $(ECO_ROOT)/$(1)/base),$(call eco_chain,$(strip $(file < $(ECO_ROOT)/$(1)/base))))
 
-.PHONY: eco-new eco-check eco-copy eco-synth eco-layout eco-signoff eco-bench eco-bench-all eco-clock-report \
-  eco-net-report
+.PHONY: eco-new eco-check eco-copy eco-synth eco-base eco-layout eco-signoff eco-bench eco-bench-all \
+  eco-clock-report eco-net-report
 
 # Start an ECO folder from the template
 eco-new:
@@ -117,8 +122,13 @@ eco-copy: eco-check
 eco-synth: eco-copy
 	$(MAKE) --no-print-directory synth DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_BUILD)/synth
 
+# Build the earlier revision that the ECO starts from
+eco-base: eco-check
+	@test -f $(ECO_ROOT)/$(ECO_ON)/connections.txt || { echo "eco: $(ECO) starts from $(ECO_ON), which has no folder"; exit 1; }
+	$(MAKE) --no-print-directory eco-layout ECO=$(ECO_ON)
+
 # Apply the connection changes to the released layout
-eco-layout: eco-check $(ECO_BASE)/final.def $(ECO_BASE)/final.odb $(FLOW_TECH)
+eco-layout: eco-check $(ECO_BASE_VIEWS) $(FLOW_TECH)
 	$(MAKE) --no-print-directory metal-eco ECO_LIST=$(ECO_SOURCE)/connections.txt ECO_BASE=$(ECO_BASE) \
 	  ECO_OUT=$(ECO_BUILD)/flow
 

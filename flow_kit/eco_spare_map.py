@@ -95,13 +95,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("spares", help="spares.txt of the release")
     parser.add_argument("layout", help="final.def of the patched layout")
-    parser.add_argument("--report", help="eco_report.txt of the metal-only ECO stage")
+    parser.add_argument("--report", action="append", default=[],
+                        help="eco_report.txt of the metal-only ECO stage, once for each revision that the layout holds")
     parser.add_argument("--top", default="meridian_acq")
     args = parser.parse_args()
 
     spares = read_spares(args.spares)
     cells, loads = read_def(args.layout)
-    labels = read_labels(args.report)
+    labels = {}
+    for report in args.report:
+        labels.update(read_labels(report))
     states = {}
     for name, master, x, y, clock, group in spares:
         if master == "conb_1":
