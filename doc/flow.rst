@@ -258,7 +258,7 @@ A metal-only ECO changes a released layout in its metal and via layers alone, on
 
    make metal-eco ECO_LIST=eco/rev02/connections.txt ECO_BASE=build/flow ECO_OUT=build/eco/rev02/flow FLOW_CORES=8
 
-``ECO_BASE`` holds the release's ``final.odb``, ``final.def`` and ``final.sdc``. It can be ``build/flow`` or the output folder of an earlier ECO, which a later ECO then starts from. The stage reads the release and never rebuilds it. It takes about a minute, and three with the fill and the GDS. ``eco/README.rst`` describes how an ECO folder is laid out and built and judged with ``make eco-signoff``.
+``ECO_BASE`` holds the release's ``final.odb``, ``final.def`` and ``final.sdc``. It can be ``build/flow`` or the output folder of an earlier ECO, which a later ECO then starts from. ``eco.mk`` sets it so for an ECO folder whose file ``base`` names the earlier ECO's folder, and builds that ECO's layout first. The stage reads the release and never rebuilds it. It takes about a minute, and three with the fill and the GDS. ``eco/README.rst`` describes how an ECO folder is laid out and built and judged with ``make eco-signoff``.
 
 Connection list
 ~~~~~~~~~~~~~~~

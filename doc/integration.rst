@@ -3,14 +3,14 @@ Meridian-ACQ integration notes
 
 Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 61,810 standard cells besides fill, tap and decap cells, 1,152 of them spare cells. The block comes in two speed grades from one layout. It runs a core clock of 87.5 MHz in the 2.8 GS/s grade or 100 MHz in the 3.2 GS/s grade, and a ring clock of 20 MHz in both. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from the hand-off views of revision ``0x02`` (release 2.2) at both grades, built with ``make eco-handoff ECO=level_crossed`` and ``make eco-handoff ECO=level_crossed GRADE=3g2``. The sign-off figures come from its ECO record runs, run 040 for the 2.8 GS/s grade and run 041 for the 3.2 GS/s grade. Both passed all 30 of their checks. Revision ``0x02`` is a metal-only change on the layout of release 2.1 (commit ``2df51d1``, run 034), which is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022, 025, 036 and 037), and at 10 ns only five of the twelve runs of revision ``0x02``'s testbench pass, since six miss ring deadlines that were set for 11.428 ns and the new core reset check cannot be made before the lanes lock (run 041, and *Meridian-ACQ*, section "Open"). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from the hand-off views of revision ``0x03`` (release 2.3) at both grades, built with ``make eco-handoff ECO=lane_hold`` and ``make eco-handoff ECO=lane_hold GRADE=3g2``. The sign-off figures come from its ECO record runs, run 044 for the 2.8 GS/s grade and run 045 for the 3.2 GS/s grade. Both passed all 30 of their checks. Revision ``0x03`` is a metal-only change on the layout of revision ``0x02`` (release 2.2), which is itself a metal-only change on the layout of release 2.1 (commit ``2df51d1``, run 034). That layout is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022, 025, 036 and 037), and at 10 ns the testbench misses ring deadlines that were set for 11.428 ns (run 045, and *Meridian-ACQ*, section "Open"). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
 
-The chip integrates revision ``0x02``. ``make eco-handoff ECO=level_crossed`` builds its views of the 2.8 GS/s grade into ``build/eco/level_crossed/handoff/``, and ``make eco-handoff ECO=level_crossed GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/eco/level_crossed/handoff_3g2/``. Both start from the patched layout in ``build/eco/level_crossed/flow/``, which the command first builds from release 2.1's layout in ``build/flow/``. ``make handoff`` and ``make handoff GRADE=3g2`` still build the views of release 2.1 (revision ``0x01``) from the final database and GDS that ``make finish`` leaves in ``build/flow/``, into ``build/handoff/`` and ``build/handoff_3g2/``.
+The chip integrates revision ``0x03``. ``make eco-handoff ECO=lane_hold`` builds its views of the 2.8 GS/s grade into ``build/eco/lane_hold/handoff/``, and ``make eco-handoff ECO=lane_hold GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/eco/lane_hold/handoff_3g2/``. Both start from the patched layout in ``build/eco/lane_hold/flow/``. The command first builds it from revision ``0x02``'s patched layout in ``build/eco/level_crossed/flow/``, which it builds in turn from release 2.1's layout in ``build/flow/``. ``make handoff`` and ``make handoff GRADE=3g2`` still build the views of release 2.1 (revision ``0x01``) from the final database and GDS that ``make finish`` leaves in ``build/flow/``, into ``build/handoff/`` and ``build/handoff_3g2/``.
 
-The GDS, LEF, netlist, SPEF and Liberty models of a revision are the same in both folders, apart from the date line of each SPEF. The functional constraints belong to one grade, and those of the 3.2 GS/s grade are derived from ``constraints/func_3g2.sdc``. The shift and capture constraints are the same for both grades. Take every view from the folder of the grade that you integrate. Each view is rebuilt only when the content of its inputs changes and is checked as it is written, each timing model against the budgets of its folder's grade. ``make handoff-check HANDOFF_DIR=build/eco/level_crossed/handoff`` repeats every check on the views of revision ``0x02``, and ``make handoff-check GRADE=3g2 HANDOFF_DIR=build/eco/level_crossed/handoff_3g2`` on those of the 3.2 GS/s grade. Without ``HANDOFF_DIR`` it checks the views of release 2.1.
+The GDS, LEF, netlist, SPEF and Liberty models of a revision are the same in both folders, apart from the date line of each SPEF. The functional constraints belong to one grade, and those of the 3.2 GS/s grade are derived from ``constraints/func_3g2.sdc``. The shift and capture constraints are the same for both grades. Take every view from the folder of the grade that you integrate. Each view is rebuilt only when the content of its inputs changes and is checked as it is written, each timing model against the budgets of its folder's grade. ``make handoff-check HANDOFF_DIR=build/eco/lane_hold/handoff`` repeats every check on the views of revision ``0x03``, and ``make handoff-check GRADE=3g2 HANDOFF_DIR=build/eco/lane_hold/handoff_3g2`` on those of the 3.2 GS/s grade. Without ``HANDOFF_DIR`` it checks the views of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The GDS, LEF, netlist, SPEF and Liberty models of a revision are the same in bot
    * - ``meridian_acq_MODE_CORNER.sdc``
      - The block's constraints for functional (``func``), scan shift (``shift``) or scan capture (``capture``) mode at one corner, with the port delays resolved against that corner's clock arrival. The functional files carry the folder's grade. They source nothing
    * - ``meridian_acq_spares.txt``
-     - Map of the spare cells: instance, cell, centre in um, the clock of each spare flop, and its group. In release 2.1's views it lists every spare, tie cells included, and is written only when the routed database holds every spare where it was created. In the views of revision ``0x02`` it lists the 1,088 spares without their tie cells, adds each spare's state (``free`` or ``used``) and, for a used spare, the function that it serves (``level_flag``, for example), and ends with the free cells of each group by kind and the count of used and free spares. It is written only when every spare is found in the patched layout and the spares in use are exactly those that the ECO stage reports
+     - Map of the spare cells: instance, cell, centre in um, the clock of each spare flop, and its group. In release 2.1's views it lists every spare, tie cells included, and is written only when the routed database holds every spare where it was created. In the views of a metal-only revision it lists the 1,088 spares without their tie cells, adds each spare's state (``free`` or ``used``) and, for a used spare, the function that it serves (``level_flag``, for example), and ends with the free cells of each group by kind and the count of used and free spares. It is written only when every spare is found in the patched layout and the spares in use are exactly those that the ECO stages of the revision and of the revisions below it report
 
 Each timing model is written in a session that loads only its own corner, because with several corners loaded every model takes the slow corner's clock-to-output. The constraints for the models are the grade's functional ones without ``set_driving_cell``, so that the port driver's delay is not counted into the arcs and again at the top. ``scan_en`` is left free, so that ``scan_en`` and ``scan_in`` have arcs. ``test_mode`` is held at 0 and is the only port without an arc. The models include the clock insertion delay of each clock port and the block's own derates (5% on cells and wires, 10% on the SRAMs). A derate that you apply to the block's cell at the top therefore counts on top of these.
 
@@ -40,14 +40,14 @@ No port arc of the models passes through an SRAM, because every port meets a reg
 Metal-only changes
 ------------------
 
-The block's base layers hold 64 groups of spare cells for changes of its control logic, 54 on ``core_clk`` and 10 on ``ring_clk``. Each group has two ``sdfrtp_1`` flops on their group's clock tree and on the scan chains, two each of ``nand2_1``, ``nor2_1``, ``inv_2`` and ``mux2_1``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``buf_4``, ``dlygate4sd3_1`` and ``diode_2``, and a ``conb_1`` that ties every input (``RESET_B`` high, the others low). In release 2.1 their outputs are open, apart from the flops' scan chain. The map in the views gives each one and, from revision ``0x02`` on, its use. The ID register's bits 7:0 are the block's revision, driven by eight tie cells (``u_status.u_revision.bit_tie[N].u_tie``) whose ``HI`` or ``LO`` output carries the bit, so a new revision is a change of metal alone.
+The block's base layers hold 64 groups of spare cells for changes of its control logic, 54 on ``core_clk`` and 10 on ``ring_clk``. Each group has two ``sdfrtp_1`` flops on their group's clock tree and on the scan chains, two each of ``nand2_1``, ``nor2_1``, ``inv_2`` and ``mux2_1``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``buf_4``, ``dlygate4sd3_1`` and ``diode_2``, and a ``conb_1`` that ties every input (``RESET_B`` high, the others low). In release 2.1 their outputs are open, apart from the flops' scan chain. The map in the views gives each one and, in the views of revisions ``0x02`` and ``0x03``, its use. The ID register's bits 7:0 are the block's revision, driven by eight tie cells (``u_status.u_revision.bit_tie[N].u_tie``) whose ``HI`` or ``LO`` output carries the bit, so a new revision is a change of metal alone.
 
 A metal-only change of this block is made and judged in its own folder ``eco/NAME/``, beside the released RTL and scripts, which stay as they are. You write the RTL patch, the matching test patch if the ID or another checked value changes, and the list of connection changes. ``make eco-signoff ECO=NAME`` applies the patches to copies, synthesizes the patched RTL, applies the list to the released routed database on spare cells with every other wire held, and runs the ECO's own sign-off configuration, which keeps the release's base layers, pins, pin order, outline and clock tree and proves the layout equal to the patched RTL. ``GRADE=3g2`` judges it at the 3.2 GS/s grade. The connection list and the stage are described in *sky130hd flow kit*, section "Metal-only ECO", and *Metal-only ECOs* gives the folder's layout. Its final views (``final.gds``, ``final.def``, ``final.v``) stand in ``build/eco/NAME/flow/``. ``make eco-handoff ECO=NAME`` builds the hand-off views of the patched layout, with its spare map, into ``build/eco/NAME/handoff/`` by the same rules and checks as ``make handoff``, and ``GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/eco/NAME/handoff_3g2/``. A chip-level ECO that uses the block's spares needs the block's views again, because its netlist, SPEF and timing models change, while its LEF and pins stay.
 
 Revision 0x02
 ~~~~~~~~~~~~~
 
-Revision ``0x02`` (release 2.2) is the change ``level_crossed`` on release 2.1's base layers, and it is the revision that the chip integrates. Its ID register reads ``0x4D41_0002``. STATUS bit 22 is a new core sticky flag, level crossed, which ``trig_valid`` sets, which CLEAR and the core reset clear, and which a ring reset keeps. Revision ``0x01`` reads the bit as 0. The flag and its timing against a CLEAR are specified in *Meridian-ACQ interface*, sections "Registers" and "Where requests meet". No port, pin, abstract, outline or power connection changes.
+Revision ``0x02`` (release 2.2) is the change ``level_crossed`` on release 2.1's base layers. A chip that stays on release 2.2 takes its views from ``make eco-handoff ECO=level_crossed`` and ``make eco-handoff ECO=level_crossed GRADE=3g2``, which build them into ``build/eco/level_crossed/handoff/`` and ``build/eco/level_crossed/handoff_3g2/``. Its ID register reads ``0x4D41_0002``. STATUS bit 22 is a new core sticky flag, level crossed, which ``trig_valid`` sets, which CLEAR and the core reset clear, and which a ring reset keeps. Revision ``0x01`` reads the bit as 0. The flag and its timing against a CLEAR are specified in *Meridian-ACQ interface*, sections "Registers" and "Where requests meet". No port, pin, abstract, outline or power connection changes.
 
 The change uses 13 spares of groups 15, 18, 28, 45, 46 and 47, three flops and ten gates, and moves the tie connections of ID bits 0 and 1. The ECO stage added, removed, moved or resized no cell, and found the 62,095 nets that the connection list does not name, the clock trunk among them, wired as released. It changed 36 nets, routing 31 of them again and removing 5, and redrew the metal fill on met2 to met5 around them. The spare map of the views marks the 13 spares as used, names the function of each, and ends with 13 spares used and 1,075 free of 1,088. Every view of both grades passed its checks as it was written, and again with ``make handoff-check``.
 
@@ -77,6 +77,42 @@ A chip-level ECO that takes a chip from release 2.1 to revision ``0x02`` needs t
      - Identical
    * - ``meridian_acq_spares.txt``
      - The map of revision ``0x02`` described under "Views", with 13 spares in use
+
+Revision 0x03
+~~~~~~~~~~~~~
+
+Revision ``0x03`` (release 2.3) is the change ``lane_hold`` on revision ``0x02``'s patched layout, which its folder names in ``base``, and it is the revision that the chip integrates. It keeps release 2.1's base layers and revision ``0x02``'s level crossed flag. Its ID register reads ``0x4D41_0003``. No port, pin, register field, abstract, outline or power connection changes.
+
+Two things change for a host. Every lane's comma aligner holds its lock and candidate offset clear until the core is configured. After a core reset, LANE_STATUS and STATUS bit 2 (all lanes locked) therefore read 0 until the automatic APPLY, or after a refused one a later valid APPLY, has executed, and no comma or marker sent before then counts. Revisions ``0x01`` and ``0x02`` lock on commas that arrive while the core waits for its configuration, and can then report a deskew error on a legal link. A deskew error also no longer restarts the deskew's count of words without a marker (its quiet count), so after an error the deskew locks at the next round of markers. The behaviour is specified in *Meridian-ACQ interface*, sections "Alignment", "Deskew" and "Registers".
+
+The change uses six spare gates and no spare flop: an ``inv_2``, a ``nand2_1`` and a ``buf_4`` of group 24, which put ``realign | ~configured`` on the lanes' aligners, and a ``nor2_1``, an ``inv_2`` and a ``nand2_1`` of group 20, which restart the deskew's quiet count. It moves the tie connection of ID bit 0 from ``LO`` back to ``HI``. The ECO stage made 21 connection changes and freed 9 tie pins. It added, removed, moved or resized none of the layout's 492,644 cells, fill, tap and decap cells included, and found the 62,117 nets that the connection list does not name, the clock trunk among them, wired as in revision ``0x02``. It changed 15 nets, 6 of them new, routed all 15 again and removed none, and redrew the metal fill around them, which changed on met2 and met4. The spare map of the views marks the six spares as used, names the function of each, and ends with 19 spares used and 1,069 free of 1,088. Every view of both grades passed its checks as it was written, and again with ``make handoff-check``.
+
+A chip-level ECO that takes a chip from revision ``0x02`` to revision ``0x03`` needs these views, and one from release 2.1 needs them too. The table compares them with the views of revision ``0x02``, file by file, and holds for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Against revision ``0x02``
+   * - ``meridian_acq.lef``
+     - Identical
+   * - ``meridian_acq.gds``
+     - The wires and vias of the changed nets on met1 to met4 and the fill on met2 and met4 differ, all within x = 1,298 to 1,619 um and y = 261 to 435 um. Cells, pins, labels, met5 and outline are as in revision ``0x02``
+   * - ``meridian_acq.v``
+     - The same 61,810 cells and eight macros. The six spares, the tie cell of ID bit 0, two buffers below the REALIGN register's first buffer (``rebuffer18497`` and ``rebuffer18500``) and two gates of the quiet count (``u_deskew_control._085_`` and ``u_deskew_control._087_``) connect differently, with 6 new nets (``lane_realign``, ``lane_realign_gated``, ``lane_realign_n`` and ``u_deskew_control.quiet_no_marker``, ``quiet_all_locked`` and ``quiet_clear``) and none removed
+   * - ``meridian_acq_CORNER.spef``
+     - 61,868 nets against 61,862, with 746.5, 687.4 and 614.0 pF in all at ss, tt and ff against 746.3, 687.2 and 613.8 pF. Besides the new nets, 388, 360 and 354 nets changed their capacitance at ss, tt and ff, the most ``_2051_`` (``core_configured``) and ``net18487`` (the REALIGN register's first buffer), which the new gates load, by 14 to 19 fF
+   * - ``meridian_acq_CORNER.lib``
+     - Every table, the minimum periods and pulse widths included, moved by 0.0005 ns or less, the most on the minimum period of ``ring_clk`` at ss. The minimum period of ``core_clk`` grew by 0.4 ps at ss and moved by less than 0.1 ps at tt and ff. Pin capacitances and limits are identical. The port margins against the budgets moved by 0.001 ns at most
+   * - ``meridian_acq_MODE_ss_100C_1v60.sdc``
+     - Identical in all three modes
+   * - ``meridian_acq_MODE_tt_025C_1v80.sdc``
+     - Identical in all three modes
+   * - ``meridian_acq_MODE_ff_n40C_1v95.sdc``
+     - Identical in all three modes
+   * - ``meridian_acq_spares.txt``
+     - The six spares of groups 20 and 24 are marked used (``realign_invert``, ``realign_gate``, ``realign_drive``, ``quiet_markers``, ``quiet_locked`` and ``quiet_clear``), both groups keep 14 of their 17 cells free, and the map ends with 19 spares used and 1,069 free
 
 Outline and pins
 ----------------
@@ -147,7 +183,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the SRAMs
      - 26
      - 206
 
-The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` at the 2.8 GS/s grade (run 040), and 0.86% and 0.82% at the 3.2 GS/s grade (run 041), the same as release 2.1 (runs 036 and 037), with the supply applied at the feed points, the testbench workload at the grade's clock and an assumed 10 mW per SRAM macro. The 10 mW is the specification's figure at either grade and is not scaled with the clock. Even if the whole drop grew with the clock, by 100/87.5, it would be 0.98% on ``VPWR`` at 3.2 GS/s, about a third of the limit. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.86% on ``VPWR`` and less 0.82% on ``VGND`` at the faster grade. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
+The block's own static drop may take at most 3% of the supply on each rail. Sign-off measured 0.81% on ``VPWR`` and 0.77% on ``VGND`` at the 2.8 GS/s grade (run 044), and 0.86% and 0.82% at the 3.2 GS/s grade (run 045), the same as release 2.1 (runs 036 and 037) and revision ``0x02`` (runs 040 and 041), with the supply applied at the feed points, the testbench workload at the grade's clock and an assumed 10 mW per SRAM macro. The 10 mW is the specification's figure at either grade and is not scaled with the clock. Even if the whole drop grew with the clock, by 100/87.5, it would be 0.98% on ``VPWR`` at 3.2 GS/s, about a third of the limit. In a hierarchy the drops add, because the block's own drop comes on top of the drop of your grid up to the feed points. The drop of your grid at the feed points plus the block's share must therefore stay within the chip's budget. With the measured figures your grid may use the chip's budget less 0.86% on ``VPWR`` and less 0.82% on ``VGND`` at the faster grade. If you plan with the block's full share, it may use the chip's budget less 3%. If the SRAMs draw more than 10 mW each, the block's drop rises and must be measured again.
 
 Clocks and clock latency
 ------------------------
@@ -202,9 +238,9 @@ The latency of a register is the arrival of the rising clock edge at its clock p
      - 0.805 ns
      - 0.761 ns
 
-At ss the ``core_clk`` port registers lie between -0.220 and +0.165 ns of the mean, at tt between -0.101 and +0.101 ns and at ff between -0.068 and +0.069 ns, within 1 ps of release 2.1 (run 034). The clock tree alone keeps them all within the plan's 300 ps at every corner, with no clock change after routing. At every corner the earliest is the readout input register ``u_readout.popped`` and the latest the readout output register ``u_readout.rd_data[0]``. The ``ring_clk`` port registers lie within 0.030 ns of their mean at ss, 0.016 ns at tt and 0.012 ns at ff. Sign-off extracts the block with the same OpenRCX rules, and its clock check in run 040 finds the same registers, with the largest offset 0.220 ns before the mean at ss (``u_readout.popped``), 0.101 ns at tt and 0.068 ns at ff. The register arrivals in the timing of run 041 are the same. That is inside sign-off's limit of 500 ps for a block with macros.
+At ss the ``core_clk`` port registers lie between -0.220 and +0.164 ns of the mean, at tt between -0.101 and +0.101 ns and at ff between -0.067 and +0.069 ns, within 1 ps of release 2.1 (run 034). The clock tree alone keeps them all within the plan's 300 ps at every corner, with no clock change after routing. At every corner the earliest is the readout input register ``u_readout.popped`` and the latest the readout output register ``u_readout.rd_data[0]``. The ``ring_clk`` port registers lie within 0.030 ns of their mean at ss, 0.016 ns at tt and 0.012 ns at ff. Sign-off extracts the block with the same OpenRCX rules, and its clock check in run 044 finds the same registers, with the largest offset 0.220 ns before the mean at ss (``u_readout.popped``), 0.101 ns at tt and 0.068 ns at ff. The register arrivals in the timing of run 045 are the same. That is inside sign-off's limit of 500 ps for a block with macros.
 
-The eight taps of the trunk arrive within 0.106 ns of each other at ss, 0.065 ns at tt and 0.039 ns at ff, inside the plan's 0.15 ns at every corner, in the clock report of the patched layout (``make eco-clock-report ECO=level_crossed``). Release 2.1 had 0.106, 0.066 and 0.040 ns (run 034). The port register offsets above already include the spread.
+The eight taps of the trunk arrive within 0.106 ns of each other at ss, 0.065 ns at tt and 0.039 ns at ff, inside the plan's 0.15 ns at every corner, in the clock report of revision ``0x03``'s patched layout (``make eco-clock-report ECO=lane_hold``), as in that of revision ``0x02``. Release 2.1 had 0.106, 0.066 and 0.040 ns (run 034). The port register offsets above already include the spread.
 
 Port budgets
 ------------
@@ -298,17 +334,17 @@ The hand-off holds each model's port arcs to the budgets, counted from the mean 
      - 1.009 / 2.880 / 3.597
      - 0.621 / 0.289 / 0.160
    * - Trigger and timestamp (outputs)
-     - 4.124 / 4.746 / 4.988
-     - 2.696 / 3.318 / 3.560
+     - 4.123 / 4.746 / 4.987
+     - 2.695 / 3.318 / 3.559
      - 0.691 / 0.345 / 0.198
    * - Readout, ``rd_ready``
-     - 2.439 / 4.093 / 4.784
-     - 1.011 / 2.665 / 3.356
+     - 2.438 / 4.093 / 4.784
+     - 1.010 / 2.665 / 3.356
      - 1.143 / 0.545 / 0.320
    * - Readout, outputs
      - 4.470 / 5.186 / 5.481
      - 3.042 / 3.758 / 4.053
-     - 1.065 / 0.534 / 0.327
+     - 1.065 / 0.534 / 0.326
    * - Ring, inputs
      - 20.349 / 24.259 / 25.758
      - 20.349 / 24.259 / 25.758
@@ -320,15 +356,15 @@ The hand-off holds each model's port arcs to the budgets, counted from the mean 
    * - Scan, inputs
      - 3.920 / 5.071 / 5.528
      - 2.492 / 3.643 / 4.100
-     - 0.549 / 0.270 / 0.152
+     - 0.548 / 0.270 / 0.152
    * - Scan, outputs
-     - 3.376 / 4.390 / 4.757
-     - 1.948 / 2.962 / 3.329
+     - 3.377 / 4.390 / 4.757
+     - 1.949 / 2.962 / 3.329
      - 0.781 / 0.364 / 0.209
 
-The thinnest setup margin is 1.009 ns, on the lanes (``lane_data[17]``) at ss in the 3.2 GS/s grade, with ``rd_ready`` next at 1.011 ns. The thinnest margins overall are hold at ff on the ring inputs (0.130 ns at ``ring_in_data[0]``), then on the scan inputs (0.152 ns at ``scan_in[3]``) and the lanes (0.160 ns at ``lane_data[132]``). Timed on the routed block with the model's own constraints, the hold slack at ff is +0.092 ns on the ring inputs, +0.069 ns on the scan inputs and +0.077 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the delivered constraints assume, they rise to +0.220 ns, +0.251 ns and +0.203 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
+The thinnest setup margin is 1.009 ns, on the lanes (``lane_data[17]``) at ss in the 3.2 GS/s grade, with ``rd_ready`` next at 1.010 ns. The thinnest margins overall are hold at ff on the ring inputs (0.130 ns at ``ring_in_data[0]``), then on the scan inputs (0.152 ns at ``scan_in[3]``) and the lanes (0.160 ns at ``lane_data[132]``). Timed on the routed block with the model's own constraints, the hold slack at ff is +0.092 ns on the ring inputs, +0.069 ns on the scan inputs and +0.077 ns on the lanes, against a minimum input delay of 0 from the mean clock arrival at the pin. With the ``sky130_fd_sc_hd__buf_4`` driver that the delivered constraints assume, they rise to +0.220 ns, +0.251 ns and +0.203 ns, and sign-off passes. The check covers the functional constraints only. The reset pins, ``scan_en`` and ``test_mode`` have no port budget and are not part of it.
 
-The flow's ECO on the routed design repairs hold at the inputs. Its first step times the block without a port driver, as the models are timed, and with the fast corner alone loaded, because sign-off times one corner at a time. It puts a delay cell behind the input buffer of every input with less than 0.04 ns of hold at ff, and places the cell at the middle of the buffer's loads. On release 2.1's layout, which revision ``0x02`` keeps, the flow's log shows one such input, ``scan_in[5]`` at +0.039 ns, which received a ``sky130_fd_sc_hd__buf_1`` cell and rose to +0.086 ns. The second step then repairs slew and load on the extracted wires at ss and ff. On this layout it found no violation.
+The flow's ECO on the routed design repairs hold at the inputs. Its first step times the block without a port driver, as the models are timed, and with the fast corner alone loaded, because sign-off times one corner at a time. It puts a delay cell behind the input buffer of every input with less than 0.04 ns of hold at ff, and places the cell at the middle of the buffer's loads. On release 2.1's layout, which revisions ``0x02`` and ``0x03`` keep, the flow's log shows one such input, ``scan_in[5]`` at +0.039 ns, which received a ``sky130_fd_sc_hd__buf_1`` cell and rose to +0.086 ns. The second step then repairs slew and load on the extracted wires at ss and ff. On this layout it found no violation.
 
 Resets
 ------
@@ -363,7 +399,7 @@ Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.
 
 The constraints assume the following test procedure. Shift with both clocks pulsing together. Then give each pattern one capture pulse on one domain only, on ``core_clk`` or on ``ring_clk``, and never on both in the same capture cycle. Change ``scan_en`` only while both clocks are stopped. Within a domain, setup and hold are timed at the 50 ns tester period. Paths between the domains have no hold check in capture mode, because at the last shift edge, which both domains share, every flop takes its scan input, and no capture pulse of one domain meets a launch of the other. Their setup is bounded by one tester period with ``set_max_delay``. A tester program that pulses both clocks in one capture cycle is not covered by these constraints, and the patterns must then mask every flop that takes data from the other domain.
 
-Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location, and no chain holds flops of both clocks. The 128 spare flops are on the chains, and the three that revision ``0x02`` uses keep their places. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
+Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location, and no chain holds flops of both clocks. The 128 spare flops are on the chains, and the three that revision ``0x02`` took keep their places. Revision ``0x03`` uses no spare flop, so the flops in use are still those three and the chains are as in revision ``0x02``. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -404,5 +440,6 @@ After a core reset:
 1. Leave the RW registers as the block must start, because the block applies them as they stand. Writes during the reset land in them.
 2. Read STATUS until bit 0 (core in reset) and bit 1 are low and bit 9 (core configured) is high. COMMAND writes before then are refused and set bit 19 (command overrun). If bit 16 (apply refused) is set instead of bit 9, the block refused the registers as they stand, stays unconfigured and passes no sample. Correct the RW registers and apply them as above.
 3. Send again any command that was in transfer when the reset began, because it was withdrawn. Lane lock, deskew, the record and the readout are lost, so arm a new record.
+4. Read LANE_STATUS and STATUS bits 2 (all lanes locked) and 3 (deskew locked) until the lanes and the deskew have locked. In revision ``0x03`` every lane waits for the configuration, so LANE_STATUS and bit 2 read 0 until the core is configured (bit 9 high), and commas and markers sent before then do not count. Each lane then locks on its second comma at one offset, and the deskew on a later round of markers.
 
 After a ring reset the RW registers hold their reset values, while the core keeps its configuration. Write the RW registers again before the next APPLY, and before any core reset, which would apply them as they stand.

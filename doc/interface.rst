@@ -97,7 +97,7 @@ Each lane carries one converter slice as an 8b/10b stream. Within a lane, bit 0 
 Alignment
 ~~~~~~~~~
 
-The lane searches every bit offset 0 to 39 of the previous and the current word for K28.5. It keeps one candidate offset. A comma at the candidate offset confirms it, a comma elsewhere becomes the new candidate. Once a candidate is confirmed, the lane locks to that offset, or moves its lock there if it was locked elsewhere. Two commas at one offset therefore lock the lane, and a slip of the serial stream moves the lock after two markers. Where several offsets hold a comma in one window, the lowest offset is taken.
+The lane searches every bit offset 0 to 39 of the previous and the current word for K28.5. It keeps one candidate offset. A comma at the candidate offset confirms it, a comma elsewhere becomes the new candidate. Once a candidate is confirmed, the lane locks to that offset, or moves its lock there if it was locked elsewhere. Two commas at one offset therefore lock the lane, and a slip of the serial stream moves the lock after two markers. Where several offsets hold a comma in one window, the lowest offset is taken. While the core is not configured, every lane holds its lock and candidate clear, so a lane locks only on commas that arrive after the APPLY that configures the core has executed. Revisions ``0x01`` and ``0x02`` lock on commas that arrive while the core waits for its configuration, and can then report a deskew error on a legal link.
 
 Word kinds
 ~~~~~~~~~~
@@ -136,7 +136,7 @@ With the training check on (register TRAINING), the *n*-th data word after a mar
 Deskew
 ~~~~~~
 
-Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. To acquire, the buffer restarts each lane's write position at its marker, and opens a round only on a marker that follows at least ``DESKEW_DEPTH`` words without one, so the markers of one lane must be at least ``DESKEW_DEPTH`` + skew words apart (2 ``DESKEW_DEPTH`` - 2 at the largest skew). Once the deskew is locked, the write and read positions run free and any marker spacing is accepted. A lane that shows a second marker before every lane has shown one, a later marker that does not leave together with the others, or no marker where the others leave theirs, sets ``deskew_error`` and the deskew waits for the next round of markers. When the deskew unlocks, words still in its buffers are dropped, and words that have left them are delivered. Marker words leave a gap in the sample stream.
+Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. To acquire, the buffer restarts each lane's write position at its marker, and opens a round only on a marker that follows at least ``DESKEW_DEPTH`` words without one, so the markers of one lane must be at least ``DESKEW_DEPTH`` + skew words apart (2 ``DESKEW_DEPTH`` - 2 at the largest skew). Once the deskew is locked, the write and read positions run free and any marker spacing is accepted. A lane that shows a second marker before every lane has shown one, a later marker that does not leave together with the others, or no marker where the others leave theirs, sets ``deskew_error`` and the deskew waits for the next round of markers. The count of words without a marker restarts at each marker written while the deskew acquires, at REALIGN and while a lane is out of lock, but not at a deskew error, so after an error the deskew locks at the next round. Revisions ``0x01`` and ``0x02`` restart it at the error, which is found only as the marker leaves the buffer, and can let that round pass. When the deskew unlocks, words still in its buffers are dropped, and words that have left them are delivered. Marker words leave a gap in the sample stream.
 
 Sample order
 ~~~~~~~~~~~~
@@ -240,7 +240,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no 
    * - 0x00
      - ID
      - RO
-     - ``0x4D41_0002`` (revision ``0x02``, release 2.2). Bits 7:0 are the block's revision, which a metal-only release may change, and bits 31:8 are fixed. Revision ``0x01`` (release 2.1) reads ``0x4D41_0001``
+     - ``0x4D41_0003`` (revision ``0x03``, release 2.3). Bits 7:0 are the block's revision, which a metal-only release may change, and bits 31:8 are fixed. Revisions ``0x01`` (release 2.1) and ``0x02`` (release 2.2) read ``0x4D41_0001`` and ``0x4D41_0002``
    * - 0x01
      - COMMAND
      - WO

@@ -356,6 +356,46 @@ The spare flops keep their clock leaves and their places on the scan chains. Eac
 
 Within the plan's provision of about 16 fixes a revision, this change uses 13 spares of six groups, three flops and ten gates. Groups 28, 45, 46 and 47 keep every cell but their buffer. Group 15 keeps its second ``mux2_1`` and ``inv_2``, both NAND and NOR gates, the ``o21ai_1``, the XOR cells, the buffer, the delay cell and the diode, and group 18 the same and its second flop. The stage's report names each spare used and what is left in each group.
 
+Revision 0x03: lanes held until configured
+------------------------------------------
+
+Revision ``0x03`` is a metal-only change on revision ``0x02``'s layout. It makes the lanes wait for the core's configuration as the interface requires, and it keeps the deskew's count of words without a marker through a deskew error.
+
+Every lane's comma aligner holds its lock and its candidate offset clear while ``core_configured`` is low, as it does during REALIGN. After a core reset the lanes therefore ignore every word until the automatic APPLY, or after a refused one a later valid APPLY, has executed. LANE_STATUS and STATUS bit 2 read 0 until then, and a lane locks on the second comma at one offset after it. Because the deskew control restarts its count while a lane is out of lock, it opens its first round only on a marker that follows ``DESKEW_DEPTH`` words without one after the last lane has locked. Its first round therefore holds one marker of every lane, and a legal link acquires without a deskew error.
+
+The deskew control restarts the count of words without a marker at a marker written while it acquires, at REALIGN and while a lane is out of lock. A deskew error no longer restarts it. A marker out of place is found as it leaves the buffer, up to ``DESKEW_DEPTH`` - 1 cycles after it was written, and a restart there would let the next qualifying round pass. Markers that arrive while the deskew is locked are not written as markers, so after an error the deskew locks at the next round of markers.
+
+In the RTL the change is one connection in each unit: ``lane_unit`` passes ``realign | ~configured`` to its aligner, and ``deskew_control`` restarts ``quiet_count`` on ``realign | ~all_locked | (|marker_written)`` rather than on its clear, which still includes the error. Both hold for every ``DESKEW_DEPTH``. The revision moves to ``0x03``. The change is kept as a patch in ``eco/lane_hold/``, which holds revision ``0x02``'s change too and names it as its base, and ``rtl/`` stays at release 2.1.
+
+Its test patch adds four checks to the core reset, ring reset and ring runs, made from the ports alone. Core resets with the lanes skewed by one and by two words and markers at the least legal spacing are swept so that the automatic APPLY executes at every word of a marker period, and each must lock at the first round with no deskew error and no lane shown locked before STATUS bit 9. The APPLY's latency is the same after every such reset, because the core clock is stopped through the reset and restarted at a fixed ring phase, and the bench measures it first from the round that two early markers lead to (15 cycles at 11.428 ns, 17 at 10 ns). At a 1 MHz core clock, markers in the first two core cycles after a reset must not count. A ring reset during the automatic APPLY must leave every lane unlocked until the APPLY that follows it, and the bench tells a cut APPLY from an executed one by the trigger level in force afterwards. An extra marker on one lane ``DESKEW_DEPTH`` to ``DESKEW_DEPTH`` + 2 words before a round must cost exactly the words from it to that round.
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+The change takes six spare cells of two groups and moves one revision tie wire. No cell is added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Group, clock
+     - Inputs taken from
+   * - REALIGN or not configured, into the lanes' aligners
+     - ``inv_2``, ``nand2_1``, ``buf_4``
+     - 24, a ``ring_clk`` group whose gates serve either clock
+     - the REALIGN register's first buffer (35 um), ``core_configured`` (241 um of routed net)
+   * - Restart of the quiet count
+     - ``nor2_1``, ``inv_2``, ``nand2_1``
+     - 20, ``core_clk``
+     - the two ``or4`` of written markers and the ``nand4`` of the lane locks and REALIGN, on routed nets of 23 to 73 um
+   * - Revision ``0x03``
+     - none
+     - tie cell of ID bit 0
+     - bit 0 moves from ``LO`` back to ``HI``
+
+The REALIGN register in the configuration unit drives a ``buf_4``, and below it two buffer trees reach the eight aligners, four pins each, while the deskew control and a scan input hang on the first buffer itself. The new gate sits between that buffer and the two trees, so every aligner pin sees ``realign | ~configured`` and the deskew keeps the plain pulse. Synthesis had folded the quiet count's restart into the NOR of the written markers and the round's clear, whose output also feeds the deskew lock, so the count's two next-state gates take a new net instead: the NAND of the inverted marker term and the inverted lock term. At ss the worst path through the new cells, from the REALIGN register to an aligner, has +2.975 ns at 11.428 ns and +1.547 ns at 10 ns, and the worst hold of a changed net is +0.228 ns at ff (``core_configured``). The spares are combinational, so the scan chains and the clock tree are unchanged.
+
 RTL freeze
 ----------
 

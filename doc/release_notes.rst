@@ -13,8 +13,128 @@ The RTL was frozen at commit ``7dde3b8`` and has changed three times since. Comm
 took in the five cases of the second review of the plan (R11 to R15 in ``doc/design_review.rst``,
 run 013) before release 1.0. The 3.2 GS/s grade of release 2.0 changed the readout, the write unit
 and the trigger, with the placement report as the reason and no change of port, function or
-latency (runs 026 to 028). Release 2.1 added the revision's tie cells (review S2 and S5, run 034). Release 2.2 changes the
-function by a patch in ``eco/level_crossed/`` on copies, and ``rtl/`` stays at release 2.1.
+latency (runs 026 to 028). Release 2.1 added the revision's tie cells (review S2 and S5, run 034). Releases 2.2 and 2.3 change the
+function by patches in ``eco/level_crossed/`` and ``eco/lane_hold/`` on copies, and ``rtl/`` stays
+at release 2.1.
+
+Release 2.3
+-----------
+
+Release 2.3 is revision ``0x03``, a metal-only change on release 2.2's layout (revision ``0x02``),
+which keeps release 2.1's base layers. It mends two faults of the lane and deskew logic: every
+lane's comma aligner now holds its lock and candidate clear until the core is configured, so that
+no marker sent while the core waits for its configuration counts, and a deskew error no longer
+restarts the deskew's count of words without a marker, so that the deskew locks at the next round
+after one. The ID moves to ``0x4D41_0003``. No port, pin, register field or bit changes.
+The release commit holds the records of the ECO at both grades. Runs 044 (2.8 GS/s) and 045
+(3.2 GS/s) recorded it with ``make eco-signoff ECO=lane_hold`` and ``--record`` in a clean checkout
+of ``75ebe64``, on release 2.1's layout and revision ``0x02``'s, both rebuilt by make from the
+committed files to their released final DEFs. Both gave SIGNOFF PASS with every check run, DRC
+included. The release runs, a plain ``make signoff`` and ``make signoff-3g2`` from a clean checkout
+of the release commit, had not run when the release commit was made.
+
+Changes
+~~~~~~~
+
+- ``eco/lane_hold/`` holds the change. Its file ``base`` names ``level_crossed``, so make builds
+  revision ``0x02``'s patched layout first and applies the new connection list to it. The RTL
+  patch holds revision ``0x02``'s change and the two mends (``lane_unit`` passes
+  ``realign | ~configured`` to its aligner, ``deskew_control`` restarts ``quiet_count`` on
+  ``realign | ~all_locked | (|marker_written)``) with the revision. The test patch holds revision
+  ``0x02``'s checks, the ID ``0x4D41_0003`` and the new checks of the lane lock and the deskew.
+  The connection list takes 6 named spares of groups 20 and 24 and moves ID bit 0 back to its tie
+  cell's ``HI``. ``rtl/``, ``tb/`` and ``tests/cases/`` stay at release 2.1.
+- The flow kit lets an ECO start from an earlier revision's patched layout (the file ``base``),
+  and the spare map reads the stage reports of every revision in the chain.
+- The plan's section "Revision 0x03: lanes held until configured", the interface (sections
+  "Alignment", "Deskew" and "Registers") and the integration notes (section "Revision 0x03")
+  describe the change.
+- The interface, the plan and the README give the trigger latency of 11 cycles when the latest
+  lane's word starts at bit offset 0, require ``ring_rst_n`` low for two ``core_clk`` cycles, and
+  state rules that were missing (decoding, REALIGN, the deskew's drops, the snapshot's lags, flag
+  timing against CLEAR, command busy, new rows of where requests meet, DESCRIPTOR0's shift,
+  unknown addresses, the status byte and a refused automatic APPLY).
+
+Results
+~~~~~~~
+
+The figures come from runs 044 and 045. Figures that touch the SRAMs are estimates, as in release
+2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure and target
+     - 2.8 GS/s (run 044)
+     - 3.2 GS/s (run 045)
+   * - Sign-off, every check run
+     - SIGNOFF PASS, 30 checks, DRC 0
+     - SIGNOFF PASS, 30 checks, DRC 0
+   * - Cells added, removed, moved or resized, 0
+     - 0 of 492,644 against revision ``0x02``, and ports, base layers, clock tree, pins, pin order
+       and outline unchanged
+     - the same layout, and the same frozen figures
+   * - Setup at ss, tt, ff in functional mode
+     - +2.403, +4.160, +4.436 ns
+     - +0.975, +2.749, +3.246 ns
+   * - Hold at ss, tt, ff in all three modes, at least 0
+     - +0.436, +0.156, +0.064 ns
+     - +0.436, +0.156, +0.064 ns
+   * - Port registers within 300 ps, taps within 0.15 ns
+     - 0.220 ns at ss; taps 0.106, 0.065, 0.039 ns at ss, tt, ff (``make eco-clock-report``), as
+       release 2.1
+     - the same layout and clock
+   * - Equivalence with the patched RTL
+     - proved (``equiv`` and ``rtl``)
+     - proved
+   * - Changed nets at ss and ff at both periods
+     - 15 nets, worst slew 0.468 ns, setup +2.975 ns (11.428 ns) and +1.547 ns (10 ns) through the
+       REALIGN path, hold +0.228 ns at ff
+     - the same report
+   * - Testbench on the patched copies
+     - 12 of 12 runs, 6.1 s of RTL simulation; gate-level 24 of 24; coverage 99.5% of lines and
+       97.5% of branches; mutants 100% and 95%
+     - 12 of 12 runs at 11.428 ns; gate-level 24 of 24; coverage and mutants as at 2.8 GS/s. At
+       10 ns 6 of 12 runs pass (open)
+   * - Power at tt, workload
+     - 204.6 mW
+     - 221.9 mW
+   * - Static IR drop, 3% per rail
+     - 0.81% on ``VPWR``, 0.77% on ``VGND``
+     - 0.86% on ``VPWR``, 0.82% on ``VGND``
+   * - Spares, about 16 fixes a revision
+     - 19 used (6 by this revision), 1,069 free of 1,088
+     - the same layout
+
+Each new check was seen to fail once (run 044). Without the aligner's hold the core reset and ring
+reset runs fail: the lanes show locked once the core is configured after markers sent before the
+APPLY, the first sample comes a round early, the APPLY sweep fails at 5 of its 11 steps (one with
+STATUS ``0x0050020C``, the deskew error on a legal link), and STATUS shows the lanes locked before
+the core is configured after a ring reset. With the quiet count restarted at the error, the ring
+run loses 13 and 14 sample words for extra markers 4 and 5 words before a round, where 4 and 5 are
+expected. Hand-off views of revision ``0x03`` were built at both grades and pass the hand-off checks
+(*Meridian-ACQ integration notes*, section "Revision 0x03").
+
+Open
+~~~~
+
+- The RC correlation and the testbench at 10 ns stay in ``signoff/pending``, with no new attempt,
+  since a metal-only release cannot change the base's estimate or the locked cases. On revision
+  ``0x03``'s patched testbench 6 of the 12 runs pass at 10 ns, the same six failing as in
+  release 2.1. The core reset run passes there again, because the lanes no longer lock before its
+  second STATUS read.
+- Release 2.1's open items stand, since the base layers are unchanged: setup at 10 ns after the
+  input hold repair, spares 380 to 500 um from the bank flags and the clock gates of the readout
+  and write unit, and the tree's clock report against the routed one at ss.
+- The new tests have limits. The APPLY sweep rests on a latency that the bench measures with the
+  same model of the lock that the sweep checks, and the sweep's claim to reach every word of the
+  marker period rests on that latency being fixed. An extra marker 6 words before a round does not
+  tell the two RTLs apart with no skew. The ring reset check tests the hold only in the steps where
+  the APPLY was cut. The checks were run at ``DESKEW_DEPTH`` 12 only in a scratch copy of an earlier
+  form of the bench (run 044). Stuck-at coverage is not measured.
+- The first run 045 was killed by the kernel for lack of memory after its IR check, while run 044
+  ran beside it, and was run again on the same build with four jobs.
 
 Release 2.2
 -----------

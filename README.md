@@ -2,24 +2,24 @@
 
 Meridian-ACQ is the sample reassembly block of a digital-oscilloscope acquisition ASIC. It takes eight 8b/10b lanes from the converter slices, aligns, decodes, descrambles and deskews them, puts the 32 samples of each core cycle in time order, triggers with hysteresis and a sub-sample timestamp, decimates, records into eight 512x32 SRAM banks and reads the record out over a 32-bit valid/ready port. Configuration arrives over a daisy-chained register ring at 20 MHz. It is one flat block on sky130hd, 4,274.6 x 1,438.1 um. One layout ships in two speed grades, the specification's 2.8 GS/s with an 87.5 MHz core clock (11.428 ns) and 3.2 GS/s at 100 MHz (10 ns).
 
-**Status: not signed off.** Release 2.2 is revision `0x02`, a metal-only change on release 2.1's base layers that adds STATUS bit 22, level crossed. It passes the sign-off command at both grades, as its base does, and every stage meets its setup margin, but two of the project's own checks fail (see Open).
+**Status: not signed off.** Release 2.3 is revision `0x03`, a metal-only change on release 2.2's layout (revision `0x02`, STATUS bit 22, level crossed), which keeps release 2.1's base layers. It holds every lane's lock until the core is configured, so that LANE_STATUS reads 0 after a core reset until the automatic APPLY has executed, and keeps the deskew's count of words without a marker through a deskew error. No port, pin or register field changes, and the ID reads `0x4D41_0003`. It passes the sign-off command at both grades, as its base and revision `0x02` do, and every stage meets its setup margin, but two of the project's own checks fail (see Open).
 
-![Routed block, release 2.1's base layers, which release 2.2 keeps](doc/layout.png)
+![Routed block, release 2.1's base layers, which releases 2.2 and 2.3 keep](doc/layout.png)
 
 ## Targets and results
 
-The results are release 2.2's (revision `0x02`), from its record runs 040 and 041, `make eco-signoff ECO=level_crossed` at each grade with `--record` (`THREADS=8 FLOW_CORES=8`) on commit `cd7267e`. The release runs 042 and 043, a plain `make signoff` and `make signoff-3g2` from a clean checkout of the release commit `ab59ba6`, rebuilt the base to release 2.1's final DEF and gave SIGNOFF PASS for the base and for the change at each grade, with the record check passing. The stage margins of the base layers are release 2.1's (runs 036 and 037), and the change is held to the routed margin by its own sign-off. Figures that involve the SRAMs are estimates, from the macro's typical-only timing view (derated by 10%) and an assumed 10 mW.
+The results are release 2.3's (revision `0x03`), from its record runs 044 and 045, `make eco-signoff ECO=lane_hold` at each grade with `--record` (`THREADS=8 FLOW_CORES=8`) in a clean checkout of commit `75ebe64`, where make rebuilt release 2.1's layout and revision `0x02`'s to their released final DEFs first. The stage margins of the base layers are release 2.1's (runs 036 and 037), and each change is held to the routed margin by its own sign-off. Figures that involve the SRAMs are estimates, from the macro's typical-only timing view (derated by 10%) and an assumed 10 mW.
 
 | Item | Target (3.2 GS/s where it differs) | 2.8 GS/s | 3.2 GS/s |
 |---|---|---|---|
 | Core clock, setup at ss | 11.428 ns (10 ns), uncertainty 0.343 ns | +2.403 ns | +0.975 ns |
 | Hold at ss, tt, ff, three modes | >= 0 with 50 ps | +0.064 ns | +0.064 ns |
-| Stage margins: synthesis, placement, clock tree, routed | 1.714, 1.143, 0.571, 0 ns (1.5, 1.0, 0.5, 0) | base +3.557, +2.520, +2.710, +2.300; change +2.403 | base +2.129, +1.090, +1.280, +0.880; change +0.975 |
+| Stage margins: synthesis, placement, clock tree, routed | 1.714, 1.143, 0.571, 0 ns (1.5, 1.0, 0.5, 0) | base +3.557, +2.520, +2.710, +2.300; changes +2.403 | base +2.129, +1.090, +1.280, +0.880; changes +0.975 |
 | Port budgets outside the block | lanes 4.6, `trig_*`/`ts_*` 5.7, `rd_*` 5.1, ring 20 ns | met | met |
 | Throughput | 32 samples per cycle | 32 | 32 |
 | Trigger flag at the north edge, after the latest lane's word | at most 12 cycles | 9 after its capture edge, 10 after it is presented, 11 when it starts at bit offset 0 | same |
 | Readout rate | one word per cycle | 1.0 | 1.0 |
-| Testbench at the grade's period | 12 of 12 runs pass | 12 of 12 | 5 of 12 (open) |
+| Testbench at the grade's period | 12 of 12 runs pass | 12 of 12 | 6 of 12 (open) |
 | Utilization, die area | 45% at start, at most 6,150,000 um2 | 45.2% at start, 49.5% routed, 6,147,045 um2 | same layout |
 | Power at tt, workload | none | 204.6 mW | 221.9 mW |
 | Static IR drop, VPWR and VGND | 3% per rail | 0.81%, 0.77% | 0.86%, 0.82% |
@@ -28,7 +28,7 @@ The results are release 2.2's (revision `0x02`), from its record runs 040 and 04
 | Input hold at ff, no port driver | >= 0 with 50 ps | +0.069 ns | +0.069 ns |
 | RC estimate against OpenRCX, outside at ss and ff | 500 nets within 10%, 100 paths within 5% | 222 and 188 nets, 0 and 62 paths | 222 and 188 nets, 0 and 3 paths |
 | DRC, LVS, antennas | clean | clean | clean |
-| Metal-only change: cells added, removed, moved or resized | 0, base layers, pins and clock tree as released | 0 | 0 |
+| Metal-only changes: cells added, removed, moved or resized | 0, base layers, pins and clock tree as released | 0 and 0 | 0 and 0 |
 
 ## Releases
 
@@ -36,6 +36,7 @@ A release is a commit that holds the sign-off record of its own layout, and its 
 
 | Release | Commit | Record runs | Release runs | Note |
 |---|---|---|---|---|
+| 2.3 | this commit | 044, 045 | pending | revision `0x03` on 2.2's layout, records of `75ebe64` |
 | 2.2 | `ab59ba6` | 040, 041 | 042, 043 | revision `0x02` on 2.1's base layers, records of `cd7267e` |
 | 2.1 | `2df51d1` | 036, 037 | 038, 039 | records of `2cc244d` |
 | 2.0 | `900d6b6` | 029, 030 | 031, 032 | records of `9f6c51f` |
@@ -45,7 +46,7 @@ A release is a commit that holds the sign-off record of its own layout, and its 
 
 ## Open
 
-Two checks stand in `signoff/pending`, and a metal-only release cannot reach either. The pre-route RC estimate misses OpenRCX on 222 of the 500 longest nets at ss and 188 at ff, because the coupling that only the detailed router decides is large on long nets. At 10 ns six of the twelve locked testbench runs miss ring-action deadlines set for 11.428 ns, with no data error, and revision `0x02`'s core reset check also fails there, because the lanes lock before its second STATUS read. Smaller items (setup at 10 ns after the input hold repair, spares far from the bank flags, the clock reports' agreement at ss, one surviving mutant, the limits of the new tests) are listed in `doc/release_notes.rst`.
+Two checks stand in `signoff/pending`, and a metal-only release cannot reach either. The pre-route RC estimate misses OpenRCX on 222 of the 500 longest nets at ss and 188 at ff, because the coupling that only the detailed router decides is large on long nets. At 10 ns six of the twelve locked testbench runs miss ring-action deadlines set for 11.428 ns, with no data error. Smaller items (setup at 10 ns after the input hold repair, spares far from the bank flags, the clock reports' agreement at ss, one surviving mutant, the limits of the new tests) are listed in `doc/release_notes.rst`.
 
 ## Using it
 
@@ -64,7 +65,7 @@ You need the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FL
 | `make bench-grade GRADE=3g2` | The testbench at the grade's core period |
 | `make rc-correlation`, `make rc-correlation-min` | Pre-route RC against OpenRCX at ss and ff |
 | `make handoff`, `make handoff GRADE=3g2` | Views of release 2.1's layout for chip integration |
-| `make eco-handoff ECO=level_crossed`, the same with `GRADE=3g2` | Views of revision `0x02` for chip integration, with the spare map after the change |
+| `make eco-handoff ECO=lane_hold`, the same with `GRADE=3g2` | Views of revision `0x03` for chip integration, with the spare map after the change (`ECO=level_crossed` for revision `0x02`) |
 | `make eco-signoff ECO=NAME`, `make eco-clock-report ECO=NAME` | Signs off the metal-only ECO in `eco/NAME/` after its changed-net report, and reports its clock |
 | `make eco-bench-grade ECO=NAME GRADE=3g2` | An ECO's patched testbench at the grade's core period |
 | `make signoff` | Rebuilds everything, signs off at 2.8 GS/s, runs the project's checks and judges every ECO in `eco/` |
