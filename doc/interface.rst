@@ -97,7 +97,7 @@ Each lane carries one converter slice as an 8b/10b stream. Within a lane, bit 0 
 Alignment
 ~~~~~~~~~
 
-The lane searches every bit offset 0 to 39 of the previous and the current word for K28.5. It keeps one candidate offset. A comma at the candidate offset confirms it, a comma elsewhere becomes the new candidate. Once a candidate is confirmed, the lane locks to that offset, or moves its lock there if it was locked elsewhere. Two commas at one offset therefore lock the lane, and a slip of the serial stream moves the lock after two markers. Where several offsets hold a comma in one window, the lowest offset is taken. While the core is not configured, every lane holds its lock and candidate clear, so a lane locks only on commas that arrive after the APPLY that configures the core has executed. Revisions ``0x01`` and ``0x02`` lock on commas that arrive while the core waits for its configuration, and can then report a deskew error on a legal link.
+The lane searches every bit offset 0 to 39 of the previous and the current word for K28.5. It keeps one candidate offset. A comma at the candidate offset confirms it, a comma elsewhere becomes the new candidate. Once a candidate is confirmed, the lane locks to that offset, or moves its lock there if it was locked elsewhere. Two commas at one offset therefore lock the lane, and a slip of the serial stream moves the lock after two markers. Where several offsets hold a comma in one window, the lowest offset is taken. While the core is not configured, every lane holds its lock and candidate clear, so a lane counts only the commas of words presented from the cycle before the execute cycle of the APPLY that configures the core. Revisions ``0x01`` and ``0x02`` lock on commas that arrive while the core waits for its configuration, and can then report a deskew error on a legal link.
 
 Word kinds
 ~~~~~~~~~~
