@@ -30,8 +30,11 @@ The release commit holds the records of the ECO at both grades. Runs 044 (2.8 GS
 (3.2 GS/s) recorded it with ``make eco-signoff ECO=lane_hold`` and ``--record`` in a clean checkout
 of ``75ebe64``, on release 2.1's layout and revision ``0x02``'s, both rebuilt by make from the
 committed files to their released final DEFs. Both gave SIGNOFF PASS with every check run, DRC
-included. The release runs, a plain ``make signoff`` and ``make signoff-3g2`` from a clean checkout
-of the release commit, had not run when the release commit was made.
+included. Release 2.3 is commit ``2bada50``. Its release runs 046 and 047, a plain ``make signoff``
+and ``make signoff-3g2`` from a clean checkout of it, rebuilt the base, revision ``0x02`` and
+revision ``0x03`` to the recorded final DEFs and gave SIGNOFF PASS for each at both grades, with
+every check run and the record checks passed. They exit with status 2 on the two checks that stay in
+``signoff/pending``.
 
 Changes
 ~~~~~~~

@@ -69,3 +69,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 043,signoff,+0.975,0,+0.064,,0,2922076,"release 2.2 at 3.2 GS/s: plain make signoff-3g2 from a clean checkout of ab59ba6: base SIGNOFF PASS (30 checks with record); ECO SIGNOFF PASS (31 checks with record, DRC 0); RC correlation and the testbench at 10 ns fail as listed"
 044,signoff,+2.403,0,+0.064,,0,2922076,"release 2.3 recorded at 2.8 GS/s: make eco-signoff ECO=lane_hold --record in a clean checkout of 75ebe64; release 2.1's base (final DEF bb763a5d) and revision 0x02 (e6528e16) rebuilt by make; metal-only change on 6 spares of groups 20 and 24, 0 cells added, removed, moved or resized against revision 0x02; net report PASS (15 nets); SIGNOFF PASS, 30 checks, DRC 0; fail-once runs of the new checks in runs/044-release-2.3-record-2g8/failonce"
 045,signoff,+0.975,0,+0.064,,0,2922076,"release 2.3 recorded at 3.2 GS/s on the build of run 044: signoff run of eco/lane_hold/signoff.toml at grade _3g2 with --record; the first attempt with -j 8 was killed for memory after its IR check beside run 044's DRC and its fail-once runs, and was run again with -j 4: SIGNOFF PASS, 30 checks, DRC 0, 221.9 mW; the patched testbench at 10 ns passes 6 of 12"
+046,signoff,+2.403,0,+0.064,,0,2922076,"release 2.3 at 2.8 GS/s: plain make signoff from a clean checkout of 2bada50: base final DEF bb763a5d, SIGNOFF PASS (30 checks with record); ECOs level_crossed (e6528e16) and lane_hold (00a58650) rebuilt to their recorded DEFs, SIGNOFF PASS each (31 checks with record, DRC 0); own checks pass but the RC correlation (222 and 188 of 500 nets, 0 and 62 of 100 paths)"
+047,signoff,+0.975,0,+0.064,,0,2922076,"release 2.3 at 3.2 GS/s: plain make signoff-3g2 from a clean checkout of 2bada50: base SIGNOFF PASS (30 checks with record); ECOs level_crossed and lane_hold SIGNOFF PASS each (31 checks with record, DRC 0); RC correlation and the testbench at 10 ns (6 of 12) fail as listed"
