@@ -364,7 +364,7 @@ Where requests meet
    * - ARM or READ whose execute cycle ends with the transfer that has ``rd_last``
      - The readout still counts as active, so the command is refused. A READ is accepted if its execute cycle is the first cycle after that transfer or later, and an ARM if it is the second or later
    * - STOP while waiting for the trigger or in prefill
-     - Forced trigger, position 0, forced flag set, at the next output word that the record controller writes, with or without decimation. Its last input word can have reached the trigger up to 3 cycles before the execute cycle, so the word can hold samples that arrived before the STOP. ``trigger_word`` names it. ``pre_words`` is the number of words written before it, at most ``pre``
+     - Forced trigger, position 0, forced flag set, at the next output word that the record controller writes, with or without decimation. Its last input word can have reached the trigger up to 4 cycles before the execute cycle, so the word can hold samples that arrived before the STOP. ``trigger_word`` names it. ``pre_words`` is the number of words written before it, at most ``pre``
    * - STOP in post-trigger (record state 3)
      - No effect. The record completes
    * - STOP during a readout
