@@ -44,3 +44,20 @@ bench-poppy: $(BENCH_DIR)/poppy.f
 	  printf '%-14s %s\n' $$test "$${result:-BENCH FAIL}"; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
+
+# Patched testbench of an ECO at another DESKEW_DEPTH, in Poppy
+# The copy takes ECO_DEPTH as the block's parameter default and as the bench's own depth, and the runs of
+# ECO_DEPTH_TESTS go at the specification's period into build/eco/NAME/depthN/bench.
+ECO_DEPTH ?= 12
+ECO_DEPTH_TESTS ?= core_reset ring
+ECO_DEPTH_DIR = $(ECO_BUILD)/depth$(ECO_DEPTH)
+
+.PHONY: eco-bench-depth
+eco-bench-depth: eco-copy
+	@rm -rf $(ECO_DEPTH_DIR) && mkdir -p $(ECO_DEPTH_DIR)
+	@cp -R $(ECO_BUILD)/$(ECO_RTL) $(ECO_BUILD)/$(ECO_TESTS) $(ECO_DEPTH_DIR)/
+	@python3 scripts/set_depth.py $(ECO_DEPTH) $(ECO_DEPTH_DIR)/$(ECO_RTL)/$(TOP).sv $(ECO_DEPTH_DIR)/$(ECO_TESTS)/$(TOP)_tb.sv
+	@echo "eco: testbench of $(ECO) at DESKEW_DEPTH $(ECO_DEPTH), runs $(ECO_DEPTH_TESTS)"
+	$(MAKE) --no-print-directory bench-poppy BENCH_TESTS="$(ECO_DEPTH_TESTS)" BENCH_DIR=$(ECO_DEPTH_DIR)/bench \
+	  BENCH_RTL="$$(echo $(ECO_DEPTH_DIR)/$(ECO_RTL)/*.sv)" \
+	  BENCH_SOURCES="$(addprefix $(ECO_DEPTH_DIR)/,$(BENCH_SOURCES))"
