@@ -3,14 +3,14 @@ Meridian-ACQ integration notes
 
 Meridian-ACQ is a flat hard block on sky130hd, 4,274.57 x 1,438.05 um, that sits as a strip between the SerDes receivers to the south and the timebase and host bridge to the north. It contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 61,810 standard cells besides fill, tap and decap cells, 1,152 of them spare cells. The block comes in two speed grades from one layout. It runs a core clock of 87.5 MHz in the 2.8 GS/s grade or 100 MHz in the 3.2 GS/s grade, and a ring clock of 20 MHz in both. The function of every port is specified in *Meridian-ACQ interface*, section "Ports".
 
-Unless a run is named, the figures below come from the hand-off views of revision ``0x03`` (release 2.3) at both grades, built with ``make eco-handoff ECO=lane_hold`` and ``make eco-handoff ECO=lane_hold GRADE=3g2``. The sign-off figures come from its ECO record runs, run 044 for the 2.8 GS/s grade and run 045 for the 3.2 GS/s grade. Both passed all 30 of their checks. Revision ``0x03`` is a metal-only change on the layout of revision ``0x02`` (release 2.2), which is itself a metal-only change on the layout of release 2.1 (commit ``2df51d1``, run 034). That layout is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022, 025, 036 and 037), and at 10 ns the testbench misses ring deadlines that were set for 11.428 ns (run 045, and *Meridian-ACQ*, section "Open"). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
+Unless a run is named, the figures below come from the hand-off views of revision ``0x04`` (release 2.4) at both grades, built with ``make eco-handoff ECO=deskew_quiet`` and ``make eco-handoff ECO=deskew_quiet GRADE=3g2``. The sign-off figures come from its ECO record runs, run 048 for the 2.8 GS/s grade and run 049 for the 3.2 GS/s grade. Both passed all 30 of their checks. Revision ``0x04`` is a metal-only change on the layout of revision ``0x03`` (release 2.3), which is a metal-only change on that of revision ``0x02`` (release 2.2), itself a metal-only change on the layout of release 2.1 (commit ``2df51d1``, run 034). That layout is built at the 3.2 GS/s constraints. The block is not signed off as a whole, because the project's RC correlation misses its bounds (runs 006, 009, 015, 017, 022, 025, 036 and 037), and at 10 ns the testbench misses ring deadlines that were set for 11.428 ns (run 049, and *Meridian-ACQ*, section "Open"). Timing at the SRAMs rests on the macro's typical-only Liberty with a 10% derate, so every figure that involves the macros is an estimate.
 
 Views
 -----
 
-The chip integrates revision ``0x03``. ``make eco-handoff ECO=lane_hold`` builds its views of the 2.8 GS/s grade into ``build/eco/lane_hold/handoff/``, and ``make eco-handoff ECO=lane_hold GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/eco/lane_hold/handoff_3g2/``. Both start from the patched layout in ``build/eco/lane_hold/flow/``. The command first builds it from revision ``0x02``'s patched layout in ``build/eco/level_crossed/flow/``, which it builds in turn from release 2.1's layout in ``build/flow/``. ``make handoff`` and ``make handoff GRADE=3g2`` still build the views of release 2.1 (revision ``0x01``) from the final database and GDS that ``make finish`` leaves in ``build/flow/``, into ``build/handoff/`` and ``build/handoff_3g2/``.
+The chip integrates revision ``0x04``. ``make eco-handoff ECO=deskew_quiet`` builds its views of the 2.8 GS/s grade into ``build/eco/deskew_quiet/handoff/``, and ``make eco-handoff ECO=deskew_quiet GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/eco/deskew_quiet/handoff_3g2/``. Both start from the patched layout in ``build/eco/deskew_quiet/flow/``. The command first builds it from revision ``0x03``'s patched layout in ``build/eco/lane_hold/flow/``, which it builds from revision ``0x02``'s in ``build/eco/level_crossed/flow/``, which it builds in turn from release 2.1's layout in ``build/flow/``. ``make handoff`` and ``make handoff GRADE=3g2`` still build the views of release 2.1 (revision ``0x01``) from the final database and GDS that ``make finish`` leaves in ``build/flow/``, into ``build/handoff/`` and ``build/handoff_3g2/``.
 
-The GDS, LEF, netlist, SPEF and Liberty models of a revision are the same in both folders, apart from the date line of each SPEF. The functional constraints belong to one grade, and those of the 3.2 GS/s grade are derived from ``constraints/func_3g2.sdc``. The shift and capture constraints are the same for both grades. Take every view from the folder of the grade that you integrate. Each view is rebuilt only when the content of its inputs changes and is checked as it is written, each timing model against the budgets of its folder's grade. ``make handoff-check HANDOFF_DIR=build/eco/lane_hold/handoff`` repeats every check on the views of revision ``0x03``, and ``make handoff-check GRADE=3g2 HANDOFF_DIR=build/eco/lane_hold/handoff_3g2`` on those of the 3.2 GS/s grade. Without ``HANDOFF_DIR`` it checks the views of release 2.1.
+The GDS, LEF, netlist, SPEF and Liberty models of a revision are the same in both folders, apart from the date line of each SPEF. The functional constraints belong to one grade, and those of the 3.2 GS/s grade are derived from ``constraints/func_3g2.sdc``. The shift and capture constraints are the same for both grades. Take every view from the folder of the grade that you integrate. Each view is rebuilt only when the content of its inputs changes and is checked as it is written, each timing model against the budgets of its folder's grade. ``make handoff-check HANDOFF_DIR=build/eco/deskew_quiet/handoff`` repeats every check on the views of revision ``0x04``, and ``make handoff-check GRADE=3g2 HANDOFF_DIR=build/eco/deskew_quiet/handoff_3g2`` on those of the 3.2 GS/s grade. Without ``HANDOFF_DIR`` it checks the views of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ No port arc of the models passes through an SRAM, because every port meets a reg
 Metal-only changes
 ------------------
 
-The block's base layers hold 64 groups of spare cells for changes of its control logic, 54 on ``core_clk`` and 10 on ``ring_clk``. Each group has two ``sdfrtp_1`` flops on their group's clock tree and on the scan chains, two each of ``nand2_1``, ``nor2_1``, ``inv_2`` and ``mux2_1``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``buf_4``, ``dlygate4sd3_1`` and ``diode_2``, and a ``conb_1`` that ties every input (``RESET_B`` high, the others low). In release 2.1 their outputs are open, apart from the flops' scan chain. The map in the views gives each one and, in the views of revisions ``0x02`` and ``0x03``, its use. The ID register's bits 7:0 are the block's revision, driven by eight tie cells (``u_status.u_revision.bit_tie[N].u_tie``) whose ``HI`` or ``LO`` output carries the bit, so a new revision is a change of metal alone.
+The block's base layers hold 64 groups of spare cells for changes of its control logic, 54 on ``core_clk`` and 10 on ``ring_clk``. Each group has two ``sdfrtp_1`` flops on their group's clock tree and on the scan chains, two each of ``nand2_1``, ``nor2_1``, ``inv_2`` and ``mux2_1``, one each of ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``xnor2_1``, ``buf_4``, ``dlygate4sd3_1`` and ``diode_2``, and a ``conb_1`` that ties every input (``RESET_B`` high, the others low). In release 2.1 their outputs are open, apart from the flops' scan chain. The map in the views gives each one and, in the views of revisions ``0x02`` to ``0x04``, its use. The ID register's bits 7:0 are the block's revision, driven by eight tie cells (``u_status.u_revision.bit_tie[N].u_tie``) whose ``HI`` or ``LO`` output carries the bit, so a new revision is a change of metal alone.
 
 A metal-only change of this block is made and judged in its own folder ``eco/NAME/``, beside the released RTL and scripts, which stay as they are. You write the RTL patch, the matching test patch if the ID or another checked value changes, and the list of connection changes. ``make eco-signoff ECO=NAME`` applies the patches to copies, synthesizes the patched RTL, applies the list to the released routed database on spare cells with every other wire held, and runs the ECO's own sign-off configuration, which keeps the release's base layers, pins, pin order, outline and clock tree and proves the layout equal to the patched RTL. ``GRADE=3g2`` judges it at the 3.2 GS/s grade. The connection list and the stage are described in *sky130hd flow kit*, section "Metal-only ECO", and *Metal-only ECOs* gives the folder's layout. Its final views (``final.gds``, ``final.def``, ``final.v``) stand in ``build/eco/NAME/flow/``. ``make eco-handoff ECO=NAME`` builds the hand-off views of the patched layout, with its spare map, into ``build/eco/NAME/handoff/`` by the same rules and checks as ``make handoff``, and ``GRADE=3g2`` builds those of the 3.2 GS/s grade into ``build/eco/NAME/handoff_3g2/``. A chip-level ECO that uses the block's spares needs the block's views again, because its netlist, SPEF and timing models change, while its LEF and pins stay.
 
@@ -81,9 +81,9 @@ A chip-level ECO that takes a chip from release 2.1 to revision ``0x02`` needs t
 Revision 0x03
 ~~~~~~~~~~~~~
 
-Revision ``0x03`` (release 2.3) is the change ``lane_hold`` on revision ``0x02``'s patched layout, which its folder names in ``base``, and it is the revision that the chip integrates. It keeps release 2.1's base layers and revision ``0x02``'s level crossed flag. Its ID register reads ``0x4D41_0003``. No port, pin, register field, abstract, outline or power connection changes.
+Revision ``0x03`` (release 2.3) is the change ``lane_hold`` on revision ``0x02``'s patched layout, which its folder names in ``base``. It keeps release 2.1's base layers and revision ``0x02``'s level crossed flag. Its ID register reads ``0x4D41_0003``. No port, pin, register field, abstract, outline or power connection changes.
 
-Two things change for a host. Every lane's comma aligner holds its lock and candidate offset clear until the core is configured. After a core reset, LANE_STATUS and STATUS bit 2 (all lanes locked) therefore read 0 until the automatic APPLY, or after a refused one a later valid APPLY, has executed, and no comma or marker sent before then counts. Revisions ``0x01`` and ``0x02`` lock on commas that arrive while the core waits for its configuration, and can then report a deskew error on a legal link. A deskew error also no longer restarts the deskew's count of words without a marker (its quiet count), so after an error the deskew locks at the next round of markers. The behaviour is specified in *Meridian-ACQ interface*, sections "Alignment", "Deskew" and "Registers".
+Two things change for a host. Every lane's comma aligner holds its lock and candidate offset clear until the core is configured. After a core reset, LANE_STATUS and STATUS bit 2 (all lanes locked) therefore read 0 until the automatic APPLY, or after a refused one a later valid APPLY, has executed, and no comma or marker sent before then counts. Revisions ``0x01`` and ``0x02`` lock on commas that arrive while the core waits for its configuration, and can then report a deskew error on a legal link. A deskew error also no longer restarts the deskew's count of words without a marker (its quiet count). Markers that arrive while the deskew is locked do not restart it either, so after an error found late the deskew can open a round on a marker that follows the misplaced one by fewer than ``DESKEW_DEPTH`` words, which revision ``0x04`` mends. The behaviour is specified in *Meridian-ACQ interface*, sections "Alignment", "Deskew" and "Registers".
 
 The change uses six spare gates and no spare flop: an ``inv_2``, a ``nand2_1`` and a ``buf_4`` of group 24, which put ``realign | ~configured`` on the lanes' aligners, and a ``nor2_1``, an ``inv_2`` and a ``nand2_1`` of group 20, which restart the deskew's quiet count. It moves the tie connection of ID bit 0 from ``LO`` back to ``HI``. The ECO stage made 21 connection changes and freed 9 tie pins. It added, removed, moved or resized none of the layout's 492,644 cells, fill, tap and decap cells included, and found the 62,117 nets that the connection list does not name, the clock trunk among them, wired as in revision ``0x02``. It changed 15 nets, 6 of them new, routed all 15 again and removed none, and redrew the metal fill around them, which changed on met2 and met4. The spare map of the views marks the six spares as used, names the function of each, and ends with 19 spares used and 1,069 free of 1,088. Every view of both grades passed its checks as it was written, and again with ``make handoff-check``.
 
@@ -113,6 +113,38 @@ A chip-level ECO that takes a chip from revision ``0x02`` to revision ``0x03`` n
      - Identical in all three modes
    * - ``meridian_acq_spares.txt``
      - The six spares of groups 20 and 24 are marked used (``realign_invert``, ``realign_gate``, ``realign_drive``, ``quiet_markers``, ``quiet_locked`` and ``quiet_clear``), both groups keep 14 of their 17 cells free, and the map ends with 19 spares used and 1,069 free
+
+Revision 0x04
+~~~~~~~~~~~~~
+
+Revision ``0x04`` (release 2.4) is the change ``deskew_quiet`` on revision ``0x03``'s patched layout, which its folder names in ``base``, and it is the revision that the chip integrates. It keeps release 2.1's base layers and the changes of revisions ``0x02`` and ``0x03``. Its ID register reads ``0x4D41_0004``. No port, pin, register field, abstract, outline or power connection changes.
+
+One thing changes for a host. The deskew restarts its count of words without a marker at every lane's marker, whether it acquires or is locked, so after a deskew error it opens its next round only on a marker that follows at least ``DESKEW_DEPTH`` words without a marker on any lane, and locks at the first such round whose markers all arrive after the error was found. A misplaced marker therefore costs the sample words from it to that round and no further marker period. The behaviour is specified in *Meridian-ACQ interface*, sections "Deskew" and "Registers".
+
+The change uses 13 spare gates and no spare flop: a ``buf_4`` each of groups 3 and 4 for the markers of lanes 0 and 1, ``nor2_1``, ``inv_2`` and ``buf_4`` gates of groups 60, 56 and 53 for the OR of lanes 7 to 4, and a ``buf_4``, an ``inv_2`` and a ``buf_4`` of groups 52, 47 and 42 that carry it west to the deskew control. The two ``or4`` of revision ``0x03``'s quiet count restart (``u_deskew_control._082_`` and ``_083_``) take these signals, and the lock's next-state NOR (``u_deskew_control._096_``) takes the round's clear directly. It moves the tie connections of ID bits 0 and 1 from ``HI`` to ``LO`` and of bit 2 from ``LO`` to ``HI``. The ECO stage made 44 connection changes and freed 16 tie pins. It added, removed, moved or resized none of the layout's 492,644 cells, fill, tap and decap cells included, and found the 62,102 nets that the connection list does not name, the clock trunk among them, wired as in revision ``0x03``. It changed 42 nets, 13 of them new, routed them again, removed one that was left without pins (``u_status._0013_``, the old net of ID bit 2), and redrew the metal fill around them. The spare map of the views marks the 13 spares as used, names the function of each, and ends with 32 spares used and 1,056 free of 1,088. Every view of both grades passed its checks as it was written.
+
+A chip-level ECO that takes a chip from revision ``0x03`` to revision ``0x04`` needs these views, and one from an earlier revision needs them too. The table compares them with the views of revision ``0x03``, file by file, and holds for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Against revision ``0x03``
+   * - ``meridian_acq.lef``
+     - Identical
+   * - ``meridian_acq.gds``
+     - The wires and vias of the changed nets differ from mcon to via4, within x = 745 to 3,255 um and y = 221 to 477 um, on met5 and via4 only within x = 1,405 to 1,674 um and y = 286 to 288 um. The metal fill differs on met2 and met3 within the same band and on met5 within x = 1,398 to 1,859 um and y = 284 to 297 um. On met4 it differs within x = 832 to 3,249 um from y = 218 um up to 1,428 um, since the fill step redrew it north of the change too. Every other layer, pins and labels included, is as in revision ``0x03`` (an XOR of the two files, layer by layer)
+   * - ``meridian_acq.v``
+     - The same 61,810 cells and eight macros. The 13 spares, the tie cells of ID bits 0 to 2 and three gates of the deskew control (``u_deskew_control._082_``, ``_083_`` and ``_096_``) connect differently, with 13 new nets (``u_deskew_control.marker_0``, ``marker_1`` and ``marker_4_7``, and ``marker_6_7_none``, ``marker_6_7_none_east``, ``marker_6_7_any``, ``marker_5_7_none``, ``marker_5_7_none_east``, ``marker_5_7_any``, ``marker_4_7_none``, ``marker_4_7_none_east``, ``marker_4_7_none_west`` and ``marker_4_7_any``) and one removed (``u_status._0013_``)
+   * - ``meridian_acq_CORNER.spef``
+     - 61,880 nets against 61,868, with 747.7, 688.5 and 614.9 pF in all at ss, tt and ff against 746.5, 687.4 and 614.0 pF. Besides the 13 new nets, ``u_deskew_control._035_``, which now drives nothing, is no longer written, and 2,859, 2,759 and 2,709 nets changed their capacitance at ss, tt and ff, most of them by coupling to the new wires. The most are the lane markers of lanes 2 and 3 (``_2438_`` and ``_2476_``), which the ``or4`` now load, from 20 and 15 fF to 45 fF at ss
+   * - ``meridian_acq_CORNER.lib``
+     - No table changed its form. The clock-to-output of ``ring_out_valid`` and ``ring_out_data[3]`` grew by up to 12.6 and 10.6 ps at ss (7.6 and 6.0 ps at tt, 3.7 and 3.2 ps at ff), and every other value moved by 4.4 ps or less. The minimum period of ``core_clk`` grew by 2.6 ps at ss and 1.2 ps at tt and fell by 0.9 ps at ff. The port margins against the budgets moved by 0.001 ns at most
+   * - ``meridian_acq_MODE_CORNER.sdc``
+     - The mean clock arrival that the port delays are resolved against rounds 1 ps later for ``ring_clk`` at every corner and for ``core_clk`` at ss, so the port delays that follow from it moved by 1 ps. Nothing else changed, in all three modes
+   * - ``meridian_acq_spares.txt``
+     - The 13 spares are marked used (``lane_0_drive``, ``lane_1_drive``, ``pair_67``, ``pair_67_drive``, ``lane_5_invert``, ``lane_5_or``, ``lane_5_drive``, ``lane_4_invert``, ``lane_4_or``, ``lane_4_drive``, ``west_repeat``, ``west_invert`` and ``west_drive``), and the map ends with 32 spares used and 1,056 free
 
 Outline and pins
 ----------------
@@ -238,9 +270,9 @@ The latency of a register is the arrival of the rising clock edge at its clock p
      - 0.805 ns
      - 0.761 ns
 
-At ss the ``core_clk`` port registers lie between -0.220 and +0.164 ns of the mean, at tt between -0.101 and +0.101 ns and at ff between -0.067 and +0.069 ns, within 1 ps of release 2.1 (run 034). The clock tree alone keeps them all within the plan's 300 ps at every corner, with no clock change after routing. At every corner the earliest is the readout input register ``u_readout.popped`` and the latest the readout output register ``u_readout.rd_data[0]``. The ``ring_clk`` port registers lie within 0.030 ns of their mean at ss, 0.016 ns at tt and 0.012 ns at ff. Sign-off extracts the block with the same OpenRCX rules, and its clock check in run 044 finds the same registers, with the largest offset 0.220 ns before the mean at ss (``u_readout.popped``), 0.101 ns at tt and 0.068 ns at ff. The register arrivals in the timing of run 045 are the same. That is inside sign-off's limit of 500 ps for a block with macros.
+At ss the ``core_clk`` port registers lie between -0.221 and +0.164 ns of the mean, at tt between -0.101 and +0.101 ns and at ff between -0.068 and +0.069 ns, within 1 ps of release 2.1 (run 034). The clock tree alone keeps them all within the plan's 300 ps at every corner, with no clock change after routing. At every corner the earliest is the readout input register ``u_readout.popped`` and the latest the readout output register ``u_readout.rd_data[0]``. The ``ring_clk`` port registers lie within 0.030 ns of their mean at ss, 0.016 ns at tt and 0.012 ns at ff. Sign-off extracts the block with the same OpenRCX rules, and its clock check in run 044 finds the same registers, with the largest offset 0.220 ns before the mean at ss (``u_readout.popped``), 0.101 ns at tt and 0.068 ns at ff. The register arrivals in the timing of run 045 are the same. That is inside sign-off's limit of 500 ps for a block with macros.
 
-The eight taps of the trunk arrive within 0.106 ns of each other at ss, 0.065 ns at tt and 0.039 ns at ff, inside the plan's 0.15 ns at every corner, in the clock report of revision ``0x03``'s patched layout (``make eco-clock-report ECO=lane_hold``), as in that of revision ``0x02``. Release 2.1 had 0.106, 0.066 and 0.040 ns (run 034). The port register offsets above already include the spread.
+The eight taps of the trunk arrive within 0.105 ns of each other at ss, 0.064 ns at tt and 0.038 ns at ff, inside the plan's 0.15 ns at every corner, in the clock report of revision ``0x04``'s patched layout (``make eco-clock-report ECO=deskew_quiet``). Revisions ``0x02`` and ``0x03`` had 0.106, 0.065 and 0.039 ns. Release 2.1 had 0.106, 0.066 and 0.040 ns (run 034). The port register offsets above already include the spread.
 
 Port budgets
 ------------
@@ -399,7 +431,7 @@ Keep ``test_mode`` and ``scan_en`` at 0 in functional operation.
 
 The constraints assume the following test procedure. Shift with both clocks pulsing together. Then give each pattern one capture pulse on one domain only, on ``core_clk`` or on ``ring_clk``, and never on both in the same capture cycle. Change ``scan_en`` only while both clocks are stopped. Within a domain, setup and hold are timed at the 50 ns tester period. Paths between the domains have no hold check in capture mode, because at the last shift edge, which both domains share, every flop takes its scan input, and no capture pulse of one domain meets a launch of the other. Their setup is bounded by one tester period with ``set_max_delay``. A tester program that pulses both clocks in one capture cycle is not covered by these constraints, and the patterns must then mask every flop that takes data from the other domain.
 
-Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location, and no chain holds flops of both clocks. The 128 spare flops are on the chains, and the three that revision ``0x02`` took keep their places. Revision ``0x03`` uses no spare flop, so the flops in use are still those three and the chains are as in revision ``0x02``. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
+Every flop is a scan flop, and the clock gates take ``scan_en`` on their test enable. There are nine chains, stitched by location, and no chain holds flops of both clocks. The 128 spare flops are on the chains, and the three that revision ``0x02`` took keep their places. Revisions ``0x03`` and ``0x04`` use no spare flop, so the flops in use are still those three and the chains are as in revision ``0x02``. The flow writes the order of every chain to ``build/flow/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +472,6 @@ After a core reset:
 1. Leave the RW registers as the block must start, because the block applies them as they stand. Writes during the reset land in them.
 2. Read STATUS until bit 0 (core in reset) and bit 1 are low and bit 9 (core configured) is high. COMMAND writes before then are refused and set bit 19 (command overrun). If bit 16 (apply refused) is set instead of bit 9, the block refused the registers as they stand, stays unconfigured and passes no sample. Correct the RW registers and apply them as above.
 3. Send again any command that was in transfer when the reset began, because it was withdrawn. Lane lock, deskew, the record and the readout are lost, so arm a new record.
-4. Read LANE_STATUS and STATUS bits 2 (all lanes locked) and 3 (deskew locked) until the lanes and the deskew have locked. In revision ``0x03`` every lane waits for the configuration, so LANE_STATUS and bit 2 read 0 until the core is configured (bit 9 high), and commas and markers sent before then do not count. Each lane then locks on its second comma at one offset, and the deskew on a later round of markers.
+4. Read LANE_STATUS and STATUS bits 2 (all lanes locked) and 3 (deskew locked) until the lanes and the deskew have locked. From revision ``0x03`` on every lane waits for the configuration, so LANE_STATUS and bit 2 read 0 until the core is configured (bit 9 high), and commas and markers sent before then do not count. Each lane then locks on its second comma at one offset, and the deskew on a later round of markers.
 
 After a ring reset the RW registers hold their reset values, while the core keeps its configuration. Write the RW registers again before the next APPLY, and before any core reset, which would apply them as they stand.

@@ -136,7 +136,7 @@ With the training check on (register TRAINING), the *n*-th data word after a mar
 Deskew
 ~~~~~~
 
-Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. To acquire, the buffer restarts each lane's write position at its marker, and opens a round only on a marker that follows at least ``DESKEW_DEPTH`` words without one, so the markers of one lane must be at least ``DESKEW_DEPTH`` + skew words apart (2 ``DESKEW_DEPTH`` - 2 at the largest skew). Once the deskew is locked, the write and read positions run free and any marker spacing is accepted. A lane that shows a second marker before every lane has shown one, a later marker that does not leave together with the others, or no marker where the others leave theirs, sets ``deskew_error`` and the deskew waits for the next round of markers. The count of words without a marker restarts at each marker written while the deskew acquires, at REALIGN and while a lane is out of lock, but not at a deskew error, so after an error the deskew locks at the next round. Revisions ``0x01`` and ``0x02`` restart it at the error, which is found only as the marker leaves the buffer, and can let that round pass. When the deskew unlocks, words still in its buffers are dropped, and words that have left them are delivered. Marker words leave a gap in the sample stream.
+Each lane's words enter an elastic buffer of ``DESKEW_DEPTH`` words. When every lane is locked, the block waits for one marker on each lane and then reads all lanes so that their marker words leave together. The lanes may differ by at most ``DESKEW_DEPTH`` - 2 words. To acquire, the buffer restarts each lane's write position at its marker, and opens a round only on a marker that follows at least ``DESKEW_DEPTH`` words without one, so the markers of one lane must be at least ``DESKEW_DEPTH`` + skew words apart (2 ``DESKEW_DEPTH`` - 2 at the largest skew). Once the deskew is locked, the write and read positions run free and any marker spacing is accepted. A lane that shows a second marker before every lane has shown one, a later marker that does not leave together with the others, or no marker where the others leave theirs, sets ``deskew_error`` and the deskew waits for the next round of markers. The count of words without a marker restarts at each marker on any lane, whether the deskew acquires or is locked, at REALIGN and while a lane is out of lock, but not at a deskew error. A marker out of place is found as its word leaves the buffer, 3 cycles after the latest lane's copy of that word has entered it, and markers that enter before then pass as data. After an error the deskew therefore locks at the first round whose markers all enter after the error is found and whose first marker follows at least ``DESKEW_DEPTH`` words without a marker on any lane, and the sample words from the misplaced marker to that round are lost. Revisions ``0x01`` and ``0x02`` restart the count at the error and can let that round pass. Revision ``0x03`` restarts it only at markers written while the deskew acquires, so after an error it can open a round on a marker that follows the misplaced one by fewer than ``DESKEW_DEPTH`` words. When the deskew unlocks, words still in its buffers are dropped, and words that have left them are delivered. Marker words leave a gap in the sample stream.
 
 Sample order
 ~~~~~~~~~~~~
@@ -240,7 +240,7 @@ Registers are 32 bits wide. Unused bits read 0 and ignore writes. Reads have no 
    * - 0x00
      - ID
      - RO
-     - ``0x4D41_0003`` (revision ``0x03``, release 2.3). Bits 7:0 are the block's revision, which a metal-only release may change, and bits 31:8 are fixed. Revisions ``0x01`` (release 2.1) and ``0x02`` (release 2.2) read ``0x4D41_0001`` and ``0x4D41_0002``
+     - ``0x4D41_0004`` (revision ``0x04``, release 2.4). Bits 7:0 are the block's revision, which a metal-only release may change, and bits 31:8 are fixed. Revisions ``0x01`` (release 2.1), ``0x02`` (release 2.2) and ``0x03`` (release 2.3) read ``0x4D41_0001``, ``0x4D41_0002`` and ``0x4D41_0003``
    * - 0x01
      - COMMAND
      - WO

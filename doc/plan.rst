@@ -363,7 +363,7 @@ Revision ``0x03`` is a metal-only change on revision ``0x02``'s layout. It makes
 
 Every lane's comma aligner holds its lock and its candidate offset clear while ``core_configured`` is low, as it does during REALIGN. After a core reset the lanes therefore ignore every word until the automatic APPLY, or after a refused one a later valid APPLY, has executed. LANE_STATUS and STATUS bit 2 read 0 until then, and a lane locks on the second comma at one offset after it. Because the deskew control restarts its count while a lane is out of lock, it opens its first round only on a marker that follows ``DESKEW_DEPTH`` words without one after the last lane has locked. Its first round therefore holds one marker of every lane, and a legal link acquires without a deskew error.
 
-The deskew control restarts the count of words without a marker at a marker written while it acquires, at REALIGN and while a lane is out of lock. A deskew error no longer restarts it. A marker out of place is found as it leaves the buffer, up to ``DESKEW_DEPTH`` - 1 cycles after it was written, and a restart there would let the next qualifying round pass. Markers that arrive while the deskew is locked are not written as markers, so after an error the deskew locks at the next round of markers.
+The deskew control restarts the count of words without a marker at a marker written while it acquires, at REALIGN and while a lane is out of lock. A deskew error no longer restarts it. A marker out of place is found as it leaves the buffer, up to ``DESKEW_DEPTH`` - 1 cycles after it was written, and a restart there would let the next qualifying round pass. Markers that arrive while the deskew is locked are not written as markers, and in this revision they do not restart the count either, so after an error the deskew can open a round on a marker that follows the misplaced one by fewer than ``DESKEW_DEPTH`` words. Revision ``0x04`` mends this.
 
 In the RTL the change is one connection in each unit: ``lane_unit`` passes ``realign | ~configured`` to its aligner, and ``deskew_control`` restarts ``quiet_count`` on ``realign | ~all_locked | (|marker_written)`` rather than on its clear, which still includes the error. Both hold for every ``DESKEW_DEPTH``. The revision moves to ``0x03``. The change is kept as a patch in ``eco/lane_hold/``, which holds revision ``0x02``'s change too and names it as its base, and ``rtl/`` stays at release 2.1.
 
@@ -395,6 +395,46 @@ The change takes six spare cells of two groups and moves one revision tie wire. 
      - bit 0 moves from ``LO`` back to ``HI``
 
 The REALIGN register in the configuration unit drives a ``buf_4``, and below it two buffer trees reach the eight aligners, four pins each, while the deskew control and a scan input hang on the first buffer itself. The new gate sits between that buffer and the two trees, so every aligner pin sees ``realign | ~configured`` and the deskew keeps the plain pulse. Synthesis had folded the quiet count's restart into the NOR of the written markers and the round's clear, whose output also feeds the deskew lock, so the count's two next-state gates take a new net instead: the NAND of the inverted marker term and the inverted lock term. At ss the worst path through the new cells, from the REALIGN register to an aligner, has +2.975 ns at 11.428 ns and +1.547 ns at 10 ns, and the worst hold of a changed net is +0.228 ns at ff (``core_configured``). The spares are combinational, so the scan chains and the clock tree are unchanged.
+
+Revision 0x04: quiet count restarted by every marker
+----------------------------------------------------
+
+Revision ``0x04`` is a metal-only change on revision ``0x03``'s layout. The deskew control restarts its count of words without a marker at every lane's marker, whether the deskew acquires or is locked, as well as at REALIGN and while a lane is out of lock. A misplaced marker is found only as its word leaves the buffer, and while the deskew is locked the markers that arrive are not written as markers. With the count restarted by them, the deskew opens its first round after an error only on a marker that follows at least ``DESKEW_DEPTH`` words without a marker on any lane, and locks at the first such round whose markers all arrive after the error was found.
+
+In the RTL, ``deskew_control`` takes the lanes' ``lane_marker`` signals and restarts ``quiet_count`` on ``realign | ~all_locked | (|lane_marker)``. The written markers still collect the round and find a second marker. The change holds for every ``DESKEW_DEPTH``. The revision moves to ``0x04``. The change is kept as a patch in ``eco/deskew_quiet/``, which holds revisions ``0x02`` and ``0x03``'s changes too and names ``lane_hold`` as its base, and ``rtl/`` stays at release 2.1.
+
+Its test patch adds a check to the core reset run, made from the ports alone. After a core reset with the lanes in one word, skewed by one word and skewed by two, and markers every 2 ``DESKEW_DEPTH`` + 6 words, one lane sends an extra marker at every lead from 1 to ``DESKEW_DEPTH`` + 2 words before a round, on a lane of the least skew and, when the lanes are skewed, on one of the most. The bench finds the round that the deskew must lock at from the cycles in which the markers reach the lanes and the 3 cycles after which the misplaced marker is found, and checks it through the sample words lost, taken from the timestamp of a crossing two marker periods later. ``make eco-bench-depth ECO=deskew_quiet`` runs the same check at ``DESKEW_DEPTH`` 12.
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+The change takes 13 spare cells of eight groups and moves three revision tie wires. No cell is added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Group, clock
+     - Inputs taken from
+   * - Markers of lanes 0 and 1 towards the deskew control
+     - ``buf_4``, ``buf_4``
+     - 3 and 4, ``core_clk``
+     - the two ``lane_marker`` registers, 66 and 36 um away
+   * - OR of the markers of lanes 7 to 4, built from east to west
+     - ``nor2_1`` and ``buf_4``; ``inv_2``, ``nor2_1`` and ``buf_4`` twice
+     - 60, 56 and 53, ``core_clk``
+     - the four ``lane_marker`` registers, each beside its group
+   * - That OR carried 1.3 mm west
+     - ``buf_4``, ``inv_2``, ``buf_4``
+     - 52, 47 and 42, ``core_clk``
+     - the group before, 260 to 560 um of routed net each
+   * - Revision ``0x04``
+     - none
+     - tie cells of ID bits 0 to 2
+     - bits 0 and 1 move from ``HI`` to ``LO``, bit 2 from ``LO`` to ``HI``
+
+Revision ``0x03``'s quiet count restart is the NAND of the NOR of two ``or4`` and the inverted lock term. The two ``or4`` took the written markers, and fed only that restart and a ``nor3`` whose output, through an inverter, feeds the lock's next state. They now take the lane markers, the first those of lanes 0 to 3 and the second the OR of lanes 4 to 7 on all four inputs. The lock's next-state NOR takes the round's clear directly in place of that inverter, which is equal, since no marker is written while the deskew is locked, and leaves the ``nor3`` and its inverter driving nothing. Lanes 4 to 7 lie 1.4 to 1.8 mm east of the deskew control, so one ``buf_4`` over the whole wire gave a slew of 1.95 ns against the limit of 0.75 ns, and the wire is driven again by each group on the way. This takes more cells and a longer reach than the plan's provision of about ten gates within 200 um of the registers that a fix touches, since the registers that this fix joins are 1.8 mm apart. The changed-net report passes with 42 nets: the worst slew is 0.616 ns, the worst setup through a changed net +2.745 ns at 11.428 ns and +1.317 ns at 10 ns at ss (from lane 6's marker to ``quiet_count``), and the worst hold +0.192 ns at ff. The spares are combinational, so the scan chains and the clock tree are unchanged.
 
 RTL freeze
 ----------

@@ -13,9 +13,125 @@ The RTL was frozen at commit ``7dde3b8`` and has changed three times since. Comm
 took in the five cases of the second review of the plan (R11 to R15 in ``doc/design_review.rst``,
 run 013) before release 1.0. The 3.2 GS/s grade of release 2.0 changed the readout, the write unit
 and the trigger, with the placement report as the reason and no change of port, function or
-latency (runs 026 to 028). Release 2.1 added the revision's tie cells (review S2 and S5, run 034). Releases 2.2 and 2.3 change the
-function by patches in ``eco/level_crossed/`` and ``eco/lane_hold/`` on copies, and ``rtl/`` stays
-at release 2.1.
+latency (runs 026 to 028). Release 2.1 added the revision's tie cells (review S2 and S5, run 034). Releases 2.2 to 2.4 change the
+function by patches in ``eco/level_crossed/``, ``eco/lane_hold/`` and ``eco/deskew_quiet/`` on
+copies, and ``rtl/`` stays at release 2.1.
+
+Release 2.4
+-----------
+
+Release 2.4 is revision ``0x04``, a metal-only change on release 2.3's layout (revision ``0x03``),
+which keeps release 2.1's base layers. It mends the deskew's count of words without a marker, which
+revision ``0x03`` restarted only at markers written while the deskew acquires: after a deskew error
+found late, the deskew could open a round on a marker that followed the misplaced one by fewer than
+``DESKEW_DEPTH`` words, and with skewed lanes lose a further marker period. The count now restarts
+at every lane's marker, whether the deskew acquires or is locked. The ID moves to
+``0x4D41_0004``. No port, pin, register field or bit changes. The release commit holds the records
+of the ECO at both grades. Runs 048 (2.8 GS/s) and 049 (3.2 GS/s) recorded it with ``make
+eco-signoff ECO=deskew_quiet`` and ``--record`` in clean checkouts of ``356551d``, on release 2.1's
+layout and those of revisions ``0x02`` and ``0x03``, all rebuilt by make from the committed files to
+their released final DEFs. Both gave SIGNOFF PASS with every check run, DRC included. The release
+runs have not run yet.
+
+Changes
+~~~~~~~
+
+- ``eco/deskew_quiet/`` holds the change. Its file ``base`` names ``lane_hold``, so make builds
+  revision ``0x03``'s patched layout first, on revision ``0x02``'s, and applies the new connection
+  list to it. The RTL patch holds revisions ``0x02`` and ``0x03``'s changes, the lane markers taken
+  into ``deskew_control``, whose ``quiet_count`` restarts on ``realign | ~all_locked |
+  (|lane_marker)``, and the revision. The test patch holds revision ``0x03``'s checks, the ID
+  ``0x4D41_0004`` and the new check of extra markers 1 to ``DESKEW_DEPTH`` + 2 words before a round.
+  The connection list takes 13 named spares of groups 3, 4, 42, 47, 52, 53, 56 and 60 and moves ID
+  bits 0 to 2. ``rtl/``, ``tb/`` and ``tests/cases/`` stay at release 2.1.
+- ``make eco-bench-depth ECO=NAME`` runs an ECO's patched core_reset and ring runs at
+  ``DESKEW_DEPTH`` 12, with ``scripts/set_depth.py`` setting the depth in copies of the RTL and the
+  bench.
+- The plan's section "Revision 0x04: quiet count restarted by every marker", the interface
+  (sections "Deskew" and "Registers") and the integration notes (section "Revision 0x04") describe
+  the change. The plan's and the integration notes' sections on revision ``0x03`` now say that its
+  count is not restarted by markers that arrive while the deskew is locked.
+- The interface's row "STOP while waiting for the trigger or in prefill" gives the forced word's
+  last input word as up to 4 cycles before the execute cycle, not 3.
+
+Results
+~~~~~~~
+
+The figures come from runs 048 and 049. Figures that touch the SRAMs are estimates, as in release
+2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure and target
+     - 2.8 GS/s (run 048)
+     - 3.2 GS/s (run 049)
+   * - Sign-off, every check run
+     - SIGNOFF PASS, 30 checks, DRC 0
+     - SIGNOFF PASS, 30 checks, DRC 0
+   * - Cells added, removed, moved or resized, 0
+     - 0 of 492,644 against revision ``0x03``, and ports, base layers, clock tree, pins, pin order
+       and outline unchanged
+     - the same layout, and the same frozen figures
+   * - Setup at ss, tt, ff in functional mode
+     - +2.402, +4.160, +4.436 ns
+     - +0.974, +2.749, +3.436 ns
+   * - Hold at ss, tt, ff in all three modes, at least 0
+     - +0.436, +0.156, +0.064 ns
+     - +0.436, +0.156, +0.064 ns
+   * - Port registers within 300 ps, taps within 0.15 ns
+     - 0.221 ns at ss; taps 0.105, 0.064, 0.038 ns at ss, tt, ff (``make eco-clock-report``)
+     - the same layout and clock
+   * - Equivalence with the patched RTL
+     - proved (``equiv`` and ``rtl``)
+     - proved
+   * - Changed nets at ss and ff at both periods
+     - 42 nets, worst slew 0.616 ns, setup +2.745 ns (11.428 ns) and +1.317 ns (10 ns) from lane 6's
+       marker to the quiet count, hold +0.192 ns at ff
+     - the same report
+   * - Testbench on the patched copies
+     - 12 of 12 runs; gate-level 24 of 24; coverage 99.5% of lines and 97.5% of branches; mutants
+       100% and 95%
+     - 12 of 12 runs at 11.428 ns; gate-level 24 of 24; coverage and mutants as at 2.8 GS/s. At
+       10 ns 6 of 12 runs pass (open), core_reset with the new check among them
+   * - Power at tt, workload
+     - 204.6 mW
+     - 221.9 mW
+   * - Static IR drop, 3% per rail
+     - 0.81% on ``VPWR``, 0.77% on ``VGND``
+     - 0.86% on ``VPWR``, 0.82% on ``VGND``
+   * - Spares, about 16 fixes a revision
+     - 32 used (13 by this revision), 1,056 free of 1,088
+     - the same layout
+
+The new check was seen to fail once (run 048): on revision ``0x03``'s RTL it misses 9 of its 30
+leads at ``DESKEW_DEPTH`` 4 and every lead from 3 to 11 with the lanes in one word at
+``DESKEW_DEPTH`` 12. On the mended RTL it passes all 30 leads at depth 4 and all 70 at depth 12.
+Hand-off views of revision ``0x04`` were built at both grades and pass the hand-off checks
+(*Meridian-ACQ integration notes*, section "Revision 0x04").
+
+Open
+~~~~
+
+- The RC correlation and the testbench at 10 ns stay in ``signoff/pending``, with no new attempt,
+  since a metal-only release cannot change the base's estimate or the locked cases. On revision
+  ``0x04``'s patched testbench 6 of the 12 runs pass at 10 ns, the same six failing as in release
+  2.1.
+- Release 2.1's open items stand, since the base layers are unchanged: setup at 10 ns after the
+  input hold repair, spares 380 to 500 um from the bank flags and the clock gates of the readout
+  and write unit, and the tree's clock report against the routed one at ss.
+- The change takes 13 spares and reaches 1.8 mm, more than the plan's provision of about ten gates
+  within 200 um of the registers that a fix touches, because the lane markers that it joins lie
+  1.8 mm apart.
+- At ``DESKEW_DEPTH`` 12 an older check of the core reset run fails on revisions ``0x03`` and
+  ``0x04`` alike: it reads STATUS once right after a READ write and finds command busy still set,
+  and read refused shows one read later. At 10 ns and depth 12 the core reset run stops at the ring
+  deadlines before the new check.
+- The new check has limits. Its expected round rests on the bench's model of the lock, with the 3
+  cycles in which a misplaced marker is found taken from the RTL, and on equal bit slips across the
+  lanes. Each lead is sent on one lane of the least skew and one of the most, not on every lane.
+  Stuck-at coverage of the 13 new gates is not measured.
 
 Release 2.3
 -----------
