@@ -30,8 +30,11 @@ at every lane's marker, whether the deskew acquires or is locked. The ID moves t
 of the ECO at both grades. Runs 048 (2.8 GS/s) and 049 (3.2 GS/s) recorded it with ``make
 eco-signoff ECO=deskew_quiet`` and ``--record`` in clean checkouts of ``356551d``, on release 2.1's
 layout and those of revisions ``0x02`` and ``0x03``, all rebuilt by make from the committed files to
-their released final DEFs. Both gave SIGNOFF PASS with every check run, DRC included. The release
-runs have not run yet.
+their released final DEFs. Both gave SIGNOFF PASS with every check run, DRC included. Release 2.4 is
+commit ``5036275``. Its release runs 050 and 051, a plain ``make signoff`` and ``make signoff-3g2``
+from clean checkouts of it, rebuilt the base and revisions ``0x02``, ``0x03`` and ``0x04`` to the
+recorded final DEFs and gave SIGNOFF PASS for each at both grades, with every check run and the
+record checks passed. They exit with status 2 on the two checks that stay in ``signoff/pending``.
 
 Changes
 ~~~~~~~

@@ -73,3 +73,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 047,signoff,+0.975,0,+0.064,,0,2922076,"release 2.3 at 3.2 GS/s: plain make signoff-3g2 from a clean checkout of 2bada50: base SIGNOFF PASS (30 checks with record); ECOs level_crossed and lane_hold SIGNOFF PASS each (31 checks with record, DRC 0); RC correlation and the testbench at 10 ns (6 of 12) fail as listed"
 048,signoff,+2.402,0,+0.064,,0,2922076,"release 2.4 recorded at 2.8 GS/s: make eco-signoff ECO=deskew_quiet --record in a clean checkout of 356551d; release 2.1's base (final DEF bb763a5d), revision 0x02 (e6528e16) and revision 0x03 (00a58650) rebuilt by make; metal-only change on 13 spares of eight groups, 0 cells added, removed, moved or resized against revision 0x03; net report PASS (42 nets) after a first list failed on slew; SIGNOFF PASS, 30 checks, DRC 0; fail-once runs of the new check in runs/048-release-2.4-record-2g8/failonce"
 049,signoff,+0.974,0,+0.064,,0,2922076,"release 2.4 recorded at 3.2 GS/s: make eco-signoff ECO=deskew_quiet GRADE=3g2 --record with four jobs in a second clean checkout of 356551d, beside run 048; same final DEF c6b73640; SIGNOFF PASS, 30 checks, DRC 0, 221.9 mW; the patched testbench at 10 ns passes 6 of 12"
+050,signoff,+2.402,0,+0.064,,0,2922076,"release 2.4 at 2.8 GS/s: plain make signoff from a clean checkout of 5036275: base final DEF bb763a5d, SIGNOFF PASS (30 checks with record); ECOs deskew_quiet (c6b73640), lane_hold (00a58650) and level_crossed (e6528e16) rebuilt to their recorded DEFs, SIGNOFF PASS each (31 checks with record, DRC 0); own checks pass but the RC correlation (222 and 188 of 500 nets, 0 and 62 of 100 paths)"
+051,signoff,+0.974,0,+0.064,,0,2922076,"release 2.4 at 3.2 GS/s: plain make signoff-3g2 with four jobs from a second clean checkout of 5036275, beside run 050: base SIGNOFF PASS (30 checks with record); ECOs deskew_quiet, lane_hold and level_crossed SIGNOFF PASS each (31 checks with record, DRC 0); RC correlation and the testbench at 10 ns (6 of 12) fail as listed"

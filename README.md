@@ -36,7 +36,7 @@ A release is a commit that holds the sign-off record of its own layout, and its 
 
 | Release | Commit | Record runs | Release runs | Note |
 |---|---|---|---|---|
-| 2.4 | this commit | 048, 049 | pending | revision `0x04` on 2.3's layout, records of `356551d` |
+| 2.4 | `5036275` | 048, 049 | 050, 051 | revision `0x04` on 2.3's layout, records of `356551d` |
 | 2.3 | `2bada50` | 044, 045 | 046, 047 | revision `0x03` on 2.2's layout, records of `75ebe64` |
 | 2.2 | `ab59ba6` | 040, 041 | 042, 043 | revision `0x02` on 2.1's base layers, records of `cd7267e` |
 | 2.1 | `2df51d1` | 036, 037 | 038, 039 | records of `2cc244d` |
